@@ -1,0 +1,189 @@
+Catbird-NVE interface
+=====================
+
+The engine has two AXI4-Stream ports on the core clock, a byte-wide register
+ring on its own clock, and the scan ports. Every input is captured by a
+register at the port and every output is driven by one, so nothing outside
+sees combinational paths through the block. This document is what the
+testbench is written from.
+
+Ports
+-----
+
+==================  ===  =====  =========  ============================================
+port                dir  width  clock      function
+==================  ===  =====  =========  ============================================
+core_clk            in   1                 core clock, 140 MHz (40 ns in scan shift)
+core_rst_n          in   1      async      core reset, active low
+ring_clk            in   1                 register ring clock, 25 MHz, asynchronous
+ring_rst_n          in   1      async      register ring reset, active low
+s_axis_tdata        in   96     core_clk   one row of H (see below)
+s_axis_tvalid       in   1      core_clk   beat valid
+s_axis_tready       out  1      core_clk   beat accepted when high with tvalid
+s_axis_tlast        in   1      core_clk   high on beat 3 of a tone
+s_axis_tuser        in   1      core_clk   bit 0: start of slot, on beat 0
+m_axis_tdata        out  128    core_clk   one nulling vector
+m_axis_tvalid       out  1      core_clk   beat valid
+m_axis_tready       in   1      core_clk   beat accepted when high with tvalid
+m_axis_tlast        out  1      core_clk   high on beat 3 of a packet
+m_axis_tuser        out  16     core_clk   tone index, layer, exponent
+ring_in_data        in   8      ring_clk   ring byte from the previous node
+ring_in_valid       in   1      ring_clk   byte valid
+ring_out_data       out  8      ring_clk   ring byte to the next node
+ring_out_valid      out  1      ring_clk   byte valid
+scan_en             in   1                 scan shift enable
+scan_mode           in   1                 test mode (reset bypass, clock gates on)
+scan_in             in   9                 chain inputs, 0 to 7 on core_clk, 8 on ring_clk
+scan_out            out  9                 chain outputs
+==================  ===  =====  =========  ============================================
+
+Parameter ``LANES`` (1 to 3, default 2) sets the number of complex lanes in
+the deflation array. It changes the tone interval only, never the results.
+
+Channel input
+-------------
+
+A tone is four beats. Beat r carries row r of H (receive antenna r): bits
+24j+23 to 24j+12 are the I part and bits 24j+11 to 24j the Q part of H[r][j]
+(layer j), each a 12-bit two's complement number. s_axis_tlast is high on beat
+3 only. s_axis_tuser[0] on beat 0 marks the first tone of a slot, and is
+ignored on beats 1 to 3 except while the input resynchronizes.
+
+A beat is transferred on a rising edge of core_clk at which s_axis_tvalid and
+s_axis_tready are both high. The source may hold tvalid low between any beats.
+Bursts of one tone every four cycles are accepted as long as the ring has free
+slots. s_axis_tready is low while:
+
+* core_rst_n is low, or the core has not yet received its first
+  configuration copy after a core reset;
+* the next beat would be beat 0 of a tone and enable (as copied into the core)
+  is low;
+* the next beat would be beat 0 of a tone and all 256 ring slots are in use.
+
+While resynchronizing, s_axis_tready is high and beats are discarded up to a
+beat with s_axis_tuser[0] high, which is beat 0 of a new tone. Framing errors
+are handled as in the specification (section "Framing"): the tone is dropped
+and counted in ``FRAME_ERRORS``.
+
+Vector output
+-------------
+
+Each accepted tone gives one packet of four beats, in the order in which the
+tones were accepted. Beat n carries the n-th nulling vector in detection
+order (strongest layer first). Bits 32r+31 to 32r+16 are the I part and bits
+32r+15 to 32r the Q part of entry r (receive antenna r), 16-bit two's
+complement.
+
+==============  ===============================================
+m_axis_tuser    contents
+==============  ===============================================
+9:0             tone index within the slot (0 at start of slot)
+11:10           layer of this vector
+15:12           exponent ex of this vector
+==============  ===============================================
+
+The vector in true units is the data times 2**(-16 - ex) per input LSB. All
+four beats carry the same tone index. m_axis_tlast is high on beat 3. Once
+m_axis_tvalid is high it stays high, with the beat unchanged, until the beat
+is accepted. m_axis_tready may be held low for any time; the ring then fills
+and the input stalls.
+
+Latency from beat 3 of a tone to beat 0 of its packet, with an idle engine
+and m_axis_tready high, is given in the specification with the deflation
+schedule.
+
+Register ring
+-------------
+
+The register ring links the blocks of the chip through ring_in and ring_out.
+Bytes move on rising edges of ring_clk. A frame is four bytes with
+ring_in_valid high on each, and it starts only with a valid byte after a cycle
+in which ring_in_valid was low.
+
+====  ===================================================================
+byte  contents
+====  ===================================================================
+0     command: bit 7 write (1) or read (0), bits 6:4 node, bits 3:0 register
+1     data bits 15:8
+2     data bits 7:0
+3     response: bit 0 done, bit 1 error; the frame's source sends 0
+====  ===================================================================
+
+The node forwards every frame whose start it has seen to ring_out, two
+ring_clk cycles later, byte for byte. A frame for another node passes
+unchanged. For a frame with node 0 (this block):
+
+* a write updates the register with bytes 1 and 2 when byte 2 arrives, and the
+  forwarded frame carries the written data and response 1 (done);
+* a read forwards the register's value in bytes 1 and 2 and response 1;
+* a write to a read-only or unused register, or a read of an unused one,
+  changes nothing and forwards the frame with response 3 (done, error); a read
+  of an unused register returns 0.
+
+A frame cut short by ring_in_valid going low is dropped, and so are bytes
+after the fourth until ring_in_valid goes low. After ring_rst_n rises, the
+node ignores ring_in_valid for three ring_clk cycles, so the source must leave
+at least three idle cycles before the first frame. A byte in those cycles,
+or a frame that began in them, is dropped.
+
+Registers
+~~~~~~~~~
+
+=====  ==============  ====  ======  ========================================
+reg    name            type  reset   function
+=====  ==============  ====  ======  ========================================
+0      CONTROL         rw    0x0000  bit 0: enable
+1      NOISE_VAR       rw    0x0000  s2 in Gram LSBs (0 is taken as 1)
+2      TONES_PER_SLOT  rw    0x0258  bits 9:0 tones per slot (600); 15:10 read 0
+3      STATUS          ro    0x0000  bit 0: enable as applied in the core;
+                                     bit 1: input synchronized to a slot
+4      TONE_COUNT      ro    0x0000  packets completed, modulo 2**16
+5      FRAME_ERRORS    ro    0x0000  tones dropped by framing, saturating
+6      PIVOT_FLOORS    ro    0x0000  pivots floored, saturating
+7      SLOT_ERRORS     ro    0x0000  slot check failures, saturating
+=====  ==============  ====  ======  ========================================
+
+Registers 8 to 15 are unused. Writes to TONES_PER_SLOT bits 15:10 are
+ignored. The status registers 3 to 7 are counted in the core domain and read
+through a mirror in the ring domain that is refreshed by each status
+handshake, so a read returns a value at most about twelve ring cycles old.
+A core reset clears the counters (the mirror follows at the next handshake); a
+ring reset clears the mirror until the next handshake.
+
+Where requests meet
+-------------------
+
+==========================================  ===================================
+case                                        outcome
+==========================================  ===================================
+ring write and ring read on one macro in    the write goes first, the read
+the same cycle                              waits one cycle
+Gram and deflation reads of the ring        granted in turn
+waiting together
+register write while a configuration        the write lands in the next
+handshake is in progress                    bundle, whole
+register read while the status mirror is    the old or the new mirror value,
+refreshed                                   whole, never a mix
+enable cleared in mid-tone                  the tone completes; the next tone
+                                            waits
+NOISE_VAR or TONES_PER_SLOT written         takes effect at the next
+in mid-slot                                 start-of-slot tone
+core_rst_n asserted during a transfer       the transfer is lost; tready and
+                                            tvalid go low at once (the reset is
+                                            asynchronous)
+first cycle after core_rst_n rises          no beat is accepted (tready low
+                                            until the configuration copy
+                                            arrives)
+ring_rst_n asserted in mid-frame            the partial frame is dropped
+first ring cycle after ring_rst_n rises     the byte is ignored
+==========================================  ===================================
+
+Scan
+----
+
+With scan_mode high, every flop's reset comes straight from its reset pin
+and every clock gate is on. With scan_en high, the flops shift from scan_in[n]
+to scan_out[n] on each rising edge of their chain's clock, and the SRAMs are
+disabled. Chains 0 to 7 are on core_clk and chain 8 on ring_clk. The chain
+lengths are given in the flow's reports. In the RTL the scan outputs are tied
+low, and the chains are inserted after synthesis.

@@ -1,0 +1,414 @@
+Catbird-NVE specification
+=========================
+
+Catbird-NVE is the nulling-vector engine of the uplink receiver in a
+private-LTE small-cell baseband. For every tone of one 20 MHz carrier it takes
+the 4x4 channel estimate H (four receive antennas, up to four layers), forms
+the regularized Gram matrix G = H^H H + s2 I, factors G^-1 = P^1/2 P^H/2 by
+inverse Cholesky, orders the layers strongest first by the square-root rule
+of "Managing dynamic reconfiguration on MIMO Decoder" (section 2, step B),
+and sends the four MMSE nulling vectors east to the detector. Operands move
+through a fixed crossbar. The FPGA reconfiguration scheme of that paper does
+not apply.
+
+The ports, the register ring and every transfer are specified in
+``interface.rst``. This document gives the arithmetic bit by bit, the units,
+the slot life cycle, clocks and resets, and the floorplan.
+
+Data flow
+---------
+
+A tone enters as four AXI4-Stream beats, one row of H per beat, and is written
+into the channel ring at its slot. The sequencer then runs three units over it
+in order:
+
+1. The Gram array reads H back from the ring, forms G with one complex
+   multiply-accumulate pipe, adds s2 on the diagonal and normalizes G to a
+   per-tone exponent.
+2. The factor unit computes the upper-triangular factor F = P^1/2 by inverse
+   Cholesky and writes it, with its exponent and the tone index, to the factor
+   store at the tone's slot.
+3. The deflation array reads the factor and H again, forms P = F F^H, and in
+   four steps selects the strongest remaining layer, emits its nulling vector
+   and deflates P. The output interface sends the four vectors as one packet.
+
+A tone's ring slot number is also its factor store address. Slots are used
+in order, as a circular buffer of 256, and a slot is freed when the last beat
+of its output packet is accepted.
+
+=================  ===================  ==========================================
+unit               module               function
+=================  ===================  ==========================================
+input interface    ``nve_axis_in``      port registers, beat count, framing check,
+                                        slot-start tracking, ring write
+channel ring       ``nve_channel_ring`` 8 x 256x48 SRAM, beat k in macros 2k and
+                                        2k+1, one 384-bit read of a whole tone
+Gram array         ``nve_gram``         G = H^H H + s2 I, normalization
+factor unit        ``nve_factor``,      inverse Cholesky, pivot floor
+                   ``nve_rsqrt``
+factor store       ``nve_factor_store`` 5 x 256x64 SRAM, one 320-bit word a tone
+deflation array    ``nve_deflate``,     working matrices, select and swap,
+                   ``nve_crossbar``,    downdate, nulling vectors
+                   ``nve_lane``,
+                   ``nve_rsqrt``
+output interface   ``nve_axis_out``     four beats, TUSER, skid buffer
+sequencer          ``nve_sequencer``    slot pointers, unit start, ring and store
+                                        read arbitration
+register ring      ``nve_ring_node``,   ring protocol, registers, configuration
+                   ``nve_config_sync``  and status crossings
+=================  ===================  ==========================================
+
+Number formats
+--------------
+
+All values are two's complement integers. A complex value is a pair (re, im)
+and complex operations act on both parts. The following helpers are used
+throughout, exactly as written here.
+
+``x >> s``
+   Arithmetic shift right, which rounds toward minus infinity.
+
+``rnd(x, s)``
+   ``(x + 2**(s-1)) >> s`` for s > 0, and x for s = 0 (round half up).
+
+``satN(x)``
+   x clamped to the N-bit signed range [-2**(N-1), 2**(N-1) - 1]. On a
+   complex value each part is clamped alone.
+
+``width(x)``
+   The signed width of x, ``(x if x >= 0 else -x - 1).bit_length() + 1``.
+
+``conj(x)``
+   (re, -im). Where -im is formed from a saturated value, -(-2**17) cannot
+   occur because every stored imaginary part comes from a rounding or a
+   product that is clamped first (see below).
+
+The arithmetic below is the definition. The Python model in ``model/``
+implements it literally, and the RTL must give the same bits.
+
+Input
+~~~~~
+
+Entry H[r][j] (receive antenna r, layer j) is 12-bit I over 12-bit Q. Beat r
+of a tone carries row r: bits 24j+23 to 24j+12 hold the I part of H[r][j] and
+bits 24j+11 to 24j hold the Q part.
+
+Gram array
+~~~~~~~~~~
+
+::
+
+    s2e = max(s2, 1)                                  # s2: 16-bit unsigned
+    for j <= l:
+        G[j][l] = sum over r of conj(H[r][j]) * H[r][l]   # exact, 27 bits
+    G[j][j] += s2e                                    # real diagonal
+    b = max(G[j][j] for j).bit_length()
+    eg = max(0, b - 16)                               # 0 to 11
+    A[j][l] = G[j][l] >> eg                           # each part
+
+After normalization the largest diagonal entry of A lies in [2**15, 2**16)
+whenever eg > 0, and every part of A fits in 18 bits because
+|G[j][l]| <= max(G[j][j], G[l][l]). s2 is in units of the Gram LSB (the
+square of an input LSB). A value of 0 is raised to 1 so that G is always
+positive definite.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``nve_rsqrt`` takes an unsigned integer p, 1 <= p < 2**32, and returns a
+17-bit mantissa y and a shift h such that 1/sqrt(p) is approximately
+y * 2**(h - 31). It uses a 96-entry seed table and one Newton step::
+
+    z = 32 - p.bit_length()
+    if z is odd: z = z - 1
+    m = p << z                     # 2**30 <= m < 2**32
+    i = m >> 25                    # 32 to 127
+    y = SEED[i]
+    s = (y * y) >> 15
+    q = ((m >> 16) * s) >> 16
+    d = 3 * 2**15 - q
+    y = (y * d) >> 16
+    h = z // 2
+
+SEED[i] is the largest integer n with (2n - 1)**2 * (2i + 1) <= 2**40, which
+is 2**19 / sqrt(2i + 1) rounded to the nearest integer (the reciprocal square
+root at the centre of the interval, in units of 2**-15). The table is
+generated by ``model/rsqrt_seed.py``. The relative error after the Newton
+step is below 2**-13 over the whole input range.
+
+Factor unit
+~~~~~~~~~~~
+
+The factor unit computes the Cholesky factor U of A (upper triangular,
+U^H U = A) and its inverse F = U^-1, so that A^-1 = F F^H. U is held with 8
+fraction bits, pivots with 16, and F in a per-tone scale 2**ef. Pivots below
+a quarter of an A LSB are floored and counted. ::
+
+    PIVOT_FLOOR = 2**14
+    floors = 0
+    for j in 0..3:
+        p = A[j][j] << 16
+        for i < j: p -= U[i][j].re**2 + U[i][j].im**2
+        if p < PIVOT_FLOOR: p = PIVOT_FLOOR; floors += 1
+        y[j], h[j] = rsqrt(p)
+        for l in j+1..3:
+            n = A[j][l] << 16
+            for i < j: n -= conj(U[i][j]) * U[i][l]
+            n = sat24(rnd(n, 12))
+            U[j][l] = sat18(rnd(n * y[j], 19 - h[j]))
+
+    hs = max(h)
+    ef = 21 - hs
+    for j in 0..3:
+        F[j][j] = rnd(y[j], hs + 2 - h[j])
+    for l in 1..3:
+        for j in 0..l-1:
+            t = F[j][j] * U[j][l] + sum over j < m < l of F[j][m] * U[m][l]
+            t = sat24(rnd(t, 8))
+            F[j][l] = sat18(rnd(-t * y[l], 23 - h[l]))
+
+All sums are exact. ``n * y`` and ``-t * y`` multiply a complex value by a
+real one. The scale is chosen so that the largest diagonal entry of F lies
+near 2**14, which leaves three bits of headroom for off-diagonal entries
+before they saturate. With F in that scale, G^-1 = F F^H * 2**-(2 ef + eg),
+and the factor store keeps E = 2 ef + eg (26 to 53).
+
+The factor store word (320 bits, bit 0 in macro 0 bit 0, macro i holding bits
+64i+63 to 64i):
+
+============  ===============================================
+bits          contents
+============  ===============================================
+17:0          F[0][0]
+35:18         F[1][1]
+53:36         F[2][2]
+71:54         F[3][3]
+72+36n+17:    re of off-diagonal n, in the order (0,1), (0,2),
+72+36n        (0,3), (1,2), (1,3), (2,3)
+72+36n+35:    im of off-diagonal n
+72+36n+18
+293:288       E
+303:294       tone index
+311:304       pivot floors of this tone in the factor unit
+319:312       zero
+============  ===============================================
+
+Deflation array
+~~~~~~~~~~~~~~~
+
+When a tone is loaded, the working matrix P = F F^H is formed and normalized
+so that its largest diagonal entry fits 18 bits. The diagonal entries are the
+squared row norms of F. ::
+
+    for j <= l:
+        PQ[j][l] = sum over m >= l of F[j][m] * conj(F[l][m])    # exact
+    b = max(PQ[j][j]).bit_length()
+    sp = max(0, b - 17)
+    P[j][l] = PQ[j][l] >> sp                                     # each part
+
+P is Hermitian and only its upper triangle is defined here. Below, P[j][l]
+for j > l means conj(P[l][j]).
+
+The four steps order the layers and emit one nulling vector each. The
+remaining set S starts as {0, 1, 2, 3}. ::
+
+    for step in 0..3:
+        k = the j in S with the smallest P[j][j] (the lowest j on a tie)
+
+        # nulling vector of layer k
+        for r in 0..3:
+            w[r] = sum over j in S of P[k][j] * conj(H[r][j])    # exact
+        nb = max(width(c) for the 8 parts c of w)
+        ex = min(15, max(0, E - sp - nb))
+        R = E - sp - 16 - ex
+        out[r] = sat16(w[r] >> R) if R >= 0 else sat16(w[r] << -R)
+        emit vector (out, layer k, exponent ex)
+
+        # deflation
+        remove k from S
+        if S is not empty:
+            pk = P[k][k]
+            if pk < 1: pk = 1; floors += 1
+            y, h = rsqrt(pk << 14)
+            for j in S: v[j] = sat18(rnd(P[j][k] * y, 16 - h))
+            for j <= l in S:
+                P[j][l] = sat18(P[j][l] - rnd(v[j] * conj(v[l]), 16))
+
+The nulling vector of layer k is row k of P H_S^H, where H_S holds the columns
+of H in S. In true units it is out * 2**(-16 - ex) per input LSB, which the
+detector applies. The MMSE nulling vector has a norm of at most
+1/(2 sqrt(s2)) per input LSB, so for s2 >= 1 every entry is below 0.5 and
+ex = 0 never saturates. A vector of zeros carries ex = 15. The deflation is
+the rank-one downdate P <- P - p_k p_k^H / P[k][k], in which v is
+p_k / sqrt(P[k][k]), and it leaves the inverse Gram matrix of the channel
+with layer k removed. Its diagonal is the next step's set of norms.
+
+Floors are counted per tone (factor unit and deflation together) and added to
+the status counter ``PIVOT_FLOORS``.
+
+Worked example
+~~~~~~~~~~~~~~
+
+H = 1000 I and s2 = 400 give G = 1000400 I, b = 20, eg = 4 and A = 62525 I.
+The factor unit gets p = 62525 * 2**16 (z = 0, h = 0) and
+y = 33548, so ef = 21, F[j][j] = 8387 and E = 46. The load gives
+PQ[j][j] = 70341769, sp = 10 and P[j][j] = 68693. Step 0 selects layer 0
+(a tie, lowest index), w[0] = 68693000, nb = 28, ex = 8, R = 12 and
+out[0] = 16770, so the vector entry is 16770 * 2**-24 = 0.0009996 against the
+exact 1000/1000400 = 0.0009996. The model's test prints this case.
+
+Sequencing and throughput
+-------------------------
+
+Throughput target: one tone every 96 core cycles at LANES = 2 (1.46 M tones a
+second at 140 MHz, against the carrier's 1.2 M). Every unit other than the
+deflation array sustains one tone in 72 cycles, so that LANES = 3 reaches
+about 72.
+
+=====================  ====================================================
+resource               use per tone
+=====================  ====================================================
+ring write             4 cycles (one per beat, into two macros)
+ring read              2 cycles (Gram, deflation load), all 8 macros
+factor store           1 write, 1 read
+Gram pipe              40 products (24 complex, 16 squared magnitudes)
+factor unit            4 reciprocal square roots and 26 complex products
+deflation lanes        see "Deflation loop"
+=====================  ====================================================
+
+Ring writes take priority over reads, so the input is stalled only by a full
+ring, enable low or reset. A read that meets a write on any macro waits for
+the next cycle without a write. Reads from the Gram array and from the
+deflation array are granted in turn when both wait.
+
+Deflation loop
+~~~~~~~~~~~~~~
+
+The cycle-by-cycle schedule of the deflation array, and the derivation of the
+step latency and the tone interval at LANES = 1, 2 and 3, are given in the
+section "Deflation schedule" below. The bounds that the RTL must meet are: a
+step, from valid norms to the next valid norms, takes at most 18 cycles; two
+tones are in the loop at once, on alternate cycles; and the interval at
+LANES = 2 is at most 96 cycles.
+
+Deflation schedule
+~~~~~~~~~~~~~~~~~~
+
+(Written with the deflation array's RTL.)
+
+Slot life cycle
+---------------
+
+A slot passes through these states in order, each kept as a pointer into the
+256 slots by the sequencer:
+
+1. free: the input may write the next tone here;
+2. written: all four beats are in the ring (after beat 3 is accepted with
+   TLAST);
+3. factored: the factor word is in the store;
+4. deflating: the deflation array has loaded the tone;
+5. freed: the last output beat of its packet has been accepted.
+
+The ring is full when 256 slots are between free and freed. A tone that is
+dropped by the framing check releases its slot at once (the write pointer does
+not advance), so the beats already written are overwritten by the next tone.
+
+Configuration and status
+------------------------
+
+The register ring runs on ``ring_clk``. Its registers (``interface.rst``) are
+copied to the core domain as one bundle under a four-phase handshake that
+repeats continuously, so each register value crosses whole. A copy reaches the
+core within about twelve ring cycles of a write. Status counters cross back
+the same way.
+
+The copy in the core is applied at tone and slot boundaries:
+
+* enable is sampled when a tone's first beat would be accepted. With enable
+  low, s_axis_tready stays low at a tone boundary, and a tone already started
+  is always completed;
+* s2 and tones per slot are taken from the copy when the first beat of a
+  start-of-slot tone is accepted, so every tone of a slot uses the same
+  values.
+
+Tone index and slot check
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start-of-slot tone (s_axis_tuser[0] high on its first beat) gets tone index
+0, and every following tone the previous index plus one, modulo 1024. The slot
+check expects the next start of slot after exactly ``TONES_PER_SLOT`` tones.
+A start-of-slot tone that arrives earlier or later, or a tone without the flag
+where one was expected, increments ``SLOT_ERRORS``. The tone is processed
+either way, with the index rule above. The first start-of-slot tone after a
+reset or a resynchronization is never an error.
+
+Framing
+~~~~~~~
+
+s_axis_tlast must be high on beat 3 and low on beats 0 to 2. A tone whose
+TLAST comes early, or is missing on beat 3, is dropped: its slot is released,
+``FRAME_ERRORS`` is incremented, and the input resynchronizes. While
+resynchronizing, the input accepts and discards beats (s_axis_tready high)
+until a beat with s_axis_tuser[0] high, which is taken as beat 0 of a
+start-of-slot tone. The input also starts in this state after a core reset.
+
+Clocks, resets and modes
+------------------------
+
+===========  =========  ====================================================
+clock        period     clocks
+===========  =========  ====================================================
+core_clk     7.142 ns   every unit but the register ring node
+ring_clk     40 ns      ``nve_ring_node`` and the ring side of the crossings
+===========  =========  ====================================================
+
+ring_clk is asynchronous to core_clk. Each reset is active low, asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain.
+
+Core reset alone
+   Every tone in flight is flushed, the slot pointers and counters are
+   cleared, an output packet in progress is truncated, and s_axis_tready and
+   m_axis_tvalid are held low. After the reset ends, the input waits for the
+   first configuration copy, then resynchronizes (discards beats up to the
+   first beat of a start-of-slot tone), so tone indices stay right. The
+   detector shares core_rst_n, so a truncated packet is discarded there.
+
+Ring reset alone
+   The ring registers return to their reset values (enable 0). The ring reset
+   is also synchronized into the core domain, where it clears the core's
+   enable copy at once and blocks capture of the bundle until the reset has
+   ended and a full handshake has completed after it. A tone already on the
+   input is completed, tones already accepted keep their slot's values and
+   leave, and no new tone is accepted until enable is written again.
+
+Scan shift
+   core_clk runs at 40 ns on the same pin. ``scan_mode`` bypasses the reset
+   synchronizers (the raw reset pins drive the flops) and forces the clock
+   gates on; ``scan_en`` selects the scan path of every flop and disables the
+   SRAMs (A_MEN low). Full scan uses sg13g2_sdfrbpq flops in nine chains,
+   eight on core_clk and one on ring_clk.
+
+Clock gates (sg13g2_slgcp_1 behind ``nve_clock_gate``) sit on the Gram array,
+the factor unit, each deflation lane and the working-matrix loads. A gate's
+enable is high in any cycle in which a register behind it may change.
+
+Memories
+--------
+
+Both wrappers (``nve_sram_256x48``, ``nve_sram_256x64``) tie A_DLY to 1, the
+BIST inputs inactive and the bit mask to all ones, and drive A_MEN low while
+``scan_en`` is high. At the slow corner the macro's clock to A_DOUT is about
+5.3 ns of the 7.142 ns period, so read data is captured by a register placed
+at the macro's pin edge with no logic between, and used one cycle later. A
+read therefore returns data two cycles after the address is presented.
+
+Floorplan
+---------
+
+Written with the flow.
+
+Sizes
+-----
+
+Written with the first synthesis.
