@@ -1,0 +1,81 @@
+# Catbird-NVE build of revision A: synthesis, floorplan and placement
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place FORCE
+
+DESIGN_JSON = design.json
+LANES = 2
+THREADS = 8
+BUILD_DIR = build/nve
+REPORTS_DIR = $(BUILD_DIR)/reports
+LOG_DIR = $(BUILD_DIR)/logs
+STAMP_DIR = $(BUILD_DIR)/stamps
+
+all: place
+
+# Design description
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DESIGN_JSON) 2>/dev/null)
+DESIGN_TOP = $(call design_field,["top"].split())
+RTL_FILES = $(call design_field,["files"])
+RTL_INCLUDES = $(call design_field,.get("inc") or [])
+RTL_INCLUDED = $(wildcard $(addsuffix /*,$(RTL_INCLUDES)))
+
+SETTINGS = flow/settings/common.tcl
+SDC_FILES = $(wildcard flow/sdc/*.sdc) /opt/signoff/sdc.tcl
+TIMING_SCRIPTS = flow/timing_setup.tcl flow/checks.tcl $(SETTINGS) $(SDC_FILES)
+
+# A stage runs again when the hash of its inputs changes, not their dates:
+# the stamp is rewritten only when the hash differs.
+define stamp
+	@mkdir -p $(@D) $(REPORTS_DIR) $(LOG_DIR)
+	@test -n "$(DESIGN_TOP)" || { echo "$(DESIGN_JSON) names no top module"; exit 1; }
+	@{ sha256sum $(2); echo '$(1)'; echo '$(TOOL_VERSIONS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+STAGE_ENV = DESIGN_TOP=$(DESIGN_TOP) RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORTS_DIR) THREADS=$(THREADS)
+
+# Synthesis
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDED) tools/synth.tcl $(SETTINGS) $(SDC_FILES)
+SYNTH_ENV = $(STAGE_ENV) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" RTL_PARAMETERS="LANES=$(LANES)"
+
+$(STAMP_DIR)/synth.sha: FORCE
+	$(call stamp,$(SYNTH_ENV) $(SYNTHESIZE),$(SYNTH_INPUTS))
+
+$(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sha
+	$(SYNTH_ENV) $(SYNTHESIZE) 2>&1 | tee $(LOG_DIR)/synth.log
+
+synth: $(BUILD_DIR)/synth.v
+
+# Floorplan, scan flops and power grid
+FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+    flow/settings/floorplan.tcl $(TIMING_SCRIPTS)
+
+$(STAMP_DIR)/floorplan.sha: $(BUILD_DIR)/synth.v FORCE
+	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/floorplan.tcl,$(FLOORPLAN_INPUTS))
+
+$(BUILD_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	$(STAGE_ENV) SYNTH_NETLIST=$(BUILD_DIR)/synth.v $(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+
+# Placement and scan chains
+PLACE_INPUTS = $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/place_report.tcl \
+    flow/settings/place.tcl $(TIMING_SCRIPTS)
+
+$(STAMP_DIR)/place.sha: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/place.tcl,$(PLACE_INPUTS))
+
+$(BUILD_DIR)/place.odb: $(STAMP_DIR)/place.sha
+	$(STAGE_ENV) $(LAYOUT) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log
+
+# Layout picture, drawn by OpenROAD from the DEF
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE=$@ \
+	    openroad -no_init -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/place_picture.log
+
+place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png

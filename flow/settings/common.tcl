@@ -1,0 +1,43 @@
+# Settings of every stage
+
+# Kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set ring_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set store_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_masters [list $ring_master $store_master]
+set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
+
+# Corners, slow first
+set corners {slow fast}
+set corner_libs [dict create \
+    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]] \
+    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]]
+
+# Wire values of the kit's flow platform
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set wire_rc_script $platform/setRC.tcl
+
+# Modes, main mode first
+set modes {func shift}
+set mode_sdc [dict create func flow/sdc/func.sdc shift flow/sdc/shift.sdc]
+
+# Cells
+# Flops with QN and the scan flops stay out of the netlist, so that every flop
+# is a dfrbpq with an sdfrbpq twin for the scan swap.
+set flop_scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set dont_use_cells {
+    sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set clock_gate_master sg13g2_slgcp_1
+
+# Layers
+set signal_layers Metal2-Metal5
+set pin_layer_west_east Metal3
+set pin_layer_north_south Metal4

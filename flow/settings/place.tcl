@@ -1,0 +1,4 @@
+# Placement settings
+
+set place_density 0.55
+set port_buffer sg13g2_buf_4
