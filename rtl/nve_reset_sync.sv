@@ -1,0 +1,23 @@
+// Reset synchronizer: asserted at once, released after two clock edges
+module nve_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Test mode hands the reset pin straight to the flops, so that the reset
+  // stays controllable from the pin while the chains shift.
+  assign rst_n_out = scan_mode ? rst_n_in : stage[1];
+
+endmodule

@@ -1,0 +1,30 @@
+# Unit benches of the infrastructure: wrappers, input, output, sequencer with
+# the ring and the store, and the top (make -f tests/unit/infra.mk)
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+UNIT := $(ROOT)/tests/unit
+RTL := $(ROOT)/rtl
+BUILD := $(ROOT)/build/unit/infra
+VERILATOR ?= verilator
+VFLAGS := --binary --timing -j 4 -Wno-fatal --assert
+
+# The kit's SRAM models, in their functional form
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_FLAGS := -DFUNCTIONAL -Wno-SPECIFYIGN
+RING_MACRO := $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+STORE_MACRO := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+SRAM_CORE := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CLOCK_GATE := $(ROOT)/tb/models/sg13g2_slgcp_1.sv
+
+.PHONY: all wrappers
+all: wrappers
+
+# Wrappers
+WRAPPER_SOURCES := $(UNIT)/tb_nve_wrappers.sv $(RTL)/nve_sram_256x48.sv $(RTL)/nve_clock_gate.sv \
+	$(RTL)/nve_sync.sv $(RTL)/nve_reset_sync.sv $(CLOCK_GATE) $(RING_MACRO) $(SRAM_CORE)
+
+$(BUILD)/wrappers/Vtb_nve_wrappers: $(WRAPPER_SOURCES)
+	$(VERILATOR) $(VFLAGS) $(SRAM_FLAGS) --top-module tb_nve_wrappers -Mdir $(BUILD)/wrappers $^
+
+wrappers: $(BUILD)/wrappers/Vtb_nve_wrappers
+	$<
