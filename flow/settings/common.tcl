@@ -1,25 +1,22 @@
 # Settings of every stage
 
-# Kit views
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Views of the kit as the open flow's platform carries them, which sign-off reads too
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set ring_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set store_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_masters [list $ring_master $store_master]
-set macro_lefs [lmap master $macro_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
+set macro_lefs [lmap master $macro_masters { string cat $platform/lef/$master.lef }]
+set wire_rc_script $platform/setRC.tcl
 
 # Corners, slow first
 set corners {slow fast}
 set corner_libs [dict create \
-    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-              {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]] \
-    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-              {*}[lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]]
-
-# Wire values of the kit's flow platform
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set wire_rc_script $platform/setRC.tcl
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              {*}[lmap master $macro_masters { string cat $platform/lib/${master}_slow_1p08V_125C.lib }]] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              {*}[lmap master $macro_masters { string cat $platform/lib/${master}_fast_1p32V_m55C.lib }]]]
 
 # Modes, main mode first
 set modes {func shift}
