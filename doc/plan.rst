@@ -257,6 +257,52 @@ PQ[j][j] = 70341769, sp = 10 and P[j][j] = 68693. Step 0 selects layer 0
 out[0] = 16770, so the vector entry is 16770 * 2**-24 = 0.0009996 against the
 exact 1000/1000400 = 0.0009996. The model's test prints this case.
 
+Fixed-point loss
+~~~~~~~~~~~~~~~~
+
+We measure the loss of this arithmetic against a floating-point MMSE-SIC
+solution with the same s2 (0 taken as 1). Each vector is compared with the
+floating-point vector of the same layer and remaining set, in the engine's
+order, so that a swapped near-tie is not counted as loss. The vector error is
+\|out * 2**(-16 - ex) - w\| / \|w\|. The SINR loss compares the
+post-detection SINR of the floating-point vector with that of the engine's
+vector, with the layers already detected cancelled. ``model/test_model.py``
+prints these figures.
+
+=========================  ==========  ==========  ==========  ==========
+figure                     full range  typical     3 layers    2 layers
+=========================  ==========  ==========  ==========  ==========
+channels                   2,000       1,000       500         500
+vector error, median       -71.6 dB    -70.5 dB    -50.3 dB    -52.9 dB
+vector error, 99th pct.    -40.5 dB    -44.7 dB    -23.3 dB    -24.6 dB
+SINR loss, 99th pct.       0.27 dB     0.06 dB     9.2 dB      6.6 dB
+SINR loss, worst           20.3 dB     1.6 dB      18.4 dB     16.5 dB
+order agreement            100 %       100 %       99.4 %      100 %
+=========================  ==========  ==========  ==========  ==========
+
+Full range means an rms entry of 20 to 2047 LSB and an SNR per entry
+(\|H[r][j]\|**2 / s2) of 0 to 40 dB, with column powers spread over 30 dB on
+a quarter of the channels. Typical means 300 to 1500 LSB at 10 to 30 dB. The
+three- and two-layer channels are typical ones with the unused columns zero.
+
+With four layers the loss is small. Its tail comes from ill-conditioned
+channels at high SNR. P is normalized only once, at load, so every downdate
+leaves the remaining entries with fewer significant bits, and the 8 fraction
+bits of U limit the precision of the smallest pivots.
+
+With fewer layers the loss is much larger. The pivot of an unused layer is
+about s2 / 2**eg, far below the others, so that layer sets hs and with it the
+scale of F. The diagonal entries of F for the used layers then lie near
+2**(14 - hs + h) instead of 2**14, which on typical two-layer channels leaves
+them 8 to 11 bits.
+
+Two cases give vectors that are wrong rather than imprecise, and both occur in
+``tests/cases``. When s2 is lost in the normalization (s2 < 2**eg) of a nearly
+singular channel, pivots are floored, F saturates and the outputs clamp at
+ex = 0. When the downdates drive the last remaining diagonal entry of P to
+zero, that layer's vector is zero with ex = 15 although the layer is present,
+and no floor is counted.
+
 Sequencing and throughput
 -------------------------
 
