@@ -36,27 +36,28 @@ A tone's ring slot number is also its factor store address. Slots are used
 in order, as a circular buffer of 256, and a slot is freed when the last beat
 of its output packet is accepted.
 
-=================  ===================  ==========================================
-unit               module               function
-=================  ===================  ==========================================
-input interface    ``nve_axis_in``      port registers, beat count, framing check,
-                                        slot-start tracking, ring write
-channel ring       ``nve_channel_ring`` 8 x 256x48 SRAM, beat k in macros 2k and
-                                        2k+1, one 384-bit read of a whole tone
-Gram array         ``nve_gram``         G = H^H H + s2 I, normalization
-factor unit        ``nve_factor``,      inverse Cholesky, pivot floor
+=================  ======================  =========================================
+unit               module                  function
+=================  ======================  =========================================
+input interface    ``nve_axis_in``         port registers, beat count, framing
+                                           check, slot-start tracking, ring write
+channel ring       ``nve_channel_ring``    8 x 256x48 SRAM, beat k in macros 2k
+                                           and 2k+1, one 384-bit read of a tone
+Gram array         ``nve_gram``            G = H^H H + s2 I, normalization
+factor unit        ``nve_factor``,         inverse Cholesky, pivot floor
                    ``nve_rsqrt``
-factor store       ``nve_factor_store`` 5 x 256x64 SRAM, one 320-bit word a tone
-deflation array    ``nve_deflate``,     working matrices, select and swap,
-                   ``nve_crossbar``,    downdate, nulling vectors
+factor store       ``nve_factor_store``    5 x 256x64 SRAM, one 320-bit word a
+                                           tone
+deflation array    ``nve_deflate``,        working matrices, select and swap,
+                   ``nve_crossbar``,       downdate, nulling vectors
                    ``nve_lane``,
                    ``nve_rsqrt``
-output interface   ``nve_axis_out``     four beats, TUSER, skid buffer
-sequencer          ``nve_sequencer``    slot pointers, unit start, ring and store
-                                        read arbitration
-register ring      ``nve_ring_node``,   ring protocol, registers, configuration
-                   ``nve_config_sync``  and status crossings
-=================  ===================  ==========================================
+output interface   ``nve_axis_out``        four beats, TUSER, skid buffer
+sequencer          ``nve_sequencer``       slot pointers, unit start, ring and
+                                           store read arbitration
+register ring      ``nve_ring_node``,      ring protocol, registers,
+                   ``nve_config_sync``     configuration and status crossings
+=================  ======================  =========================================
 
 Number formats
 --------------
@@ -79,9 +80,9 @@ throughout, exactly as written here.
    The signed width of x, ``(x if x >= 0 else -x - 1).bit_length() + 1``.
 
 ``conj(x)``
-   (re, -im). Where -im is formed from a saturated value, -(-2**17) cannot
-   occur because every stored imaginary part comes from a rounding or a
-   product that is clamped first (see below).
+   (re, -im), exact. The negated part is one bit wider than the stored one,
+   so -(-2**17) is 2**17 and an input part of -2048 becomes 2048. Nothing
+   negates within the stored width.
 
 The arithmetic below is the definition. The Python model in ``model/``
 implements it literally, and the RTL must give the same bits.
@@ -107,8 +108,8 @@ Gram array
     A[j][l] = G[j][l] >> eg                           # each part
 
 After normalization the largest diagonal entry of A lies in [2**15, 2**16)
-whenever eg > 0, and every part of A fits in 18 bits because
-|G[j][l]| <= max(G[j][j], G[l][l]). s2 is in units of the Gram LSB (the
+whenever eg > 0, and every part of A fits in 18 bits because no part of
+G[j][l] exceeds max(G[j][j], G[l][l]). s2 is in units of the Gram LSB (the
 square of an input LSB). A value of 0 is raised to 1 so that G is always
 positive definite.
 
@@ -237,8 +238,9 @@ remaining set S starts as {0, 1, 2, 3}. ::
 The nulling vector of layer k is row k of P H_S^H, where H_S holds the columns
 of H in S. In true units it is out * 2**(-16 - ex) per input LSB, which the
 detector applies. The MMSE nulling vector has a norm of at most
-1/(2 sqrt(s2)) per input LSB, so for s2 >= 1 every entry is below 0.5 and
-ex = 0 never saturates. A vector of zeros carries ex = 15. The deflation is
+1/(2 sqrt(s2)) per input LSB, so for s2 >= 1 every exact entry is below 0.5.
+The fixed-point vector can still clamp at ex = 0 (see "Fixed-point loss"). A
+vector of zeros carries ex = 15. The deflation is
 the rank-one downdate P <- P - p_k p_k^H / P[k][k], in which v is
 p_k / sqrt(P[k][k]), and it leaves the inverse Gram matrix of the channel
 with layer k removed. Its diagonal is the next step's set of norms.
