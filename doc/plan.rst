@@ -344,6 +344,62 @@ Deflation schedule
 
 (Written with the deflation array's RTL.)
 
+Gram and factor schedule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both units count cycles from the transfer that hands them a tone, so cycle 0
+is the first cycle after it.
+
+The Gram array selects the two H entries of one product in each of cycles 0
+to 39, four products for each entry of G, the diagonal entries first. An
+entry's sum is in the accumulator two cycles after its last product was
+selected, so the last entry is stored in cycle 41 and out_valid rises in
+cycle 42. The channel registers are free after cycle 39, and in_ready is high
+again from cycle 40. With the ring read granted at once, the next tone
+arrives at the end of cycle 42, which gives one tone every 43 cycles. Because
+the stored matrix is the output, a tone starts only once the previous result
+has been taken.
+
+The factor unit runs a fixed schedule of 32 operations on its
+multiply-accumulate pipe: 26 complex products, counting the scalings by y,
+and the 6 squared magnitudes of the pivots. The operands of an operation are
+selected in cycle c, multiplied in c+1 and accumulated in c+2. The rounded
+result is forwarded to the operand registers in c+3 and is in the register
+file from c+4. A pivot enters nve_rsqrt in c+4, and its y returns in c+9. Row
+0 needs no accumulation, since sat24(rnd(A[0][l] << 16, 12)) is exactly
+A[0][l] << 4.
+
+=========  ===========================================  ================
+cycle      operation                                    result
+=========  ===========================================  ================
+-1         p0 = A[0][0] << 16, taken at the transfer    y0 in cycle 5
+5 to 7     U[0][1], U[0][2], U[0][3]
+8          p1, one squared magnitude                    y1 in cycle 17
+14, 15     n[1][2], n[1][3]
+17, 18     U[1][2], U[1][3]
+19, 20     p2, two squared magnitudes                   y2 in cycle 29
+25, 26     n[2][3], two products
+29         U[2][3]
+30 to 32   p3, three squared magnitudes                 y3 in cycle 41
+41         hs, the diagonal of F and E                  cycle 42
+42 to 44   t[2][3], t[0][1], t[1][2]
+45 to 47   F[2][3], F[0][1], F[1][2]
+48 to 51   t[0][2], t[1][3], two products each
+52, 54     F[0][2], F[1][3]
+55 to 57   t[0][3], three products
+60         F[0][3]                                      cycle 64
+64         store write
+=========  ===========================================  ================
+
+The first half is paced by the chain from one pivot to the next (scaling of U,
+squared magnitude, pivot register, nve_rsqrt), which takes 12 cycles. The
+inverse then takes 22 cycles along F[0][1], t[0][2], F[0][2], t[0][3] and
+F[0][3]. The pipe is busy in 32 of the 65 cycles. The factor unit is ready
+again in cycle 64, the cycle of its store write, so it takes a tone every 65
+cycles. Together the two units run at that interval, below the 72 cycles that
+LANES = 3 needs, and the Gram array's result waits in its registers for the
+rest of each interval.
+
 Slot life cycle
 ---------------
 
