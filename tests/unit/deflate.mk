@@ -6,10 +6,12 @@ BUILD := $(ROOT)/build/unit/deflate
 MODEL ?= $(ROOT)/model
 PYTHON ?= python3
 VERILATOR ?= verilator
-VFLAGS := --binary --timing -j 4 -Wno-fatal --assert
+VFLAGS := --binary --timing -j 4 -Wno-fatal --assert --x-assign unique --x-initial unique
+RUNFLAGS := +verilator+rand+reset+2
+GATE_RTL := $(ROOT)/rtl/nve_clock_gate.sv $(ROOT)/tb/models/sg13g2_slgcp_1.sv
 
-.PHONY: all rsqrt
-all: rsqrt
+.PHONY: all rsqrt deflate
+all: rsqrt deflate
 
 # Seed table, generated from the model
 SEED_RTL := $(BUILD)/nve_rsqrt_seed.sv
@@ -18,7 +20,7 @@ $(SEED_RTL): $(MODEL)/rsqrt_seed.py
 	$(PYTHON) $< --sv --output $@
 
 # Reciprocal square root
-$(BUILD)/rsqrt.vec: $(UNIT)/rsqrt_vectors.py
+$(BUILD)/rsqrt.vec: $(UNIT)/rsqrt_vectors.py $(MODEL)/nve_model.py
 	mkdir -p $(BUILD)
 	$(PYTHON) $< $@ --model $(MODEL)
 
@@ -26,4 +28,21 @@ $(BUILD)/rsqrt/Vtb_nve_rsqrt: $(UNIT)/tb_nve_rsqrt.sv $(ROOT)/rtl/nve_rsqrt.sv $
 	$(VERILATOR) $(VFLAGS) --top-module tb_nve_rsqrt -Mdir $(BUILD)/rsqrt $^
 
 rsqrt: $(BUILD)/rsqrt/Vtb_nve_rsqrt $(BUILD)/rsqrt.vec
-	$< +vectors=$(BUILD)/rsqrt.vec
+	$< $(RUNFLAGS) +vectors=$(BUILD)/rsqrt.vec
+
+# Deflation array at each lane count: full rate, then backpressure and gaps
+DEFLATE_RTL := $(ROOT)/rtl/nve_deflate.sv $(ROOT)/rtl/nve_crossbar.sv $(ROOT)/rtl/nve_lane.sv \
+    $(ROOT)/rtl/nve_rsqrt.sv $(SEED_RTL) $(GATE_RTL)
+
+$(BUILD)/deflate.vec: $(UNIT)/deflate_vectors.py $(MODEL)/nve_model.py $(ROOT)/tests/cases/corners.vec
+	mkdir -p $(BUILD)
+	$(PYTHON) $< $@ --model $(MODEL)
+
+$(BUILD)/lanes%/Vtb_nve_deflate: $(UNIT)/tb_nve_deflate.sv $(DEFLATE_RTL)
+	$(VERILATOR) $(VFLAGS) -GLANES=$* --top-module tb_nve_deflate -Mdir $(BUILD)/lanes$* $^
+
+deflate%: $(BUILD)/lanes%/Vtb_nve_deflate $(BUILD)/deflate.vec
+	$< $(RUNFLAGS) +vectors=$(BUILD)/deflate.vec
+	$< $(RUNFLAGS) +vectors=$(BUILD)/deflate.vec +ready=60 +gaps=30 +delay=5 +verilator+seed+3
+
+deflate: deflate1 deflate2 deflate3
