@@ -342,7 +342,130 @@ LANES = 2 is at most 96 cycles.
 Deflation schedule
 ~~~~~~~~~~~~~~~~~~
 
-(Written with the deflation array's RTL.)
+The deflation array has two contexts, each holding one tone: a working
+matrix, the tone's H, its exponents and its nulling sums. A context takes its
+tone through frames of 18 cycles, two for the load and one for each of the
+four steps. Context 1 runs 9 cycles behind context 0, and a context issues
+lane work only in cycles 6 to 14 of its own frame. The two contexts therefore
+never meet on a lane, on ``nve_rsqrt`` or on the pipelines behind them, and
+nothing needs arbitration. Cycle numbers below count from the start of the
+context's own frame.
+
+A lane takes its operands in cycle c and has its four products registered for
+use in cycle c + 2. The stage that uses them (a sum, a rounding or a
+downdate) writes its result at the end of cycle c + 2.
+
+Load
+^^^^
+
+The factor word is written into the working matrix as it arrives, and P
+replaces F entry by entry. Lane 0 does all the load work:
+
+========  ========  ===========================================  =========================
+frame     cycle     lane 0                                       written
+========  ========  ===========================================  =========================
+load 0    6 to 9    16 squares of F, four a cycle                row norms, cycle 11
+load 0    10 to 14  products of P[0][1] (3) and P[0][2] (2)      cycles 15 and 17
+load 0    12, 13                                                 sp, then the shifted norms
+load 1    6 to 10   products of P[1][2] (2), P[0][3], P[1][3],   cycles 10 to 13
+                    P[2][3]
+load 1    11                                                     diagonal of P
+========  ========  ===========================================  =========================
+
+An entry of P is written one cycle after its last product, shifted by sp. The
+order of the products is such that no entry of F is overwritten before its
+last use. The diagonal waits in a register until F[3][3] has been read.
+
+Steps
+^^^^^
+
+In step t the four norms are compared in cycle 0 and the downdate of the
+n = 3 - t remaining layers follows on lane 0. After the select the remaining
+layers sit at positions 0 to n - 1 in layer order and layer k at position 3.
+
+=========  ===================================================  ============
+cycle      work                                                 steps
+=========  ===================================================  ============
+0          six comparators, one-hot k, crossbar moves row and   0 to 3
+           column k to position 3, pk floored and latched
+1          pk << 14 to ``nve_rsqrt``, floor_event               0 to 2
+6          y and h latched                                      0 to 2
+7          scale P[0][3] and P[1][3] by y                       0, 1 (2: row 0)
+8          scale P[2][3]                                        0
+9, 10      v[0], v[1], then v[2] written                        0 to 2
+10         \|v[0]\|^2 and \|v[1]\|^2                            0, 1 (2: row 0)
+11         \|v[2]\|^2 (step 0), v[0] v[1]* (step 1)             0, 1
+12 to 14   v[0] v[1]*, v[0] v[2]*, v[1] v[2]*                   0
+12, 13     new diagonal written                                 0 to 2
+14 to 16   new off-diagonal entries written                     0, 1
+18         next select (cycle 0 of the next frame)
+=========  ===================================================  ============
+
+The downdate uses lane 0 for 7, 3, 2 and 0 cycles in steps 0 to 3. The chain
+from the select to the last write is the select (1 cycle), the reciprocal
+square root and the latch of y (6), the scaling with its rounding (3), and
+the products with their downdate (3), with the products of step 0 issued one
+a cycle. The last
+write lands in cycle 16, so every step, from valid norms to the next valid
+norms, takes exactly one frame of 18 cycles at every value of LANES. An
+assertion in ``nve_deflate`` checks this bound.
+
+Nulling
+^^^^^^^
+
+The nulling vector of step s needs row k of P over S, which the downdate
+never changes after the select. Its 4 \|S\| products (16, 12, 8 and 4) are
+issued in order, entry by entry of S and antenna by antenna, in every lane
+slot of the context's window that lane 0's table leaves free, from cycle 6 of
+step s on. They are summed exactly into w[0] to w[3] of the context. No new
+vector starts in the cycle after a vector's last product, so that the sums
+stay until the exponent stage has read them (nb and ex in one cycle, the
+shift and the clamp to 16 bits in the next). The vector then goes to the
+context's four-entry packet buffer.
+
+=========  ===============================  ===============================
+frame      lane 0 cycles in the table       free lane slots at LANES = 1, 2, 3
+=========  ===============================  ===============================
+load 0     9                                0 (no nulling yet)
+load 1     5                                0 (no nulling yet)
+step 0     7                                2, 11, 20
+step 1     3                                6, 15, 24
+step 2     2                                7, 16, 25
+step 3     0                                9, 18, 27
+=========  ===============================  ===============================
+
+Tone interval
+^^^^^^^^^^^^^
+
+A tone needs 14 lane cycles for the load, 12 for the downdates and 40 for
+the nulling vectors. At LANES = 2 the step frames offer 60 free slots for the
+40 nulling products, and the last one is issued in cycle 7 of step 3. The
+context is released four cycles later and can load the next tone in the
+following frame, so a tone holds a context for six frames (108 cycles). With
+two contexts the interval is 54 cycles. LANES = 3 finishes the nulling
+earlier, but the six frames stay, so the interval is also 54 cycles.
+
+At LANES = 1 the step frames offer only 24 slots. The nulling runs three
+frames past step 3, a tone holds its context for nine frames (162 cycles),
+and the interval is 81 cycles.
+
+=====  ==================  =========  ============================
+LANES  frames per context  interval   load to first beat (cycles)
+=====  ==================  =========  ============================
+1      9                   81         96 to 113
+2      6                   54         62 to 79
+3      6                   54         48 to 65
+=====  ==================  =========  ============================
+
+in_ready is high while the context next in tone order is idle. A tone that
+is transferred by cycle 5 of that context's frame starts its load in cycle 6
+of the same frame, and otherwise one frame later, which gives the range of
+the latency from the transfer to out_valid of beat 0 (with out_ready high).
+At LANES = 2, vector 0 is written in cycle 12 of step 1. The other vectors
+follow as they finish, and a packet's beats leave in order. Packets leave in
+tone order, one context after the other. A context starts the nulling of a
+new tone only when its packet buffer is empty, so a stalled output holds the
+array without losing a vector.
 
 Gram and factor schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~
