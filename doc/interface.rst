@@ -150,6 +150,31 @@ handshake, so a read returns a value at most about twelve ring cycles old.
 A core reset clears the counters (the mirror follows at the next handshake); a
 ring reset clears the mirror until the next handshake.
 
+Example
+~~~~~~~
+
+A write of 400 (0x0190) to NOISE_VAR is the frame 0x81, 0x01, 0x90, 0x00. In
+the table, cycle n is the ring_clk cycle whose closing rising edge samples the
+byte.
+
+=====  =============  ============  ==============  =============
+cycle  ring_in_valid  ring_in_data  ring_out_valid  ring_out_data
+=====  =============  ============  ==============  =============
+0      0                            0
+1      1              0x81          0
+2      1              0x01          0
+3      1              0x90          1               0x81
+4      1              0x00          1               0x01
+5      0                            1               0x90
+6      0                            1               0x01
+7      0                            0
+=====  =============  ============  ==============  =============
+
+The forwarded frame differs only in byte 3, where the node has set done. A
+read of NOISE_VAR sent after it (0x01, 0x00, 0x00, 0x00) comes back as 0x01,
+0x01, 0x90, 0x01. The same write sent to node 2 (command 0xa1) would leave
+with byte 3 still 0x00.
+
 Where requests meet
 -------------------
 

@@ -549,6 +549,26 @@ repeats continuously, so each register value crosses whole. A copy reaches the
 core within about twelve ring cycles of a write. Status counters cross back
 the same way.
 
+We measured the crossings in the unit benches, with both clocks at their real
+periods and a random phase between them (40 seeds). A write reaches the core
+copy at most 301 ns, or 7.5 ring cycles, after the ring_clk edge that takes
+byte 3 of its frame. The worst case adds up as one ring cycle to write the
+register, six for the handshake under way to finish and the next one to load
+the bundle, and three core cycles for the request to pass its synchronizer
+and be captured (7 x 40 + 3 x 7.142 = 301.4 ns). After a ring reset the core
+lets the first handshake pass and captures the second, which is why the
+reset values arrive later than an ordinary write.
+
+=============================================  ============
+figure                                         measured
+=============================================  ============
+copy in the core after byte 3 of a write       94 to 301 ns
+copy in the core after a ring register change  54 to 261 ns
+status mirror age, at any ring_clk edge        up to 418 ns
+first copy after core_rst_n is released        up to 264 ns
+reset values after ring_rst_n is released      up to 381 ns
+=============================================  ============
+
 The copy in the core is applied at tone and slot boundaries:
 
 * enable is sampled when a tone's first beat would be accepted. With enable
