@@ -113,15 +113,18 @@ The node forwards every frame whose start it has seen to ring_out, two
 ring_clk cycles later, byte for byte. A frame for another node passes
 unchanged. For a frame with node 0 (this block):
 
-* a write updates the register with bytes 1 and 2 when byte 2 arrives, and the
-  forwarded frame carries the written data and response 1 (done);
+* a write updates the register with bytes 1 and 2 when byte 3 arrives, so a
+  frame cut short writes nothing, and the forwarded frame carries the written
+  data and response 1 (done);
 * a read forwards the register's value in bytes 1 and 2 and response 1;
 * a write to a read-only or unused register, or a read of an unused one,
   changes nothing and forwards the frame with response 3 (done, error); a read
   of an unused register returns 0.
 
-A frame cut short by ring_in_valid going low is dropped, and so are bytes
-after the fourth until ring_in_valid goes low. After ring_rst_n rises, the
+A frame cut short by ring_in_valid going low is not acted on. Its bytes are
+forwarded as they came, so the nodes after this one see the same cut frame and
+drop it too. Bytes after the fourth are neither acted on nor forwarded until
+ring_in_valid goes low. After ring_rst_n rises, the
 node ignores ring_in_valid for three ring_clk cycles, so the source must leave
 at least three idle cycles before the first frame. A byte in those cycles,
 or a frame that began in them, is dropped.
@@ -132,7 +135,7 @@ Registers
 =====  ==============  ====  ======  ========================================
 reg    name            type  reset   function
 =====  ==============  ====  ======  ========================================
-0      CONTROL         rw    0x0000  bit 0: enable
+0      CONTROL         rw    0x0000  bit 0: enable; 15:1 read 0
 1      NOISE_VAR       rw    0x0000  s2 in Gram LSBs (0 is taken as 1)
 2      TONES_PER_SLOT  rw    0x0258  bits 9:0 tones per slot (600); 15:10 read 0
 3      STATUS          ro    0x0000  bit 0: enable as applied in the core;
