@@ -77,10 +77,15 @@ module nve_deflate #(
     return value[15:0];
   endfunction
 
-  // sat18(p - rnd(x, 16)), folded into one sum
-  function automatic logic signed [17:0] downdate(input logic signed [17:0] p, input logic signed [37:0] x);
+  // sat18(p - rnd(a + b, 16)), or with a - b, folded into one sum of four terms
+  function automatic logic signed [17:0] downdate(input logic signed [17:0] p, input logic signed [35:0] a,
+                                                   input logic signed [35:0] b, input logic difference);
     logic signed [39:0] sum;
-    sum = (40'(p) <<< 16) - 40'(x) + 40'sd32767;
+    if (difference) begin
+      sum = (40'(p) <<< 16) - 40'(a) + 40'(b) + 40'sd32767;
+    end else begin
+      sum = (40'(p) <<< 16) - 40'(a) - 40'(b) + 40'sd32767;
+    end
     return saturate18(sum >>> 16);
   endfunction
 
@@ -576,7 +581,7 @@ module nve_deflate #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       int s;
-      s = lane0_free ? l : l - 1;
+      s = (lane0_free || l == 0) ? l : l - 1;
       if (l == 0 && !lane0_free) begin
         lane_a[l] = table_a;
         lane_b[l] = table_b;
@@ -729,7 +734,14 @@ module nve_deflate #(
     stage_context_4 <= stage_context_3;
   end
 
-  logic [4:0] norm_sp;
+  logic [4:0]         norm_sp;
+  logic signed [17:0] norm_shifted [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      norm_shifted[j] = 18'(norm[j] >>> shift[stage_context_4]);
+    end
+  end
 
   always_comb begin
     logic [37:0] any;
@@ -751,7 +763,7 @@ module nve_deflate #(
       end
       if (pending_stage && stage_context_4 == 1'(c)) begin
         for (int j = 0; j < 4; j++) begin
-          pending[c][j] <= 18'(norm[j] >>> shift[c]);
+          pending[c][j] <= norm_shifted[j];
         end
       end
     end
@@ -792,6 +804,12 @@ module nve_deflate #(
     load_context_3 <= context_2;
   end
 
+  logic signed [17:0] load_shifted_re;
+  logic signed [17:0] load_shifted_im;
+
+  assign load_shifted_re = 18'(load_re >>> shift[load_context_3]);
+  assign load_shifted_im = 18'(load_im >>> shift[load_context_3]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_write <= 1'b0;
@@ -831,9 +849,9 @@ module nve_deflate #(
     for (int j = 0; j < 3; j++) begin
       magnitude_write[j] = 1'b0;
     end
-    magnitude_value[0] = downdate(diag[context_2][0], 38'(m[0]) + 38'(m[1]));
-    magnitude_value[1] = downdate(diag[context_2][1], 38'(m[2]) + 38'(m[3]));
-    magnitude_value[2] = downdate(diag[context_2][2], 38'(m[0]) + 38'(m[1]));
+    magnitude_value[0] = downdate(diag[context_2][0], m[0], m[1], 1'b0);
+    magnitude_value[1] = downdate(diag[context_2][1], m[2], m[3], 1'b0);
+    magnitude_value[2] = downdate(diag[context_2][2], m[0], m[1], 1'b0);
     if (op_2 == OP_MAGNITUDE) begin
       case (arg_2[1:0])
         2'd0: begin
@@ -846,9 +864,9 @@ module nve_deflate #(
     end
 
     cross_write = (op_2 == OP_CROSS);
-    cross_entry = arg_2[2:0];
-    cross_value_re = downdate(off_re[context_2][cross_entry], 38'(m[0]) + 38'(m[1]));
-    cross_value_im = downdate(off_im[context_2][cross_entry], 38'(m[2]) - 38'(m[3]));
+    cross_entry = (arg_2[1:0] == 2'd3) ? 3'd3 : {1'b0, arg_2[1:0]};
+    cross_value_re = downdate(off_re[context_2][cross_entry], m[0], m[1], 1'b0);
+    cross_value_im = downdate(off_im[context_2][cross_entry], m[2], m[3], 1'b1);
   end
 
   // Working matrices and context registers
@@ -911,8 +929,8 @@ module nve_deflate #(
         matrix_conj <= cross_conj[c];
       end else begin
         if (load_write && load_context_3 == 1'(c)) begin
-          matrix_re[load_target] <= 18'(load_re >>> shift[c]);
-          matrix_im[load_target] <= 18'(load_im >>> shift[c]);
+          matrix_re[load_target] <= load_shifted_re;
+          matrix_im[load_target] <= load_shifted_im;
         end
         if (diagonal_load) begin
           for (int j = 0; j < 4; j++) begin
@@ -1050,37 +1068,21 @@ module nve_deflate #(
 
   logic signed [32:0] acc_re [2][4];
   logic signed [32:0] acc_im [2][4];
-  logic signed [32:0] null_re [LANES];
-  logic signed [32:0] null_im [LANES];
   logic               vector_done;
   logic               done_context;
   logic [1:0]         done_vector;
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      logic signed [35:0] p0;
-      logic signed [35:0] p1;
-      logic signed [35:0] p2;
-      logic signed [35:0] p3;
-      p0 = product[l][0];
-      p1 = product[l][1];
-      p2 = product[l][2];
-      p3 = product[l][3];
-      if (conj_2[l]) begin
-        null_re[l] = 33'(p0) - 33'(p1);
-        null_im[l] = -33'(p2) - 33'(p3);
-      end else begin
-        null_re[l] = 33'(p0) + 33'(p1);
-        null_im[l] = 33'(p2) - 33'(p3);
-      end
-    end
-  end
-
+  // Conjugated entries negate the im*im and im*re products, as an inverted
+  // term and a carry, so that each sum stays one adder
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (null_2[l]) begin
-        acc_re[context_2][row_2[l]] <= (first_2[l] ? 33'sd0 : acc_re[context_2][row_2[l]]) + null_re[l];
-        acc_im[context_2][row_2[l]] <= (first_2[l] ? 33'sd0 : acc_im[context_2][row_2[l]]) + null_im[l];
+        acc_re[context_2][row_2[l]] <= (first_2[l] ? 33'sd0 : acc_re[context_2][row_2[l]])
+                                       + 33'(product[l][0]) + (33'(product[l][1]) ^ {33{conj_2[l]}})
+                                       + 33'(conj_2[l]);
+        acc_im[context_2][row_2[l]] <= (first_2[l] ? 33'sd0 : acc_im[context_2][row_2[l]])
+                                       + (33'(product[l][2]) ^ {33{conj_2[l]}}) + ~33'(product[l][3])
+                                       + 33'(conj_2[l]) + 33'sd1;
       end
     end
   end
