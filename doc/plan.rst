@@ -240,8 +240,8 @@ of H in S. In true units it is out * 2**(-16 - ex) per input LSB, which the
 detector applies. The MMSE nulling vector has a norm of at most
 1/(2 sqrt(s2)) per input LSB, so for s2 >= 1 every exact entry is below 0.5.
 The fixed-point vector can still clamp at ex = 0 (see "Fixed-point loss"). A
-vector of zeros carries ex = 15. The deflation is
-the rank-one downdate P <- P - p_k p_k^H / P[k][k], in which v is
+vector of zeros has nb = 1, so its exponent is min(15, E - sp - 1). The
+deflation is the rank-one downdate P <- P - p_k p_k^H / P[k][k], in which v is
 p_k / sqrt(P[k][k]), and it leaves the inverse Gram matrix of the channel
 with layer k removed. Its diagonal is the next step's set of norms.
 
@@ -335,9 +335,12 @@ Deflation loop
 The cycle-by-cycle schedule of the deflation array, and the derivation of the
 step latency and the tone interval at LANES = 1, 2 and 3, are given in the
 section "Deflation schedule" below. The bounds that the RTL must meet are: a
-step, from valid norms to the next valid norms, takes at most 18 cycles; two
-tones are in the loop at once, on alternate cycles; and the interval at
-LANES = 2 is at most 96 cycles.
+step, from valid norms to the next valid norms, takes at most 18 cycles, two
+tones are in the loop at once, and the interval at the chosen LANES is at
+most 96 cycles. The plan had the two tones on alternate cycles. That does not
+fit, because the downdate products can start only once the reciprocal square
+root of the pivot is known, so the two tones instead run in contexts half a
+step apart (below).
 
 Deflation schedule
 ~~~~~~~~~~~~~~~~~~
