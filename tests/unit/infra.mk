@@ -16,8 +16,8 @@ STORE_MACRO := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 SRAM_CORE := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CLOCK_GATE := $(ROOT)/tb/models/sg13g2_slgcp_1.sv
 
-.PHONY: all wrappers
-all: wrappers
+.PHONY: all wrappers sequencer axis_in axis_out
+all: wrappers sequencer axis_in axis_out
 
 # Wrappers
 WRAPPER_SOURCES := $(UNIT)/tb_nve_wrappers.sv $(RTL)/nve_sram_256x48.sv $(RTL)/nve_clock_gate.sv \
@@ -27,4 +27,29 @@ $(BUILD)/wrappers/Vtb_nve_wrappers: $(WRAPPER_SOURCES)
 	$(VERILATOR) $(VFLAGS) $(SRAM_FLAGS) --top-module tb_nve_wrappers -Mdir $(BUILD)/wrappers $^
 
 wrappers: $(BUILD)/wrappers/Vtb_nve_wrappers
+	$<
+
+# Sequencer with the channel ring and the factor store
+SEQUENCER_SOURCES := $(UNIT)/tb_nve_sequencer.sv $(RTL)/nve_sequencer.sv $(RTL)/nve_channel_ring.sv \
+	$(RTL)/nve_factor_store.sv $(RTL)/nve_sram_256x48.sv $(RTL)/nve_sram_256x64.sv \
+	$(RING_MACRO) $(STORE_MACRO) $(SRAM_CORE)
+
+$(BUILD)/sequencer/Vtb_nve_sequencer: $(SEQUENCER_SOURCES)
+	$(VERILATOR) $(VFLAGS) $(SRAM_FLAGS) --top-module tb_nve_sequencer -Mdir $(BUILD)/sequencer $^
+
+sequencer: $(BUILD)/sequencer/Vtb_nve_sequencer
+	$<
+
+# Channel input
+$(BUILD)/axis_in/Vtb_nve_axis_in: $(UNIT)/tb_nve_axis_in.sv $(RTL)/nve_axis_in.sv
+	$(VERILATOR) $(VFLAGS) --top-module tb_nve_axis_in -Mdir $(BUILD)/axis_in $^
+
+axis_in: $(BUILD)/axis_in/Vtb_nve_axis_in
+	$<
+
+# Vector output
+$(BUILD)/axis_out/Vtb_nve_axis_out: $(UNIT)/tb_nve_axis_out.sv $(RTL)/nve_axis_out.sv
+	$(VERILATOR) $(VFLAGS) --top-module tb_nve_axis_out -Mdir $(BUILD)/axis_out $^
+
+axis_out: $(BUILD)/axis_out/Vtb_nve_axis_out
 	$<
