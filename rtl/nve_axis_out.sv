@@ -72,8 +72,10 @@ module nve_axis_out (
     end
   end
 
+  // While empty the skid register follows the input, which keeps in_valid
+  // off the enable of its 145 flops
   always_ff @(posedge clk) begin
-    if (in_fire) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
       skid_user <= in_user;
       skid_last <= in_last;

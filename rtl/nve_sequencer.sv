@@ -64,7 +64,9 @@ module nve_sequencer (
   logic        queue_hit;
 
   logic        gram_active;
-  logic        gram_wants;
+  logic        gram_requesting;
+  logic        gram_start;
+  logic        gram_hit;
   logic        gram_grant;
   logic [9:0]  gram_index;
   logic [15:0] gram_noise;
@@ -111,10 +113,10 @@ module nve_sequencer (
       if (queue_push) begin
         queue_tail <= queue_tail + 2'd1;
       end
-      if (gram_grant & queue_hit) begin
+      if (gram_grant & gram_hit) begin
         queue_head <= queue_head + 2'd1;
       end
-      s2_queue_used <= s2_queue_used + {2'd0, queue_push} - {2'd0, gram_grant & queue_hit};
+      s2_queue_used <= s2_queue_used + {2'd0, queue_push} - {2'd0, gram_grant & gram_hit};
     end
   end
 
@@ -126,13 +128,14 @@ module nve_sequencer (
   end
 
   // Ring read arbitration
+  // Requests come from registers, one cycle after a unit is seen ready with
+  // a tone waiting, which keeps the pointer compares out of the grant path.
   // The two readers take turns when both wait. A read never starts for a
-  // unit that has one outstanding, so in_ready seen at the request still
-  // holds when the data arrives two cycles after the grant.
-  assign gram_wants = ~gram_active & gram_in_ready & (gram_pointer != written);
-  assign deflate_wants = load_start | (load_active & ~ring_issued);
-  assign pick_deflate = deflate_wants & (~gram_wants | prefer_deflate);
-  assign ring_rd_req = gram_wants | deflate_wants;
+  // unit that has one outstanding, so in_ready seen at the start still holds
+  // when the data arrives two cycles after the grant.
+  assign deflate_wants = load_active & ~ring_issued;
+  assign pick_deflate = deflate_wants & (~gram_requesting | prefer_deflate);
+  assign ring_rd_req = gram_requesting | deflate_wants;
   assign ring_rd_slot = pick_deflate ? deflate_pointer[7:0] : gram_pointer[7:0];
   assign gram_grant = ring_rd_grant & ~pick_deflate;
   assign deflate_grant = ring_rd_grant & pick_deflate;
@@ -150,20 +153,30 @@ module nve_sequencer (
   end
 
   // Gram start: tone index and s2
-  assign next_index = queue_hit ? 10'd0 : gram_index + 10'd1;
-  assign next_noise = queue_hit ? queue_s2[queue_head] : gram_noise;
+  // The queue head can only change by our own pop, and the entry of a
+  // committed slot is already in the queue, so a hit found at the start still
+  // holds at the grant.
+  assign gram_start = ~gram_active & gram_in_ready & (gram_pointer != written);
+  assign next_index = gram_hit ? 10'd0 : gram_index + 10'd1;
+  assign next_noise = gram_hit ? queue_s2[queue_head] : gram_noise;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gram_pointer <= 9'd0;
       gram_active <= 1'b0;
+      gram_requesting <= 1'b0;
+      gram_hit <= 1'b0;
       gram_index <= 10'd0;
       gram_noise <= 16'd0;
       gram_slot <= 8'd0;
     end else begin
-      if (gram_grant) begin
-        gram_pointer <= gram_pointer + 9'd1;
+      if (gram_start) begin
         gram_active <= 1'b1;
+        gram_requesting <= 1'b1;
+        gram_hit <= queue_hit;
+      end else if (gram_grant) begin
+        gram_requesting <= 1'b0;
+        gram_pointer <= gram_pointer + 9'd1;
         gram_index <= next_index;
         gram_noise <= next_noise;
         gram_slot <= gram_pointer[7:0];
@@ -188,7 +201,7 @@ module nve_sequencer (
 
   // Deflation load: factor word and H
   assign load_start = ~load_active & deflate_in_ready & (deflate_pointer != factored);
-  assign store_rd_req = load_start | (load_active & ~store_issued);
+  assign store_rd_req = load_active & ~store_issued;
   assign store_rd_slot = deflate_pointer[7:0];
   assign deflate_in_valid = store_ready & h_ready;
   assign deflate_in_slot = deflate_pointer[7:0];
@@ -236,7 +249,7 @@ module nve_sequencer (
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) store_valid |-> store_slot == factored[7:0]);
-  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> s2_queue_used != 3'd4 || (gram_grant && queue_hit));
+  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> s2_queue_used != 3'd4 || (gram_grant && gram_hit));
   assert property (@(posedge clk) disable iff (!rst_n) tone_commit |-> slots_used != 9'd256);
   assert property (@(posedge clk) disable iff (!rst_n) gram_in_valid |-> gram_in_ready);
   assert property (@(posedge clk) disable iff (!rst_n) deflate_in_valid |-> deflate_in_ready);
