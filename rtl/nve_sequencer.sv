@@ -248,10 +248,10 @@ module nve_sequencer (
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) store_valid |-> store_slot == factored[7:0]);
-  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> s2_queue_used != 3'd4 || (gram_grant && gram_hit));
-  assert property (@(posedge clk) disable iff (!rst_n) tone_commit |-> slots_used != 9'd256);
-  assert property (@(posedge clk) disable iff (!rst_n) gram_in_valid |-> gram_in_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) deflate_in_valid |-> deflate_in_ready);
+  assert property (@(posedge clk) !store_valid || store_slot == factored[7:0]);
+  assert property (@(posedge clk) !queue_push || s2_queue_used != 3'd4 || (gram_grant && gram_hit));
+  assert property (@(posedge clk) !tone_commit || slots_used != 9'd256);
+  assert property (@(posedge clk) !gram_in_valid || gram_in_ready);
+  assert property (@(posedge clk) !deflate_in_valid || deflate_in_ready);
 
 endmodule

@@ -16,8 +16,8 @@ STORE_MACRO := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 SRAM_CORE := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CLOCK_GATE := $(ROOT)/tb/models/sg13g2_slgcp_1.sv
 
-.PHONY: all wrappers sequencer axis_in axis_out
-all: wrappers sequencer axis_in axis_out
+.PHONY: all lint elaborate wrappers sequencer axis_in axis_out top
+all: wrappers sequencer axis_in axis_out top
 
 # Wrappers
 WRAPPER_SOURCES := $(UNIT)/tb_nve_wrappers.sv $(RTL)/nve_sram_256x48.sv $(RTL)/nve_clock_gate.sv \
@@ -53,3 +53,29 @@ $(BUILD)/axis_out/Vtb_nve_axis_out: $(UNIT)/tb_nve_axis_out.sv $(RTL)/nve_axis_o
 
 axis_out: $(BUILD)/axis_out/Vtb_nve_axis_out
 	$<
+
+# The whole engine against model cases
+TOP_SOURCES := $(UNIT)/tb_nve_top.sv $(wildcard $(RTL)/*.sv) $(CLOCK_GATE) $(RING_MACRO) $(STORE_MACRO) $(SRAM_CORE)
+CASES := $(ROOT)/tests/cases
+
+LANES ?= 2
+
+$(BUILD)/top$(LANES)/Vtb_nve_top: $(TOP_SOURCES)
+	$(VERILATOR) $(VFLAGS) $(SRAM_FLAGS) -GLANES=$(LANES) --top-module tb_nve_top -Mdir $(BUILD)/top$(LANES) $^
+
+top: $(BUILD)/top$(LANES)/Vtb_nve_top
+	$< +single=$(CASES)/random.vec +workload=$(CASES)/workload.vec
+
+# Lint of the whole engine, with the waivers for the scan ports
+lint:
+	$(VERILATOR) --lint-only -Wall $(SRAM_FLAGS) --top-module nve $(UNIT)/nve_lint.vlt \
+		$(wildcard $(RTL)/*.sv) $(CLOCK_GATE) $(RING_MACRO) $(STORE_MACRO) $(SRAM_CORE)
+
+# Elaboration as the open synthesis reads it, macros and cells from Liberty
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+elaborate:
+	mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/elaborate.log -p "read_liberty -lib $(KIT_LIBS); read_slang $(wildcard $(RTL)/*.sv); hierarchy -top nve; proc; check -assert"
