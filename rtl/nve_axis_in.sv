@@ -48,7 +48,6 @@ module nve_axis_in (
   logic [1:0]  beat_index;
   logic        tone_start_of_slot;
   logic [15:0] tone_noise;
-  logic [9:0]  tone_slot_length;
 
   logic        slot_known;
   logic [9:0]  slot_position;
@@ -100,9 +99,9 @@ module nve_axis_in (
   assign framing_bad = in_tone & (port_last != (position == 2'd3));
   assign ends_good = in_tone & port_last & (position == 2'd3);
 
-  // Slot check, made when a tone commits
+  // Slot check, made at beat 0 of every tone, also one that is dropped later
   assign flag_expected = slot_known & (slot_position + 10'd1 == slot_length);
-  assign slot_mismatch = tone_start_of_slot ? (slot_known & ~flag_expected) : flag_expected;
+  assign slot_mismatch = port_start ? (slot_known & ~flag_expected) : flag_expected;
 
   // Framing state after this cycle's beat
   always_comb begin
@@ -134,30 +133,33 @@ module nve_axis_in (
     if (!rst_n) begin
       tone_start_of_slot <= 1'b0;
       tone_noise <= 16'd0;
-      tone_slot_length <= 10'd0;
     end else if (starts) begin
       tone_start_of_slot <= port_start;
       if (port_start) begin
         tone_noise <= cfg_s2;
-        tone_slot_length <= cfg_tps;
       end
     end
   end
 
+  // A framing error clears slot_known, so that the start of slot that ends
+  // the resynchronization is never an error
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_known <= 1'b0;
       slot_position <= 10'd0;
       slot_length <= 10'd0;
-    end else if (framing_bad) begin
-      slot_known <= 1'b0;
-    end else if (ends_good) begin
-      if (tone_start_of_slot) begin
-        slot_known <= 1'b1;
-        slot_position <= 10'd0;
-        slot_length <= tone_slot_length;
-      end else begin
-        slot_position <= slot_position + 10'd1;
+    end else begin
+      if (starts) begin
+        if (port_start) begin
+          slot_known <= 1'b1;
+          slot_position <= 10'd0;
+          slot_length <= cfg_tps;
+        end else begin
+          slot_position <= slot_position + 10'd1;
+        end
+      end
+      if (framing_bad) begin
+        slot_known <= 1'b0;
       end
     end
   end
@@ -193,7 +195,7 @@ module nve_axis_in (
       wr_en <= in_tone;
       tone_commit <= ends_good;
       frame_error <= framing_bad;
-      slot_error <= ends_good & slot_mismatch;
+      slot_error <= starts & slot_mismatch;
     end
   end
 

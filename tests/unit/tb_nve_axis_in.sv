@@ -75,7 +75,6 @@ module tb_nve_axis_in;
   int          model_index = 0;
   bit          model_sos = 1'b0;
   logic [15:0] model_s2 = '0;
-  logic [9:0]  model_tps_tone = '0;
   bit          model_slot_known = 1'b0;
   int          model_position = 0;
   logic [9:0]  model_slot_length = '0;
@@ -157,9 +156,20 @@ module tb_nve_axis_in;
     if (position == 0) begin
       model_starts++;
       model_sos = item.start;
+      expected = model_slot_known && (10'(model_position + 1) == model_slot_length);
       if (item.start) begin
         model_s2 = cfg_s2;
-        model_tps_tone = cfg_tps;
+        if (model_slot_known && !expected) begin
+          expect_slot_errors++;
+        end
+        model_slot_known = 1'b1;
+        model_position = 0;
+        model_slot_length = cfg_tps;
+      end else begin
+        if (expected) begin
+          expect_slot_errors++;
+        end
+        model_position = model_position + 1;
       end
     end
     bad = (item.last != (position == 3));
@@ -175,20 +185,6 @@ module tb_nve_axis_in;
     if (position == 3) begin
       expect_commits.push_back({model_sos, model_s2});
       model_tones++;
-      expected = model_slot_known && (10'(model_position + 1) == model_slot_length);
-      if (model_sos) begin
-        if (model_slot_known && !expected) begin
-          expect_slot_errors++;
-        end
-        model_slot_known = 1'b1;
-        model_position = 0;
-        model_slot_length = model_tps_tone;
-      end else begin
-        if (expected) begin
-          expect_slot_errors++;
-        end
-        model_position = model_position + 1;
-      end
     end
   endtask
 
