@@ -543,6 +543,32 @@ The ring is full when 256 slots are between free and freed. A tone that is
 dropped by the framing check releases its slot at once (the write pointer does
 not advance), so the beats already written are overwritten by the next tone.
 
+The s2 of a slot travels in a queue of four entries rather than with every
+tone. The input pushes the slot number and s2 of each start-of-slot tone when
+its beat 3 is written, and the sequencer pops the entry when the Gram array
+starts that slot. There the tone gets index 0 and the queued s2, and every
+other tone gets the previous s2 and the previous index plus one. The input
+holds s_axis_tready low at a tone boundary while the queue has no room,
+counting a start-of-slot tone that is still being written. The flag of the
+next tone is only seen with its first beat, so this stall holds back any tone.
+It only happens when four start-of-slot tones wait for the Gram array, which
+takes slots of four tones or fewer.
+
+Both streams are registered at the port, so neither side can answer a
+handshake in the cycle it happens. The input has no skid buffer. It decides
+s_axis_tready a cycle ahead and lets in a beat that may start a tone only if
+a tone could start then (configuration copied, enable, a free slot and room
+in the queue, counting the tone still being written). Every accepted beat is
+therefore written into the ring in the next cycle. The cost is that a tone
+that is still arriving while no new tone could start gets its remaining beats
+at one every two cycles, because the input can't tell whether the beat in
+flight ends the tone early. The output register keeps a skid register behind
+it, so in_ready of the output comes from a register and the deflation array
+sees no path from m_axis_tready. AXI lets a beat go only on the edge where the
+sink is ready, so m_axis_tready must still select between holding and loading
+the output register in the same cycle. That select is the only logic between
+a port and a register.
+
 Configuration and status
 ------------------------
 
