@@ -89,8 +89,8 @@ is accepted. m_axis_tready may be held low for any time; the ring then fills
 and the input stalls.
 
 Latency from beat 3 of a tone to beat 0 of its packet, with an idle engine
-and m_axis_tready high, is 183 to 200 core cycles at LANES = 2 (216 to 233 at
-LANES = 1 and 169 to 186 at LANES = 3), the spread being the phase at which
+and m_axis_tready high, is 182 to 199 core cycles at LANES = 2 (216 to 233 at
+LANES = 1 and 168 to 185 at LANES = 3), the spread being the phase at which
 the tone meets the deflation array's 18-cycle frame.
 
 Register ring

@@ -1,18 +1,19 @@
-// Quick bench of the whole engine against model cases: a few single tones on
-// an idle engine (latency), then a stream of workload tones (tone interval)
+// Quick bench of the whole engine against model cases: single tones on an
+// idle engine (latency), a stream of workload tones (tone interval), then a
+// core reset and a ring reset, each alone in mid-traffic
 module tb_nve_top #(
   parameter int LANES = 2
 );
 
   localparam int CorePeriod = 7142;
   localparam int RingPeriod = 40000;
-  localparam int SingleTones = 16;
+  localparam int SingleTones = 64;
   localparam int StreamTones = 300;
 
   logic         core_clk = 1'b0;
   logic         ring_clk = 1'b0;
-  logic         core_rst_n = 1'b0;
-  logic         ring_rst_n = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         ring_rst_n = 1'b1;
   logic [95:0]  s_axis_tdata = '0;
   logic         s_axis_tvalid = 1'b0;
   logic         s_axis_tready;
@@ -125,11 +126,9 @@ module tb_nve_top #(
 
   // A beat is presented on the falling edge and goes on the next rising edge
   // at which s_axis_tready is high, which is stable in between
-  task automatic send_tone(input case_t item, input bit start_of_slot, input int index);
-    expect_queue.push_back(item);
-    expect_index.push_back(index);
+  task automatic present_beats(input case_t item, input bit start_of_slot, input int first, input int last);
     @(negedge core_clk);
-    for (int r = 0; r < 4; r++) begin
+    for (int r = first; r <= last; r++) begin
       s_axis_tvalid = 1'b1;
       s_axis_tdata = item.beat[r];
       s_axis_tlast = (r == 3);
@@ -145,7 +144,23 @@ module tb_nve_top #(
     s_axis_tvalid = 1'b0;
     s_axis_tlast = 1'b0;
     s_axis_tuser = '0;
+  endtask
+
+  task automatic send_tone(input case_t item, input bit start_of_slot, input int index);
+    expect_queue.push_back(item);
+    expect_index.push_back(index);
+    present_beats(item, start_of_slot, 0, 3);
     sent_tones++;
+  endtask
+
+  task automatic wait_tones(input int count);
+    int watchdog;
+    watchdog = 0;
+    while (received_tones < count && watchdog < 100000) begin
+      @(posedge core_clk);
+      watchdog++;
+    end
+    check(received_tones == count, $sformatf("%0d tones came out, %0d expected", received_tones, count));
   endtask
 
   always @(posedge core_clk) begin
@@ -199,6 +214,7 @@ module tb_nve_top #(
     int    latency_max;
     int    interval;
     int    watchdog;
+    int    tones_before;
 
     if (!$value$plusargs("single=%s", path) || read_cases(path, single, SingleTones) != SingleTones) begin
       $fatal(1, "give +single= with %0d tones", SingleTones);
@@ -207,7 +223,11 @@ module tb_nve_top #(
       $fatal(1, "give +workload= with %0d tones", StreamTones);
     end
 
-    // Resets, then three idle ring cycles before the first frame
+    // Resets, with a falling edge so that four-state simulators see them,
+    // then three idle ring cycles before the first frame
+    #1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     repeat (4) @(negedge ring_clk);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -251,6 +271,62 @@ module tb_nve_top #(
     end
     check(received_tones == SingleTones + StreamTones, $sformatf("%0d tones came out", received_tones));
     interval = (first_out_cycle[StreamTones - 1] - first_out_cycle[StreamTones / 2]) / (StreamTones - 1 - StreamTones / 2);
+    streaming = 1'b0;
+
+    // Core reset alone, with tones in flight and one cut after two beats.
+    // Ready and valid fall at once, no beat goes in before the configuration
+    // copy, and the input then waits for a start of slot.
+    for (int n = 0; n < 12; n++) begin
+      send_tone(workload[n], n == 0, n);
+    end
+    present_beats(workload[12], 1'b0, 0, 1);
+    core_rst_n = 1'b0;
+    #1;
+    check(!s_axis_tready && !m_axis_tvalid, "ready and valid low at once in a core reset");
+    expect_queue.delete();
+    expect_index.delete();
+    received_beats = 0;
+    repeat (3) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (4) begin
+      @(negedge core_clk);
+      check(!s_axis_tready, "ready in the first cycles after a core reset");
+    end
+    tones_before = received_tones;
+    present_beats(workload[13], 1'b0, 0, 3);
+    present_beats(workload[12], 1'b0, 2, 3);
+    for (int n = 0; n < 6; n++) begin
+      send_tone(workload[20 + n], n == 0, n);
+    end
+    wait_tones(tones_before + 6);
+
+    // Ring reset alone: tones already taken leave with their values, no
+    // tone goes in until enable is written again
+    for (int n = 0; n < 8; n++) begin
+      send_tone(workload[n], n == 0, n);
+    end
+    tones_before = received_tones;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (3) @(negedge core_clk);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata = workload[30].beat[0];
+    s_axis_tuser = 1'b1;
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (400) begin
+      @(negedge core_clk);
+      check(!s_axis_tready, "ready after a ring reset before enable is written");
+    end
+    wait_tones(tones_before + 8);
+    check(!s_axis_tready, "ready after a ring reset before enable is written");
+    ring_write(4'd1, workload[0].s2);
+    ring_write(4'd0, 16'd1);
+    for (int n = 0; n < 4; n++) begin
+      send_tone(workload[30 + n], n == 0, n);
+    end
+    wait_tones(tones_before + 12);
+
     $display("top: LANES %0d, %0d to %0d cycles from beat 3 in to beat 0 out on an idle engine", LANES, latency_min, latency_max);
     $display("top: tone interval %0d cycles over the second half of %0d streamed tones", interval, StreamTones);
     $display("top: unit intervals at least %0d (Gram array), %0d (factor unit), %0d (deflation array)",
