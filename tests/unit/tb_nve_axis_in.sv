@@ -8,7 +8,7 @@
 module tb_nve_axis_in;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #5 clk = ~clk;
 
@@ -320,6 +320,8 @@ module tb_nve_axis_in;
     int tones_before;
     int commits_before;
 
+    // A falling edge, so that four-state simulators see the reset
+    #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 

@@ -4,7 +4,7 @@ module tb_nve_axis_out;
   localparam int Beats = 40000;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #5 clk = ~clk;
 
@@ -108,6 +108,8 @@ module tb_nve_axis_out;
   initial begin
     int start_cycle;
 
+    // A falling edge, so that four-state simulators see the reset
+    #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     check(!m_axis_tvalid, "in reset");
     rst_n = 1'b1;

@@ -9,7 +9,7 @@ module tb_nve_sequencer;
   localparam int Tones = 3000;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic scan_en = 1'b0;
 
   always #5 clk = ~clk;
@@ -314,6 +314,8 @@ module tb_nve_sequencer;
   initial begin
     int fill_start;
 
+    // A falling edge, so that four-state simulators see the reset
+    #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
