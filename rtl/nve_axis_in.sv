@@ -1,12 +1,10 @@
 // Channel input: port registers, framing and slot checks, ring writes
 //
-// Every s_axis input lands in a port register before any logic, and
-// s_axis_tready comes from a register, so the ready for the next beat is
-// decided a cycle ahead. A beat that may start a tone is only let in when a
-// tone can start (configuration copied, enable, a free slot, room in the s2
-// queue), counting the tone that is still being written. Every accepted beat
-// is then used in the cycle after it arrives, and none is held back. The
-// write stage registers the ring write and the tone commit for the sequencer.
+// Every s_axis input lands in a port register and s_axis_tready comes from a
+// register, so the ready for the next beat is decided a cycle ahead. A beat
+// that may start a tone is only let in when a tone could start, counting the
+// tone still being written, so every accepted beat is used in the cycle after
+// it arrives. The write stage registers the ring write and the tone commit.
 module nve_axis_in (
   input  logic        clk,
   input  logic        rst_n,

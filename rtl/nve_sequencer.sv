@@ -1,11 +1,11 @@
 // Sequencer: slot pointers, unit starts, ring and store read arbitration
 //
 // Tones move through the slots in order. A committed tone is read from the
-// ring for the Gram array as soon as the Gram array is ready, and a factored
-// tone is loaded into the deflation array (factor word and H, read together)
-// as soon as that is ready. The two ring readers are granted in turn. Start
-// of slot s2 values wait in a short queue keyed by slot, and the tone index is
-// rebuilt on the Gram side: 0 where the queue head matches, else one more.
+// ring as soon as the Gram array is ready, and a factored tone is loaded into
+// the deflation array (factor word and H together) as soon as that is ready,
+// with the two ring readers granted in turn. The s2 of each start of slot
+// waits in a short queue keyed by slot, and the Gram side rebuilds the tone
+// index from it, 0 where the queue head matches and one more otherwise.
 module nve_sequencer (
   input  logic         clk,
   input  logic         rst_n,
