@@ -37,7 +37,7 @@ scan_in             in   9                 chain inputs, 0 to 7 on core_clk, 8 o
 scan_out            out  9                 chain outputs
 ==================  ===  =====  =========  ============================================
 
-Parameter ``LANES`` (1 to 3, default 2) sets the number of complex lanes in
+Parameter ``LANES`` (1 to 3, default 1) sets the number of complex lanes in
 the deflation array. It changes the tone interval only, never the results.
 
 Channel input
@@ -89,9 +89,9 @@ is accepted. m_axis_tready may be held low for any time; the ring then fills
 and the input stalls.
 
 Latency from beat 3 of a tone to beat 0 of its packet, with an idle engine
-and m_axis_tready high, is 182 to 199 core cycles at LANES = 2 (216 to 233 at
-LANES = 1 and 168 to 185 at LANES = 3), the spread being the phase at which
-the tone meets the deflation array's 18-cycle frame.
+and m_axis_tready high, is 216 to 233 core cycles at the default LANES = 1
+(182 to 199 at LANES = 2 and 168 to 185 at LANES = 3). The spread comes from
+the phase at which the tone meets the deflation array's 18-cycle frame.
 
 Register ring
 -------------

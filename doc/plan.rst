@@ -308,7 +308,7 @@ and no floor is counted.
 Sequencing and throughput
 -------------------------
 
-Throughput target: one tone every 96 core cycles at LANES = 2 (1.46 M tones a
+Throughput target: one tone every 96 core cycles at the chosen LANES (1.46 M tones a
 second at 140 MHz, against the carrier's 1.2 M). Every unit other than the
 deflation array sustains one tone in 72 cycles, so that LANES = 3 reaches
 about 72.

@@ -1,6 +1,6 @@
 // Catbird-NVE nulling-vector engine
 module nve #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

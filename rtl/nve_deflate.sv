@@ -371,6 +371,8 @@ module nve_deflate #(
     logic signed [17:0] z_im;
     logic [1:0]         first;
     logic [1:0]         second;
+    first = '0;
+    second = '0;
     table_a = '0;
     table_b = '0;
     table_negate = '0;
@@ -1249,15 +1251,15 @@ module nve_deflate #(
 
     // A step runs from one select to the next within 18 cycles
     assert property (@(posedge clk) disable iff (!rst_n)
-                     mode[c] == STEP && step[c] != 2'd3 |-> step_age <= 5'd18);
+                     !(mode[c] == STEP && step[c] != 2'd3) || step_age <= 5'd18);
 
     // Norms are final before they are compared
     assert property (@(posedge clk) disable iff (!rst_n)
-                     select_fire[c] |-> !(context_2 == 1'(c) && (op_2 == OP_MAGNITUDE || op_2 == OP_CROSS)));
+                     !select_fire[c] || !(context_2 == 1'(c) && (op_2 == OP_MAGNITUDE || op_2 == OP_CROSS)));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> in_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) op_2 == OP_CROSS |-> !off_conj[context_2][arg_2[2:0]]);
-  assert property (@(posedge clk) disable iff (!rst_n) shape_valid |-> !buffer_valid[shape_context][shape_vector]);
+  assert property (@(posedge clk) disable iff (!rst_n) !in_valid || in_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) op_2 != OP_CROSS || !off_conj[context_2][arg_2[2:0]]);
+  assert property (@(posedge clk) disable iff (!rst_n) !shape_valid || !buffer_valid[shape_context][shape_vector]);
 
 endmodule

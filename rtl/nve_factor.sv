@@ -575,6 +575,6 @@ module nve_factor (
 
   // nve_rsqrt must answer in the cycles the schedule reads it
   root_on_time: assert property (@(posedge clk) disable iff (!rst_n)
-      busy && (count == 6'd5 || count == 6'd17 || count == 6'd29 || count == 6'd41) |-> root_valid);
+      !(busy && (count == 6'd5 || count == 6'd17 || count == 6'd29 || count == 6'd41)) || root_valid);
 
 endmodule
