@@ -16,6 +16,8 @@ module nve_tb;
   real   period_ns = 7.142;
   real   ring_phase_ns = 11.3;
   int    limit_us = 4000;
+  int    lanes = 2;
+  int    latency_least = 182;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -155,9 +157,10 @@ module nve_tb;
       repeat (count) @(posedge ring_clk);
     endtask
 
-    // Long enough for a configuration copy or a status refresh to cross
+    // Twice the slowest crossing measured: a copy reaches the core 7.5 ring
+    // cycles after a write, and the status mirror is at most 10.5 cycles old.
     static task settle();
-      ring_cycles(40);
+      ring_cycles(16);
     endtask
 
     // Vectors
@@ -188,11 +191,14 @@ module nve_tb;
       end
     endfunction
 
-    // Noise values ordered by how many tones carry them, most first
-    static function void noise_by_size(int ids[$], ref logic [15:0] values[$]);
-      int sizes[$];
-      int found[$];
-      noise_values(ids, values);
+    // Noise values of at least least, by how many tones carry them, most first
+    static function void noise_by_size(int ids[$], ref logic [15:0] values[$], input int least = 0);
+      int          sizes[$];
+      int          found[$];
+      logic [15:0] all[$];
+      noise_values(ids, all);
+      values.delete();
+      foreach (all[i]) if (all[i] >= least) values.push_back(all[i]);
       foreach (values[i]) begin
         members(ids, values[i], found);
         sizes.push_back(found.size());
@@ -440,27 +446,34 @@ module nve_tb;
       if (interval > 96.0) fail($sformatf("tone interval %.2f cycles, over 96", interval));
     endtask
 
+    // Waits for the input to stop with every ring slot in use. Short slots
+    // hold the input back until the Gram array reaches them, which can take
+    // a whole ring of tones, so the wait for the first stop is long.
+    static task wait_full();
+      int quiet = 0;
+      int accepted = scoreboard.tones_accepted;
+      while (scoreboard.in_flight < RING_SLOTS && quiet < 40000) begin
+        @(posedge core_clk);
+        quiet = scoreboard.tones_accepted == accepted ? quiet + 1 : 0;
+        accepted = scoreboard.tones_accepted;
+      end
+      core_cycles(3000);
+      checks++;
+      if (scoreboard.in_flight != RING_SLOTS) begin
+        fail($sformatf("input stalled with %0d tones in flight, expected %0d", scoreboard.in_flight, RING_SLOTS));
+      end
+    endtask
+
     static task full_ring(int ids[$]);
       logic [15:0] values[$];
       int          found[$];
-      int          quiet = 0;
-      int          accepted;
       noise_by_size(ids, values);
       members(ids, values[0], found);
       sink_locked = 1'b1;
       sink.hold = 1'b1;
       plan_slot(found, 300);
       run_plan();
-      accepted = scoreboard.tones_accepted;
-      while (quiet < 3000) begin
-        @(posedge core_clk);
-        quiet = scoreboard.tones_accepted == accepted ? quiet + 1 : 0;
-        accepted = scoreboard.tones_accepted;
-      end
-      checks++;
-      if (scoreboard.in_flight != RING_SLOTS) begin
-        fail($sformatf("input stalled with %0d tones in flight, expected %0d", scoreboard.in_flight, RING_SLOTS));
-      end
+      wait_full();
       sink.hold = 1'b0;
       sink_locked = 1'b0;
     endtask
@@ -494,15 +507,22 @@ module nve_tb;
       power_up();
       set_enable(1'b1);
 
-      // One tone at a time, with its floor count read back
+      // One tone at a time, with its floor count read back, and the latency
+      // of an idle engine
       foreach (ids[i]) begin
         plan_tone(ids[i], 1'b1, NORMAL, 1);
         run_plan();
         drain();
+        checks++;
+        if (scoreboard.latency_last < latency_least || scoreboard.latency_last > latency_least + 17) begin
+          fail($sformatf("latency %0d cycles, expected %0d to %0d at LANES = %0d", scoreboard.latency_last,
+                         latency_least, latency_least + 17, lanes));
+        end
         settle();
         check_register(PIVOT_FLOORS, scoreboard.pivot_floors[15:0]);
       end
-      $display("FIGURE tone_latency_cycles %0d", scoreboard.latency_least);
+      $display("FIGURE tone_latency_min_cycles %0d", scoreboard.latency_least);
+      $display("FIGURE tone_latency_max_cycles %0d", scoreboard.latency_most);
 
       // Back to back, with backpressure
       sink.ready_percent = 60;
@@ -519,8 +539,9 @@ module nve_tb;
       int          second[$];
       logic [15:0] values[$];
       int          taken;
+      load("workload.vec", ids);
       load("random.vec", ids);
-      noise_by_size(ids, values);
+      noise_by_size(ids, values, 2);
       members(ids, values[0], first);
       members(ids, values[1], second);
       sink.ready_percent = 70;
@@ -603,8 +624,9 @@ module nve_tb;
       int          second[$];
       logic [15:0] values[$];
       int          id;
+      load("workload.vec", ids);
       load("random.vec", ids);
-      noise_by_size(ids, values);
+      noise_by_size(ids, values, 2);
       members(ids, values[0], first);
       members(ids, values[1], second);
       power_up();
@@ -678,8 +700,9 @@ module nve_tb;
       logic [15:0] value;
       logic [15:0] previous;
       int          low;
+      load("workload.vec", ids);
       load("random.vec", ids);
-      noise_by_size(ids, values);
+      noise_by_size(ids, values, 2);
       members(ids, values[0], first);
       members(ids, values[1], second);
       power_up();
@@ -696,7 +719,7 @@ module nve_tb;
         ring.write_register(TONES_PER_SLOT, pattern);
         check_config_registers();
       end
-      ring.write_register(CONTROL, 16'h0001);
+      ring.write_register(CONTROL, 16'hffff);
       check_config_registers();
       ring.write_register(CONTROL, 16'h0000);
       check_config_registers();
@@ -717,10 +740,14 @@ module nve_tb;
       ring.wait_idle();
       check_config_registers();
 
-      // Frames cut short change nothing; bytes after the fourth are dropped
+      // Frames cut short pass on and change nothing; bytes after the fourth
+      // are dropped
       ring.write_register(NOISE_VAR, 16'h0055);
       void'(ring.post_bytes(ring.frame_bytes(1'b1, 3'd0, NOISE_VAR, 16'h1111), 1));
       void'(ring.post_bytes(ring.frame_bytes(1'b1, 3'd0, NOISE_VAR, 16'h2222), 2));
+      void'(ring.post_bytes(ring.frame_bytes(1'b1, 3'd0, NOISE_VAR, 16'h3333), 3));
+      void'(ring.post_bytes(ring.frame_bytes(1'b1, 3'd0, CONTROL, 16'h0001), 3));
+      void'(ring.post_bytes(ring.frame_bytes(1'b1, 3'd5, NOISE_VAR, 16'h4444), 3));
       void'(ring.post_bytes(ring.frame_bytes(1'b0, 3'd0, TONES_PER_SLOT, 16'h0000), 3));
       void'(ring.post_bytes(ring.frame_bytes(1'b0, 3'd0, NOISE_VAR, 16'h0000) | 64'hee_0000_0000, 5));
       void'(ring.post_bytes(ring.frame_bytes(1'b1, 3'd0, TONES_PER_SLOT, 16'h0123) | 64'h77ee_0000_0000, 6));
@@ -804,8 +831,9 @@ module nve_tb;
       int          first[$];
       logic [15:0] values[$];
       int          next = 0;
+      load("workload.vec", ids);
       load("random.vec", ids);
-      noise_by_size(ids, values);
+      noise_by_size(ids, values, 2);
       members(ids, values[0], first);
       sink.ready_percent = 80;
       power_up();
@@ -863,22 +891,102 @@ module nve_tb;
       end
       for (int i = 0; i < 20; i++) plan_tone(first[next++ % first.size()], 1'b0);
       run_plan();
-      begin
-        int quiet = 0;
-        int accepted = scoreboard.tones_accepted;
-        while (quiet < 3000) begin
-          @(posedge core_clk);
-          quiet = scoreboard.tones_accepted == accepted ? quiet + 1 : 0;
-          accepted = scoreboard.tones_accepted;
-        end
-      end
-      checks++;
-      if (scoreboard.in_flight != RING_SLOTS) begin
-        fail($sformatf("input stalled with %0d tones in flight, expected %0d", scoreboard.in_flight, RING_SLOTS));
-      end
+      wait_full();
       sink.hold = 1'b0;
       drain();
       check_counters();
+    endtask
+
+    // Frames for other nodes and reads, beside whatever the run does
+    static task ring_chatter();
+      while (policies_on) begin
+        logic [2:0] node = random_range(0, 7);
+        ring_cycles(random_range(5, 200));
+        if (node == 0) void'(ring.post(1'b0, 3'd0, random_range(0, 15), 16'h0000));
+        else void'(ring.post(random_word() % 2 == 0, node, random_range(0, 15), 16'(random_word()), 8'(random_word())));
+      end
+    endtask
+
+    static function int random_variant();
+      case (random_range(0, 4))
+        0: return EARLY_LAST_0;
+        1: return EARLY_LAST_1;
+        2: return EARLY_LAST_2;
+        3: return MISSING_LAST;
+        default: return LONG_TONE;
+      endcase
+    endfunction
+
+    // Everything at once: slots of both files under random traffic, with
+    // one disturbance a round
+    static task test_soak();
+      int          ids[$];
+      int          extra[$];
+      int          found[$];
+      logic [15:0] values[$];
+      load("workload.vec", ids);
+      load("random.vec", extra);
+      noise_by_size(ids, values, 2);
+      power_up();
+      set_enable(1'b1);
+      policies_on = 1'b1;
+      fork
+        vary_policies();
+        ring_chatter();
+      join_none
+      for (int round = 0; round < 10; round++) begin
+        int kind = random_range(0, 5);
+        int count;
+        for (int slot = 0; slot < 2; slot++) begin
+          members(ids, values[random_range(0, values.size() - 1)], found);
+          shuffle(found);
+          plan_slot(found, random_range(3, 60));
+        end
+        found = extra;
+        shuffle(found);
+        found = found[0:9];
+        plan_grouped(found, 4, 1'b1);
+        count = 1;
+        while (count < plan.size() && !plan[count].start) count++;
+        case (kind)
+          1: plan[random_range(1, count - 1)].variant = random_variant();
+          2: plan[0].length = count + random_range(1, 3);
+          3: plan[0].length = count > 2 ? count - 1 : count + 1;
+          default: ;
+        endcase
+        $display("round %0d: %0d tones, disturbance %0d", round, plan.size(), kind);
+        if (kind == 4) begin
+          fork
+            run_plan();
+            begin
+              core_cycles(random_range(100, 3000));
+              assert_core_reset();
+              core_cycles(random_range(3, 40));
+              release_core_reset();
+            end
+          join
+        end else begin
+          run_plan();
+        end
+        wait_starts();
+        if (kind == 5) begin
+          int id;
+          core_cycles(random_range(0, 1500));
+          id = ring.post_reset(random_range(3, 40));
+          ring.wait_done(id);
+          set_enable(1'b1);
+        end else if (kind == 0) begin
+          core_cycles(random_range(0, 1500));
+          set_enable(1'b0);
+          core_cycles(random_range(0, 2000));
+          set_enable(1'b1);
+        end
+        drain();
+        check_counters();
+      end
+      policies_on = 1'b0;
+      ring.wait_idle();
+      check_config_registers();
     endtask
 
   endclass
@@ -904,6 +1012,8 @@ module nve_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("limit_us=%d", limit_us));
+    void'($value$plusargs("lanes=%d", lanes));
+    latency_least = lanes == 1 ? 216 : lanes == 2 ? 182 : 168;
     seed_random(seed);
     ring_phase_ns = 3.0 + real'(random_range(0, 3400)) / 100.0;
     $display("test %s seed %0d core clock %.3f ns ring clock phase %.2f ns", test, seed, period_ns, ring_phase_ns);
@@ -923,6 +1033,7 @@ module nve_tb;
       "ring_reset": Bench::test_ring_reset();
       "registers":  Bench::test_registers();
       "framing":    Bench::test_framing();
+      "soak":       Bench::test_soak();
       default:      Bench::fail($sformatf("unknown test %s", test));
     endcase
     Bench::finish();

@@ -27,9 +27,9 @@ module nve_tb_ring_master
   typedef struct packed {
     int          id;
     int          first_edge;        // edge at which the node took byte 0
+    int          length;
     logic [31:0] expected;          // byte 0 in bits 31:24
     logic [31:0] mask;
-    logic [31:0] alternate;
   } outstanding_t;
 
   request_t     requests[$];
@@ -41,23 +41,19 @@ module nve_tb_ring_master
   int next_id = 1;
   int edge_count = 0;
   int last_busy_edge = -100;
-  int partial_until = -1;
   int run_edge = 0;
   int errors = 0;
   int frames_checked = 0;
-  int partial_runs = 0;
+  int cut_frames_checked = 0;
   int release_edge = 0;
   int last_start_edge = 0;
+  int resets = 0;
   bit busy = 1'b0;
 
   // Register model, reset values
   logic [15:0] control = 16'h0000;
   logic [15:0] noise_var = 16'h0000;
   logic [15:0] tones_per_slot = 16'h0258;
-
-  // Ring reset from the master, for the core's scoreboard
-  realtime reset_asserted_at = 0;
-  int      resets = 0;
 
   // The reset falls just after time zero, so that it acts on every flop
   initial begin
@@ -141,26 +137,27 @@ module nve_tb_ring_master
     data = result[id][23:8];
   endtask
 
-  // Expected return of a frame, from the register model, which it updates
-  function automatic void expect_frame(logic [63:0] bytes, ref outstanding_t entry);
+  // What comes back, from the register model, which a complete frame updates.
+  // A cut frame comes back as it was sent and changes nothing, though the
+  // data bytes of a cut read may already carry the register.
+  function automatic void expect_frame(logic [63:0] bytes, int length, ref outstanding_t entry);
     logic [7:0]  command = bytes[7:0];
     logic [15:0] data = {bytes[15:8], bytes[23:16]};
     logic [3:0]  register = command[3:0];
+    entry.length = length > 4 ? 4 : length;
     entry.expected = {bytes[7:0], bytes[15:8], bytes[23:16], bytes[31:24]};
-    entry.mask = '1;
-    entry.alternate = entry.expected;
+    entry.mask = length >= 4 ? '1 : ~(32'hffff_ffff >> (8 * length));
     if (command[6:4] != 3'd0) return;
+    if (length < 4) begin
+      if (!command[7]) entry.mask[23:8] = '0;
+      return;
+    end
     if (command[7]) begin
       entry.expected[7:0] = register <= TONES_PER_SLOT ? 8'h01 : 8'h03;
-      entry.alternate = entry.expected;
       case (register)
-        CONTROL:   control = data;
-        NOISE_VAR: noise_var = data;
-        TONES_PER_SLOT: begin
-          // The forwarded data may be as sent or as stored
-          tones_per_slot = {6'h00, data[9:0]};
-          entry.alternate[23:8] = tones_per_slot;
-        end
+        CONTROL:        control = {15'h0000, data[0]};
+        NOISE_VAR:      noise_var = data;
+        TONES_PER_SLOT: tones_per_slot = {6'h00, data[9:0]};
         default: ;
       endcase
     end else begin
@@ -174,7 +171,6 @@ module nve_tb_ring_master
         end
         default:        entry.expected[23:0] = 24'h000003;
       endcase
-      entry.alternate = entry.expected;
     end
   endfunction
 
@@ -205,7 +201,6 @@ module nve_tb_ring_master
   task automatic assert_reset();
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b0;
-    reset_asserted_at = $realtime;
     resets++;
     reset_model();
   endtask
@@ -227,10 +222,8 @@ module nve_tb_ring_master
       step();
       drive_idle();
       last_busy_edge = edge_count;
-      partial_until = edge_count + 8;
     end else begin
       last_busy_edge = edge_count + 2;
-      partial_until = edge_count + 10;
       @(negedge ring_clk);
       ring_rst_n = 1'b1;
     end
@@ -246,6 +239,10 @@ module nve_tb_ring_master
     entry.id = request.id;
     entry.first_edge = edge_count + 1;
     last_start_edge = entry.first_edge;
+    if (request.reset_after == 0) begin
+      expect_frame(request.bytes, request.length, entry);
+      outstanding.push_back(entry);
+    end
     for (int i = 0; i < request.length; i++) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= request.bytes[8*i +: 8];
@@ -262,15 +259,6 @@ module nve_tb_ring_master
       step();
     end
     drive_idle();
-    if (request.length >= 4) begin
-      expect_frame(request.bytes, entry);
-      outstanding.push_back(entry);
-    end else begin
-      finished[request.id] = 1'b1;
-      result[request.id] = '0;
-      partial_until = edge_count + 8;
-    end
-    if (request.length > 4) partial_until = edge_count + 8;
   endtask
 
   initial begin : sender
@@ -298,39 +286,35 @@ module nve_tb_ring_master
   end
 
   // Monitor of returned frames
-  task automatic finish_run();
-    logic [31:0] got;
-    while (outstanding.size() > 0 && run.size() == 4 && run_edge > outstanding[0].first_edge + 2) begin
-      fail($sformatf("frame %0d (%h) never came back", outstanding[0].id, outstanding[0].expected));
-      finished[outstanding[0].id] = 1'b1;
-      result[outstanding[0].id] = '0;
-      void'(outstanding.pop_front());
-    end
-    if (run.size() != 4) begin
-      if (edge_count <= partial_until) begin
-        partial_runs++;
-      end else begin
-        fail($sformatf("%0d-byte run on ring_out", run.size()));
-      end
-      return;
-    end
-    got = {run[0], run[1], run[2], run[3]};
-    if (outstanding.size() == 0) begin
-      fail($sformatf("unexpected frame %h on ring_out", got));
-      return;
-    end
-    if (((got ^ outstanding[0].expected) & outstanding[0].mask) != 0 &&
-        ((got ^ outstanding[0].alternate) & outstanding[0].mask) != 0) begin
-      fail($sformatf("frame %0d came back as %h, expected %h", outstanding[0].id, got, outstanding[0].expected));
-    end
-    if (run_edge != outstanding[0].first_edge + 2) begin
-      fail($sformatf("frame %0d came back after %0d cycles, expected 2", outstanding[0].id,
-                     run_edge - outstanding[0].first_edge));
-    end
-    frames_checked++;
-    result[outstanding[0].id] = got;
+  task automatic lose_front();
+    fail($sformatf("frame %0d (%h) never came back", outstanding[0].id, outstanding[0].expected));
     finished[outstanding[0].id] = 1'b1;
+    result[outstanding[0].id] = '0;
     void'(outstanding.pop_front());
+  endtask
+
+  task automatic finish_run();
+    logic [31:0]  got = '0;
+    outstanding_t entry;
+    while (outstanding.size() > 0 && run_edge > outstanding[0].first_edge + 2) lose_front();
+    foreach (run[i]) if (i < 4) got[31 - 8*i -: 8] = run[i];
+    if (outstanding.size() == 0) begin
+      fail($sformatf("unexpected %0d-byte run %h on ring_out", run.size(), got));
+      return;
+    end
+    entry = outstanding.pop_front();
+    if (run.size() != entry.length) begin
+      fail($sformatf("frame %0d came back with %0d bytes, expected %0d", entry.id, run.size(), entry.length));
+    end else if (((got ^ entry.expected) & entry.mask) != 0) begin
+      fail($sformatf("frame %0d came back as %h, expected %h", entry.id, got, entry.expected));
+    end
+    if (run_edge != entry.first_edge + 2) begin
+      fail($sformatf("frame %0d came back after %0d cycles, expected 2", entry.id, run_edge - entry.first_edge));
+    end
+    if (entry.length == 4) frames_checked++;
+    else cut_frames_checked++;
+    result[entry.id] = got;
+    finished[entry.id] = 1'b1;
   endtask
 
   always @(posedge ring_clk) begin
@@ -343,12 +327,7 @@ module nve_tb_ring_master
     end else begin
       if (run.size() > 0) finish_run();
       run.delete();
-      if (outstanding.size() > 0 && edge_count > outstanding[0].first_edge + 12) begin
-        fail($sformatf("frame %0d (%h) never came back", outstanding[0].id, outstanding[0].expected));
-        finished[outstanding[0].id] = 1'b1;
-        result[outstanding[0].id] = '0;
-        void'(outstanding.pop_front());
-      end
+      if (outstanding.size() > 0 && edge_count > outstanding[0].first_edge + 8) lose_front();
     end
   end
 

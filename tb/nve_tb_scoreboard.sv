@@ -65,6 +65,8 @@ module nve_tb_scoreboard
   int last_progress = 0;
   int since_release = 0;
   int latency_least = 0;
+  int latency_most = 0;
+  int latency_last = 0;
   int first_beats[$];
   int errors = 0;
   int reset_grace = 0;
@@ -186,7 +188,9 @@ module nve_tb_scoreboard
     packet = packets[0];
     if (out_beat == 0) begin
       first_beats.push_back(cycle);
-      if (latency_least == 0 || cycle - packet.accepted < latency_least) latency_least = cycle - packet.accepted;
+      latency_last = cycle - packet.accepted;
+      if (latency_least == 0 || latency_last < latency_least) latency_least = latency_last;
+      if (latency_last > latency_most) latency_most = latency_last;
     end
     if (m_axis_tuser[9:0] != packet.index[9:0]) begin
       fail($sformatf("tone index %0d beat %0d: tuser tone index %0d", packet.index, out_beat, m_axis_tuser[9:0]));

@@ -2,8 +2,8 @@
 # Builds the testbench with Verilator and runs it as sign-off does
 #
 # Usage: tb/run.sh [build|run|all] [plusargs of one run]
-# The RTL files and the runs come from design.json; RTL="..." and
-# BUILD=folder override them.
+# The RTL files and the runs come from design.json. RTL="files" and
+# BUILD=folder override them, and RUNS=own runs the list below instead.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -52,11 +52,12 @@ if [ "$step" = run ] || [ "$step" = all ]; then
   if [ $# -gt 0 ]; then
     run_one "$@"
   else
-    design_field "'\n'.join(d['bench']['plusargs'])" > "$build/runs.txt"
-    if [ ! -s "$build/runs.txt" ]; then
+    [ -n "${RUNS:-}" ] || design_field "'\n'.join(d['bench']['plusargs'])" > "$build/runs.txt"
+    if [ -n "${RUNS:-}" ] || [ ! -s "$build/runs.txt" ]; then
       printf '%s\n' "+test=workload" "+test=random +seed=1" "+test=random +seed=2" "+test=corners" \
         "+test=core_reset +seed=1" "+test=ring_reset +seed=1" "+test=registers +seed=1" \
-        "+test=framing +seed=1" > "$build/runs.txt"
+        "+test=framing +seed=1" "+test=soak +seed=1" "+test=soak +seed=2 +period_ns=19.7" \
+        "+test=ring_reset +seed=2 +period_ns=5.3" "+test=core_reset +seed=2 +period_ns=11.1" > "$build/runs.txt"
     fi
     while read -r words; do
       # shellcheck disable=SC2086
