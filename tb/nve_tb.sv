@@ -16,8 +16,8 @@ module nve_tb;
   real   period_ns = 7.142;
   real   ring_phase_ns = 11.3;
   int    limit_us = 4000;
-  int    lanes = 2;
-  int    latency_least = 182;
+  int    lanes = 1;
+  int    latency_least = 216;
 
   // Clocks and resets
   logic core_clk = 1'b0;
