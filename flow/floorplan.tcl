@@ -128,6 +128,56 @@ place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_north_south -
 source flow/scan_swap.tcl
 source flow/timing_setup.tcl
 
+# Capture registers
+# The SRAM's clock to A_DOUT leaves about a nanosecond of the period, so each
+# read data bit is caught by a register in the first rows past the halo, below
+# its pin. They are packed greedily into up to three rows and fixed.
+set capture_count 0
+foreach name [concat $ring_macros $store_macros] {
+    set macro [$block findInst $name]
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "MX"} {
+        set row_y [expr {$core_y0 + ceil(([$box yMax] / double($dbu) + $macro_halo - $core_y0) / $row_height) * $row_height}]
+        set step $row_height
+    } else {
+        set row_y [expr {$core_y0 + floor(([$box yMin] / double($dbu) - $macro_halo - $core_y0) / $row_height - 1) * $row_height}]
+        set step [expr {-$row_height}]
+    }
+    set captures {}
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set loads [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {[llength $loads] == 0} continue
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+            error "$name/[[$iterm getMTerm] getName] does not drive one register alone"
+        }
+        lassign [$iterm getAvgXY] found pin_x
+        lappend captures [list [expr {$pin_x / double($dbu)}] [[lindex $loads 0] getInst]]
+    }
+    set row_ends {}
+    foreach capture [lsort -real -index 0 $captures] {
+        lassign $capture pin_x flop
+        set width [expr {[[$flop getMaster] getWidth] / double($dbu)}]
+        set ideal [expr {$core_x0 + round(($pin_x - $width / 2 - $core_x0) / $site_width) * $site_width}]
+        set best {}
+        for {set row 0} {$row < 3} {incr row} {
+            set x [expr {max($ideal, [expr {[dict exists $row_ends $row] ? [dict get $row_ends $row] : 0}])}]
+            if {$best eq "" || $x < [lindex $best 1]} {
+                set best [list $row $x]
+            }
+        }
+        lassign $best row x
+        dict set row_ends $row [expr {$x + $width}]
+        set y [expr {$row_y + $row * $step}]
+        set orient [expr {round(($y - $core_y0) / $row_height) % 2 ? "MX" : "R0"}]
+        $flop setOrient $orient
+        $flop setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $flop setPlacementStatus FIRM
+        incr capture_count
+    }
+}
+puts "floorplan: $capture_count capture registers fixed at the SRAM pins"
+
 source flow/pdn.tcl
 
 source flow/checks.tcl

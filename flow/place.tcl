@@ -20,13 +20,20 @@ source flow/scan_stitch.tcl
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 
 # Port buffers and electrical repair
+# Nothing may stand between an SRAM output and its capture register, and no
+# cell could meet the 6.4e-14 pF limit that the SRAM's Liberty gives there.
+set macro_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "direction == output"]
+set_dont_touch [get_nets -of_objects $macro_outputs]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_tie_fanout -separation 2.0
 repair_design
 global_connect
 
-# Legalization
+# Legalization and setup repair
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -49,9 +49,10 @@ proc units_of {flops} {
         set follower [[lindex $loads 0] getInst]
         if {![dict exists $own [$follower getName]]} continue
         set local 0
-        foreach source [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only -only_cells] {
-            if {[dict exists $own [get_full_name $source]]} {
+        foreach pin [get_fanin -to [get_pins [$inst getName]/D]] {
+            if {[get_name $pin] eq "Q" && [dict exists $own [get_full_name [get_cells -of_objects $pin]]]} {
                 set local 1
+                break
             }
         }
         if {!$local} {
@@ -65,11 +66,15 @@ proc units_of {flops} {
     set units {}
     foreach inst $flops {
         if {[dict exists $followers [$inst getName]]} continue
-        if {[dict exists $next [$inst getName]]} {
-            lappend units [list $inst [dict get $next [$inst getName]]]
-        } else {
-            lappend units [list $inst]
+        set unit [list $inst]
+        while {[dict exists $next [$inst getName]]} {
+            set inst [dict get $next [$inst getName]]
+            lappend unit $inst
         }
+        lappend units $unit
+    }
+    if {[llength [concat {*}$units]] != [llength $flops]} {
+        error "scan stitch: [llength $flops] flops but [llength [concat {*}$units]] in the chains"
     }
     puts "scan stitch: [dict size $next] synchronizer first stages kept with their next stage"
     return $units

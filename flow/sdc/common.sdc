@@ -14,6 +14,12 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
+# SRAM read data
+# The SRAM's Liberty gives each output a limit of 6.4e-14 pF, a figure in farads
+# in a library that counts picofarads, which no wire can meet. The outputs are
+# held to 64 fF here instead; each drives its capture register alone.
+set_max_capacitance 0.064 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "direction == output"]
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
