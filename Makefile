@@ -8,7 +8,8 @@ SHELL := /bin/bash
 .PHONY: all synth floorplan place FORCE
 
 DESIGN_JSON = design.json
-LANES = 2
+# Empty keeps the RTL's own default, which sign-off proves the layout against
+LANES =
 THREADS = 8
 BUILD_DIR = build/nve
 REPORTS_DIR = $(BUILD_DIR)/reports
@@ -41,7 +42,7 @@ STAGE_ENV = DESIGN_TOP=$(DESIGN_TOP) RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPO
 
 # Synthesis
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDED) tools/synth.tcl $(SETTINGS) $(SDC_FILES)
-SYNTH_ENV = $(STAGE_ENV) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" RTL_PARAMETERS="LANES=$(LANES)"
+SYNTH_ENV = $(STAGE_ENV) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" RTL_PARAMETERS="$(if $(LANES),LANES=$(LANES))"
 
 $(STAMP_DIR)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_ENV) $(SYNTHESIZE),$(SYNTH_INPUTS))
