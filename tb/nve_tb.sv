@@ -444,6 +444,13 @@ module nve_tb;
       $display("FIGURE tone_interval_cycles %.2f", interval);
       checks++;
       if (interval > 96.0) fail($sformatf("tone interval %.2f cycles, over 96", interval));
+
+      // The schedules give 81 cycles at LANES = 1, and the factor unit's 65
+      // above it
+      if (interval > (lanes == 1 ? 81.5 : 65.5)) begin
+        fail($sformatf("tone interval %.2f cycles, over the %0d of the schedules at LANES = %0d",
+                       interval, lanes == 1 ? 81 : 65, lanes));
+      end
     endtask
 
     // Waits for the input to stop with every ring slot in use. Short slots
