@@ -2,6 +2,7 @@
 
 # Constraints, each name matching something
 foreach mode $modes {
+    set_mode $mode
     with_output_to_variable text { read_sdc -mode $mode [dict get $mode_sdc $mode] }
     puts -nonewline $text
     foreach line [split $text "\n"] {
