@@ -27,7 +27,7 @@ set_dont_touch [get_nets -of_objects $macro_outputs]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_tie_fanout -separation 2.0
-repair_design
+repair_design -slew_margin $slew_margin
 global_connect
 
 # Legalization and setup repair
