@@ -438,6 +438,16 @@ module nve_tb;
         fail("too few packets to measure the tone interval");
         return;
       end
+      // A burst goes in at one tone every four cycles while slots are free
+      checks++;
+      for (int i = 1; i < 200 && i < scoreboard.tone_starts.size(); i++) begin
+        if (scoreboard.tone_starts[i] - scoreboard.tone_starts[i - 1] != 4) begin
+          fail($sformatf("tone %0d of the burst went in %0d cycles after the one before", i,
+                         scoreboard.tone_starts[i] - scoreboard.tone_starts[i - 1]));
+          break;
+        end
+      end
+
       first = scoreboard.first_beats.size() / 4;
       last = 3 * scoreboard.first_beats.size() / 4;
       interval = real'(scoreboard.first_beats[last] - scoreboard.first_beats[first]) / real'(last - first);

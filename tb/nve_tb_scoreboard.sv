@@ -68,6 +68,7 @@ module nve_tb_scoreboard
   int latency_most = 0;
   int latency_last = 0;
   int first_beats[$];
+  int tone_starts[$];
   int errors = 0;
   int reset_grace = 0;
 
@@ -111,6 +112,7 @@ module nve_tb_scoreboard
     if (enable_low) fail("tone accepted while enable is low");
     if (in_flight >= RING_SLOTS) fail("tone accepted with all 256 ring slots in use");
     in_flight++;
+    tone_starts.push_back(cycle);
     if (s_axis_tuser[0]) begin
       if (!fresh && slot_tones != slot_length) slot_errors = saturate(slot_errors + 1);
       index = 0;
