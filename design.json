@@ -24,12 +24,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "nve_tb",
@@ -42,8 +58,10 @@
       "tb/nve_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
@@ -52,14 +70,34 @@
       "+test=core_reset +seed=1",
       "+test=ring_reset +seed=1",
       "+test=registers +seed=1",
-      "+test=framing +seed=1"
+      "+test=framing +seed=1",
+      "+test=soak +seed=1",
+      "+test=soak +seed=2 +period_ns=19.7",
+      "+test=ring_reset +seed=2 +period_ns=5.3",
+      "+test=core_reset +seed=2 +period_ns=11.1"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/nve_model.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["flow/sdc/func.sdc"]},
-  "goal": {"figure": "bench_tone_interval_cycles", "claimed": 81},
-  "lineage": {"kind": "own", "documents": ["Managing dynamic reconfiguration on MIMO Decoder"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tone_interval_cycles",
+    "claimed": 81
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Managing dynamic reconfiguration on MIMO Decoder"
+    ]
+  }
 }
