@@ -4,6 +4,12 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 SIMULATE = poppy sim
+
+# Equivalence of a layout's netlist with the RTL. The checker refuses paths
+# through links and inputs beside its job, so it runs in the real folder with
+# the inputs one level below.
+REFERENCE = gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out
+EQUIV_JOB = python3 tools/equiv_job.py --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --clock ,$(CLOCK_PORTS))
 EQUIVALENCE = eqcheck --config
 
 # Printed versions, which also join the hash of every stage
