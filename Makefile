@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place FORCE
+.PHONY: all synth floorplan place equiv FORCE
 
 DESIGN_JSON = design.json
 # Empty keeps the RTL's own default, which sign-off proves the layout against
@@ -19,10 +19,11 @@ STAMP_DIR = $(BUILD_DIR)/stamps
 all: place
 
 # Design description
-design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(DESIGN_JSON) 2>/dev/null)
-DESIGN_TOP = $(call design_field,["top"].split())
-RTL_FILES = $(call design_field,["files"])
-RTL_INCLUDES = $(call design_field,.get("inc") or [])
+design_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))' $(DESIGN_JSON) 2>/dev/null)
+DESIGN_TOP = $(call design_field,d["top"].split())
+RTL_FILES = $(call design_field,d["files"])
+RTL_INCLUDES = $(call design_field,d.get("inc") or [])
+CLOCK_PORTS = $(call design_field,[clock["port"] for clock in d["clocks"]])
 RTL_INCLUDED = $(wildcard $(addsuffix /*,$(RTL_INCLUDES)))
 
 SETTINGS = flow/settings/common.tcl
@@ -80,3 +81,19 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.tcl
 	    openroad -no_init -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/place_picture.log
 
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
+
+# Equivalence of the placed netlist with the RTL
+SLOW_LIBS = $(shell echo 'source $(SETTINGS); puts [dict get $$corner_libs slow]' | tclsh)
+EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv
+EQUIV_INPUTS = $(BUILD_DIR)/place.v $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDED) tools/equiv_job.py $(SETTINGS)
+
+$(STAMP_DIR)/equiv.sha: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,$(REFERENCE) $(EQUIV_JOB) $(EQUIVALENCE),$(EQUIV_INPUTS))
+
+$(BUILD_DIR)/equiv/place.log: $(STAMP_DIR)/equiv.sha
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(REFERENCE) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(LOG_DIR)/reference.log
+	$(EQUIV_JOB) --netlist $(BUILD_DIR)/place.v --stages $(BUILD_DIR)/stages --folder $(EQUIV_DIR)
+	cd $(EQUIV_DIR) && $(EQUIVALENCE) job.yaml 2>&1 | tee place.log
+
+equiv: $(BUILD_DIR)/equiv/place.log

@@ -46,3 +46,4 @@ source flow/place_report.tcl
 
 write_db $results/place.odb
 write_def $results/place.def
+write_verilog $results/place.v
