@@ -130,7 +130,7 @@ source flow/timing_setup.tcl
 
 # Capture registers
 # The SRAM's clock to A_DOUT leaves about a nanosecond of the period, so each
-# read data bit is caught by a register in the first rows past the halo, below
+# read data bit is caught by a register in the first rows past the halo, at
 # its pin. They are packed greedily into up to three rows and fixed.
 set capture_count 0
 foreach name [concat $ring_macros $store_macros] {
