@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equiv FORCE
+.PHONY: all synth floorplan place equiv ci FORCE
 
 DESIGN_JSON = design.json
 # Empty keeps the RTL's own default, which sign-off proves the layout against
@@ -97,3 +97,11 @@ $(BUILD_DIR)/equiv/place.log: $(STAMP_DIR)/equiv.sha
 	cd $(EQUIV_DIR) && $(EQUIVALENCE) job.yaml 2>&1 | tee place.log
 
 equiv: $(BUILD_DIR)/equiv/place.log
+
+# Continuous integration: model test, function checks, the flow through
+# placement, equivalence, and the early sign-off on the placed DEF
+ci:
+	python3 model/test_model.py
+	signoff run signoff/nve.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
+	$(MAKE) place equiv
+	signoff run signoff/nve.toml --early $(BUILD_DIR)/place.def -j $(THREADS)
