@@ -687,4 +687,38 @@ Written with the flow.
 Sizes
 -----
 
-Written with the first synthesis.
+The first synthesis of the whole engine, at the slow corner with the
+hierarchy kept for the count, gave these cell counts (macros count as one
+cell each, inside their wrappers):
+
+=========================  ==========  ==========
+unit                       LANES = 1   LANES = 2
+=========================  ==========  ==========
+deflation array            41,559      50,632
+factor unit                19,008      19,164
+Gram array                 6,877       6,818
+sequencer                  2,052       2,058
+output interface           1,832       1,800
+configuration crossings    886         888
+register ring node         309         313
+channel ring (8 macros)    618         618
+factor store (5 macros)    488         486
+input interface            402         405
+whole engine               74,240      83,491
+=========================  ==========  ==========
+
+The customer's estimate was about 32,000 cells, and the plan's costing about
+42,000. Both left out most of what the deflation array needs besides its
+multipliers: two working matrices with their conjugate flags, two copies of H,
+the exact nulling sums and a packet buffer of about 1,100 flops. Its logic
+outside the lanes and the reciprocal square root is about 31,000 cells
+alone. The planned size of this document is therefore the measured one,
+74,000 cells at LANES = 1.
+
+LANES is the value nearest 32,000 cells among those that meet the 96-cycle
+interval. The testbench's workload gives 81 cycles at LANES = 1, and 65 at
+LANES = 2 and 3, where the factor unit's 65-cycle schedule sets the interval.
+LANES = 1 meets the target with the fewest cells, so it is the default.
+
+Synthesis at LANES = 1 gives 8,766 flip-flops, 165 of them on ring_clk, and
+1.034 mm2 of cells beside 1.033 mm2 of macros.
