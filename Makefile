@@ -105,3 +105,15 @@ ci:
 	signoff run signoff/nve.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) place equiv
 	signoff run signoff/nve.toml --early $(BUILD_DIR)/place.def -j $(THREADS)
+
+# Floorplan and scan targets, checked on the placed DEF after make place.
+# Revision A aims at 50 % utilization, and the window leaves room for the
+# clock tree and repair cells that come after the outline is fixed.
+UTILIZATION = 50
+UTILIZATION_WINDOW = 2
+
+.PHONY: check-targets
+check-targets:
+	@mkdir -p build/checks
+	python3 flow/check_targets.py $(BUILD_DIR)/place.def --utilization $(UTILIZATION) \
+	    --utilization-window $(UTILIZATION_WINDOW) 2>&1 | tee build/checks/targets.log
