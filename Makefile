@@ -99,12 +99,14 @@ $(BUILD_DIR)/equiv/place.log: $(STAMP_DIR)/equiv.sha
 equiv: $(BUILD_DIR)/equiv/place.log
 
 # Continuous integration: model test, function checks, the flow through
-# placement, equivalence, and the early sign-off on the placed DEF
+# placement, equivalence, the early sign-off on the placed DEF, and the
+# floorplan and scan targets
 ci:
 	python3 model/test_model.py
 	signoff run signoff/nve.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) place equiv
 	signoff run signoff/nve.toml --early $(BUILD_DIR)/place.def -j $(THREADS)
+	$(MAKE) check-targets
 
 # Floorplan and scan targets, checked on the placed DEF after make place.
 # Revision A aims at 50 % utilization, and the window leaves room for the
