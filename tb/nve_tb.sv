@@ -848,6 +848,7 @@ module nve_tb;
       int          first[$];
       logic [15:0] values[$];
       int          next = 0;
+      int          errors_before;
       load("workload.vec", ids);
       load("random.vec", ids);
       noise_by_size(ids, values, 2);
@@ -910,6 +911,23 @@ module nve_tb;
       run_plan();
       wait_full();
       sink.hold = 1'b0;
+      drain();
+      check_counters();
+
+      // FRAME_ERRORS saturates
+      // A start of slot with TLAST on beat 0 ends the resync and is dropped
+      // at once, so every such beat counts one error and the counter passes
+      // 16'hffff within half a millisecond.
+      errors_before = scoreboard.frame_errors;
+      for (int i = errors_before; i < 16'hffff + 40; i++) queue_tone(first[0], 1'b1, EARLY_LAST_0);
+      wait_sent();
+      checks++;
+      if (scoreboard.frame_errors != 16'hffff) begin
+        fail($sformatf("bench: %0d framing errors sent after %0d, model has %0d",
+                       16'hffff + 40 - errors_before, errors_before, scoreboard.frame_errors));
+      end
+      plan_slot(first, 6, 6);
+      run_plan();
       drain();
       check_counters();
     endtask
