@@ -14,3 +14,6 @@ EQUIVALENCE = eqcheck --config
 
 # Printed versions, which also join the hash of every stage
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; poppy --version 2>&1; eqcheck --version 2>&1)
+
+# OpenROAD's viewer, which draws the pictures from a stage's DEF
+DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
