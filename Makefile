@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equiv ci FORCE
+.PHONY: all synth floorplan place cts groute equiv ci FORCE
 
 DESIGN_JSON = design.json
 # Empty keeps the RTL's own default, which sign-off proves the layout against
@@ -81,6 +81,18 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.tcl
 	    openroad -no_init -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/place_picture.log
 
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
+
+# Clock trees, constraints read again behind them, repair
+CTS_INPUTS = $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_report.tcl flow/timing_report.tcl \
+    flow/settings/cts.tcl $(TIMING_SCRIPTS)
+
+$(STAMP_DIR)/cts.sha: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/cts.tcl,$(CTS_INPUTS))
+
+$(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
+	$(STAGE_ENV) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
+
+cts: $(BUILD_DIR)/cts.odb
 
 # Equivalence of the placed netlist with the RTL
 SLOW_LIBS = $(shell echo 'source $(SETTINGS); puts [dict get $$corner_libs slow]' | tclsh)

@@ -1,0 +1,64 @@
+# Skew and insertion of the trees
+# Sign-off counts registers alone, so the SRAM clock pins are measured here
+# with the flops. A pin counts with its latest arrival of the rising edge.
+
+proc clock_arrivals {clock scene} {
+    set head "($clock ^) r "
+    set found {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "clock report: $clock has no arrival at [get_full_name $pin] in $scene"
+        }
+        dict set found [get_full_name $pin] $late
+    }
+    return $found
+}
+
+set macro_pins {}
+foreach master $macro_masters {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"] -filter "is_register_clock"] {
+        dict set macro_pins [get_full_name $pin] 1
+    }
+}
+
+set main [lindex $modes 0]
+set lines {}
+set misses {}
+foreach clock {core_clk ring_clk} {
+    foreach corner $corners {
+        set arrivals [clock_arrivals $clock ${main}_$corner]
+        set times [dict values $arrivals]
+        set macro_times [dict values [dict filter $arrivals script {name time} { dict exists $macro_pins $name }]]
+        set latest [tcl::mathfunc::max {*}$times]
+        set skew [expr {$latest - [tcl::mathfunc::min {*}$times]}]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        lappend lines [format "%-9s %-5s %5d sinks (%2d SRAM)  insertion %.3f ns  mean %.3f ns  skew %.3f ns" \
+            $clock $corner [llength $times] [llength $macro_times] $latest $mean $skew]
+        if {[llength $macro_times]} {
+            lappend lines [format "%-9s %-5s SRAM clock pins from %.3f to %.3f ns" $clock $corner \
+                [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
+        }
+        if {$clock eq "core_clk" && $corner eq "slow"} {
+            if {[llength $macro_times] != 13} {
+                lappend misses "core_clk reaches [llength $macro_times] SRAM clock pins, not 13"
+            }
+            if {$skew > $clock_skew_target} {
+                lappend misses [format "core_clk skew %.3f ns is over %.3f ns" $skew $clock_skew_target]
+            }
+            if {$latest > $clock_insertion_target} {
+                lappend misses [format "core_clk insertion %.3f ns is over %.3f ns" $latest $clock_insertion_target]
+            }
+        }
+    }
+}
+set file [open $reports/${stage}_clock.txt w]
+puts $file [join $lines "\n"]
+close $file
+puts [join $lines "\n"]
+if {[llength $misses]} {
+    error "clock report: [join $misses {; }]"
+}
+puts [format "clock report: core_clk within %.0f ps of skew and %.2f ns of insertion" \
+    [expr {1000 * $clock_skew_target}] $clock_insertion_target]
