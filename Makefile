@@ -94,6 +94,30 @@ $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
 
 cts: $(BUILD_DIR)/cts.odb
 
+# Global route, repair on its parasitics, and a second route
+GROUTE_INPUTS = $(BUILD_DIR)/cts.odb flow/groute.tcl flow/timing_report.tcl flow/settings/groute.tcl \
+    $(TIMING_SCRIPTS)
+
+$(STAMP_DIR)/groute.sha: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/groute.tcl,$(GROUTE_INPUTS))
+
+$(BUILD_DIR)/groute.odb: $(STAMP_DIR)/groute.sha
+	$(STAGE_ENV) $(LAYOUT) flow/groute.tcl 2>&1 | tee $(LOG_DIR)/groute.log
+
+# Heat maps, drawn by OpenROAD from the DEF
+$(BUILD_DIR)/place_density.png: $(BUILD_DIR)/place.odb flow/density_picture.tcl
+	rm -f $@
+	PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE=$@ $(DRAW) flow/density_picture.tcl 2>&1 | tee $(LOG_DIR)/place_density.log
+	test -s $@
+
+$(BUILD_DIR)/groute_congestion.png: $(BUILD_DIR)/groute.odb flow/congestion_picture.tcl
+	rm -f $@
+	PICTURE_DEF=$(BUILD_DIR)/groute.def PICTURE=$@ CONGESTION_REPORT=$(REPORTS_DIR)/groute_congestion.rpt \
+	    $(DRAW) flow/congestion_picture.tcl 2>&1 | tee $(LOG_DIR)/groute_congestion.log
+	test -s $@
+
+groute: $(BUILD_DIR)/groute.odb $(BUILD_DIR)/place_density.png $(BUILD_DIR)/groute_congestion.png
+
 # Equivalence of the placed netlist with the RTL
 SLOW_LIBS = $(shell echo 'source $(SETTINGS); puts [dict get $$corner_libs slow]' | tclsh)
 EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv

@@ -1,0 +1,62 @@
+# Global route of revision A
+
+source flow/settings/common.tcl
+source flow/settings/groute.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+foreach lib [concat {*}[dict values $corner_libs]] {
+    read_liberty $lib
+}
+read_db $results/cts.odb
+set block [ord::get_db_block]
+set clock_tree_built 1
+source flow/timing_setup.tcl
+
+set_routing_layers -signal $route_signal_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
+
+# The router stops where it cannot resolve the congestion. What it leaves over
+# the reduced capacity is read from its final table.
+proc route_and_measure {name args} {
+    with_output_to_variable text { global_route -verbose {*}$args }
+    puts -nonewline $text
+    if {![regexp -line {^Total\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> capacity demand usage horizontal vertical overflow]} {
+        error "$name: the global route printed no congestion table"
+    }
+    return [format "%-16s usage %.2f %%, overflow %d tracks (largest %d horizontal, %d vertical)" \
+        $name $usage $overflow $horizontal $vertical]
+}
+
+# First route and its timing
+set routes [list [route_and_measure groute -congestion_report_file $reports/groute_congestion.rpt]]
+estimate_parasitics -global_routing
+set stage groute_first
+source flow/timing_report.tcl
+
+# Repair on the routes' parasitics. Only the nets that it changes are routed
+# again, so that the others keep the wires it was judged on.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+check_placement -verbose
+lappend routes [route_and_measure groute_repaired -end_incremental]
+estimate_parasitics -global_routing
+
+source flow/checks.tcl
+check_macros
+check_supplies 0
+check_endpoints
+set stage groute
+source flow/timing_report.tcl
+set file [open $reports/groute_congestion.txt w]
+puts $file [join $routes "\n"]
+close $file
+puts [join $routes "\n"]
+
+write_db $results/groute.odb
+write_def $results/groute.def
+write_guides $results/groute.guide
