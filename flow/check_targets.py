@@ -351,7 +351,7 @@ def check_layers(design, vias, layers, settings, flow, supply_layers):
     if not commands:
         fail("layers", "no script of the flow sets the routing layers")
     for script, value in commands:
-        first, _, last = (signal if value == "$signal_layers" else value).partition("-")
+        first, _, last = (settings.get(value[1:], value) if value.startswith("$") else value).partition("-")
         if first not in layers or (last or first) not in layers:
             fail("layers", f"{script} routes on {value}, which names no routing layers")
         elif any(layer not in SIGNAL_LAYERS for layer in layers[layers.index(first):layers.index(last or first) + 1]):
@@ -361,7 +361,8 @@ def check_layers(design, vias, layers, settings, flow, supply_layers):
     for tokens in design["NETS"]:
         for layer, words in wiring(tokens):
             routed |= {layer}.union(*(vias.get(word, set()) for word in words))
-    show("layers", f"signals on {signal} (settings) for {' and '.join(sorted({s for s, _ in commands}))}, "
+    named = sorted({f"{settings.get(v[1:], v) if v.startswith('$') else v} for {s}" for s, v in commands})
+    show("layers", f"signals on {', '.join(named)} (signal_layers {signal}), "
          f"routed nets on {', '.join(sorted(routed)) or 'no layer yet'}")
     if routed - set(SIGNAL_LAYERS):
         fail("layers", f"signal nets are routed on {', '.join(sorted(routed - set(SIGNAL_LAYERS)))}")
