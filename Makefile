@@ -94,7 +94,7 @@ $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
 
 cts: $(BUILD_DIR)/cts.odb
 
-# Global route, repair on its parasitics, and a second route
+# Global route, repair on its parasitics, and the changed nets routed again
 GROUTE_INPUTS = $(BUILD_DIR)/cts.odb flow/groute.tcl flow/timing_report.tcl flow/settings/groute.tcl \
     $(TIMING_SCRIPTS)
 

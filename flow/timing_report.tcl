@@ -1,6 +1,22 @@
-# Slack of every mode and corner after a stage
+# Area and slack of every mode and corner after a stage
 
-set summary {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_count 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        incr cell_count
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set summary [list [format "%-12s %d cells, %.0f um2, utilization %.1f %%" cells $cell_count $cell_area \
+    [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / [$core dx] / [$core dy]}]]]
 foreach mode $modes {
     foreach corner $corners {
         set scene ${mode}_$corner
