@@ -682,7 +682,191 @@ read therefore returns data two cycles after the address is presented.
 Floorplan
 ---------
 
-Written with the flow.
+The engine is a block of 2,718.24 x 1,708.56 um. Its core of 2,698.08 x
+1,685.88 um sits inside a margin of about 10 um, rounded up to a whole site
+across and a whole row along. Data flows west to east through five vertical
+zones, and the 13 SRAMs stand in two columns with their long sides east to
+west. The x values below count from the core's west edge.
+
+=============  ================  ===============================================
+zone           x (um)            contents
+=============  ================  ===============================================
+input strip    0 to 120          ``nve_axis_in``, the ring write fan-out, the
+                                 west pins
+ring column    120 to 716        8 ring macros in four pairs, their capture
+                                 registers, and cells of the Gram array and the
+                                 factor unit in the channels
+centre street  716 to 1,000      Gram array, sequencer, the ring node at the
+                                 north end, clock and test pins at the south end
+factor column  1,000 to 1,784    5 factor store macros as two pairs and a single,
+                                 their capture registers, and much of the
+                                 factor unit in the channels
+east zone      1,784 to 2,698    deflation array, output interface, east pins
+=============  ================  ===============================================
+
+Macros
+~~~~~~
+
+Both SRAMs have every signal pin on the bottom edge of their LEF, on Metal2.
+A macro placed R0 therefore has its pins facing south and one placed MX has
+them facing north. The lower macro of each pair is mirrored, so that both
+macros of a pair face the channel between them. Their read data is caught by
+a register at the pin in the first rows past the halo (688 capture
+registers, fixed by the floorplan script), because the SRAM's clock to A_DOUT
+leaves only about a nanosecond of the period. Back-to-back macros stand 10 um
+apart with no row between them, and both columns end flush with the core's
+north and south edges.
+
+=============================  ====================================================
+item                           value
+=============================  ====================================================
+ring macro (256x48)            596.48 x 118.78 um
+factor store macro (256x64)    784.48 x 118.78 um
+ring column, south to north    pair k holds beat k: macro 2k (MX), a channel,
+                               macro 2k+1 (R0), then 10 um to the next pair
+factor column, south to north  macro 0 (MX), channel, macro 1 (R0), 10 um,
+                               macro 2 (MX), channel, macro 3 (R0), channel,
+                               macro 4 (R0), whose pins face the top channel
+ring channels (4)              (1,685.88 - 8 x 118.78 - 3 x 10) / 4 = 176.41 um
+factor channels (3)            (1,685.88 - 5 x 118.78 - 10) / 3 = 360.66 um
+halo                           20 um round every macro, where no row is left
+=============================  ====================================================
+
+Signals cannot cross a macro below Metal5, so north-south traffic uses the
+streets and the channels' open ends.
+
+Pins
+~~~~
+
+===============================================  =====  ======  ======================
+ports                                            edge   layer   stretch
+===============================================  =====  ======  ======================
+``s_axis_*``                                     west   Metal3  whole edge
+``m_axis_*``                                     east   Metal3  whole edge
+``ring_in_*``, ``ring_out_*``                    north  Metal4  over the centre street
+``core_rst_n``, ``ring_rst_n``, ``ring_clk``     south  Metal4  over the centre street
+``scan_*``                                       south  Metal4  over the centre street
+``core_clk``                                     south  Metal4  x = 860 um
+===============================================  =====  ======  ======================
+
+Pins stand at least 4.2 um apart. No pin may stand in the eastmost eighth of
+the north and south edges, which is 339.8 um of the die's 2,718.24 um, so
+that revision B keeps every one of them.
+
+Power grid
+~~~~~~~~~~
+
+==========  ========================================  =======================  ==================================
+layer       shapes                                    width and pitch          purpose
+==========  ========================================  =======================  ==================================
+Metal1      rails along every row                     0.44 um                  supply of the cells
+Metal5      horizontal straps across each SRAM        2.0 um every 12 um       reach the macro's Metal4 VDD!,
+                                                                               VDDARRAY! and VSS! stripes
+TopMetal1   vertical straps over the whole core,      6.0 um every 75.6 um,    the block's supply pins
+            VDD first                                 the first at 18.9 um
+==========  ========================================  =======================  ==================================
+
+The TopMetal1 straps reach the rails through via stacks and the SRAMs through
+the Metal5 straps, in either orientation of the macro. TopMetal2 belongs to
+the chip, whose straps cross the block's pins.
+
+Clock trees
+~~~~~~~~~~~
+
+core_clk enters at its south pin and drives one tree over the 8,601 flops
+and the 13 SRAM clock pins. IHP's Liberty limits every output to a fanout of
+8, clock nets included, so no leaf cluster holds more than 8 sinks. The SRAM
+clock pins are balanced with the flops and get no planned advance, because
+the read path has about a nanosecond of slack without one and an advance
+would break the skew target. The tree builder is held to 100 ps of skew.
+
+At the slow corner the tree must stay within 150 ps of skew and 2.2 ns of
+insertion. Sign-off measures registers only, so ``flow/clock_report.tcl``
+measures both figures over the flops and the 13 SRAM clock pins, each pin
+with its latest arrival, and stops ``make cts`` when either is exceeded. The
+first tree has 1.690 ns of insertion and 115 ps of skew there, in 11 to 15
+levels of 1,631 buffers.
+
+ring_clk runs from its south pin up the street to its 165 sinks at the north
+end (the ring node, the ring side of the crossings and the ring reset
+synchronizer), where it has a small tree of its own. Once the trees stand,
+the constraints are read again, so that the port budgets count from each
+tree's mean arrival.
+
+Outline
+~~~~~~~
+
+The outline follows the area measured after placement at LANES = 1, with
+scan, port buffers and timing repair in. Utilization counts standard cells
+without fill, and macros, over the core area.
+
+=============================================  ================
+quantity                                       value
+=============================================  ================
+standard cells at placement (85,608 cells)     1,241,496 um2
+macros, 8 x 70,850 + 5 x 93,180                1,032,700 um2
+cells and macros                               2,274,196 um2
+core at 50 %                                   4,548,392 um2
+height at 1.6:1, sqrt(4,548,392 / 1.6)         1,686.0 um
+height of the ring stack in whole rows         446 x 3.78 = 1,685.88 um
+width, 4,548,392 / 1,685.88 in whole sites     5,621 x 0.48 = 2,698.08 um
+aspect ratio                                   1.600
+=============================================  ================
+
+The height is set by the ring column, whose channels take up what the rows
+add. Placed again in this outline, the engine has 85,604 cells of
+1,241,663 um2, which is 50.0 %. The clock trees and the repairs after them
+and after the global route add about 3,000 cells, to 50.9 %.
+
+Revision B
+~~~~~~~~~~
+
+Revision B freezes the scan-inserted netlist and moves the east edge west
+until utilization is 56 %, with the height and every macro kept. At the area
+measured after placement, its core is 2,274,365 / 0.56 / 1,685.88 =
+2,409.1 um wide, so the east edge moves 289.0 um west. The factor column ends
+at 1,784.48 um and leaves 625 um of east zone. The 289 um that revision B
+removes lie inside the pin-free eighth (339.8 um), so every north and south
+pin stays within its outline. The floorplan script checks the macros against
+an edge 290 um west of revision A's.
+
+Unit placement
+~~~~~~~~~~~~~~
+
+The factor unit and the deflation array are left to the placer. The review
+feared 83 % local density in the centre street (R10). Placed freely, the
+street is 51 % full and the placer puts 116,000 um2 of the factor unit's
+251,000 um2 into the factor column by itself.
+
+=============  ==============  ==============  =======
+zone           cells (um2)     rows (um2)      density
+=============  ==============  ==============  =======
+input strip    27,915          178,987         15.6 %
+ring column    146,270         315,403         46.4 %
+centre street  222,914         439,830         50.7 %
+factor column  314,441         747,264         42.1 %
+east zone      530,124         1,525,319       34.8 %
+=============  ==============  ==============  =======
+
+We tried fencing the units into their zones with regions, and both trials
+cost timing. With the factor unit held in the factor channels, the Gram
+array's operand select was pulled apart and failed by 885 ps. With the
+deflation array held in the east zone as well, the wire length nearly
+doubled, and repair needed 4,400 more cells to meet the clock.
+
+=================================================  ==========  ==============  =============  ==========
+placement                                          wire (m)    failing ends    setup, slow    cells
+                                                               before repair   after repair
+=================================================  ==========  ==============  =============  ==========
+free                                               4.94        17              +0.146 ns      85,604
+factor unit in the factor channels                 5.69        767             -0.885 ns      87,834
+factor unit and deflation array in their zones     9.42        615             +0.198 ns      89,975
+=================================================  ==========  ==============  =============  ==========
+
+The first global route on Metal1 to Metal5, with 30 % of each layer held
+back, leaves 47 tracks over that reduced capacity on 44 gcell edges, every one
+with free tracks left. They lie at the east ends of the ring channels and
+beside the factor column, where the ring's read data leaves the columns.
 
 Sizes
 -----
