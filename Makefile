@@ -95,8 +95,8 @@ $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
 cts: $(BUILD_DIR)/cts.odb
 
 # Global route, repair on its parasitics, and the changed nets routed again
-GROUTE_INPUTS = $(BUILD_DIR)/cts.odb flow/groute.tcl flow/timing_report.tcl flow/settings/groute.tcl \
-    $(TIMING_SCRIPTS)
+GROUTE_INPUTS = $(BUILD_DIR)/cts.odb flow/groute.tcl flow/timing_report.tcl flow/clock_report.tcl \
+    flow/settings/groute.tcl $(TIMING_SCRIPTS)
 
 $(STAMP_DIR)/groute.sha: $(BUILD_DIR)/cts.odb FORCE
 	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/groute.tcl,$(GROUTE_INPUTS))

@@ -53,12 +53,17 @@ foreach clock {core_clk ring_clk} {
         }
     }
 }
+foreach miss $misses {
+    lappend lines "over the target: $miss"
+}
 set file [open $reports/${stage}_clock.txt w]
 puts $file [join $lines "\n"]
 close $file
 puts [join $lines "\n"]
-if {[llength $misses]} {
+if {[llength $misses] && $clock_targets_bind} {
     error "clock report: [join $misses {; }]"
 }
-puts [format "clock report: core_clk within %.0f ps of skew and %.2f ns of insertion" \
-    [expr {1000 * $clock_skew_target}] $clock_insertion_target]
+if {![llength $misses]} {
+    puts [format "clock report: core_clk within %.0f ps of skew and %.2f ns of insertion" \
+        [expr {1000 * $clock_skew_target}] $clock_insertion_target]
+}

@@ -11,7 +11,7 @@ foreach lib [concat {*}[dict values $corner_libs]] {
 read_db $results/place.odb
 set block [ord::get_db_block]
 source flow/timing_setup.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 
 # Trees of core_clk and ring_clk
 # The builder spends skew on timing unless a limit bounds it.
@@ -38,6 +38,7 @@ check_endpoints
 estimate_parasitics -placement
 set stage cts
 source flow/timing_report.tcl
+set clock_targets_bind 1
 source flow/clock_report.tcl
 
 write_db $results/cts.odb

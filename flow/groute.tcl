@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 set clock_tree_built 1
 source flow/timing_setup.tcl
 
-set_routing_layers -signal $route_signal_layers
-set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
+set_routing_layers -signal $route_layers -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $route_layers $route_layer_adjustment
 
 # The router stops where it cannot resolve the congestion. What it leaves over
 # the reduced capacity is read from its final table.
@@ -52,6 +52,11 @@ check_supplies 0
 check_endpoints
 set stage groute
 source flow/timing_report.tcl
+
+# The tree's targets bind at the tree's own stage. On the routes' parasitics
+# a miss is reported without stopping the stage.
+set clock_targets_bind 0
+source flow/clock_report.tcl
 set file [open $reports/groute_congestion.txt w]
 puts $file [join $routes "\n"]
 close $file

@@ -35,6 +35,16 @@ set tie_low {sg13g2_tielo L_LO}
 set clock_gate_master sg13g2_slgcp_1
 
 # Layers
+# Placement estimates wires without Metal1, which the rails and cell pins
+# crowd, and the tree and the routes use it. Clock nets above the leaves are
+# held to the two upper layers, so that the tree is balanced on the layers it
+# is routed on.
 set signal_layers Metal2-Metal5
+set route_layers Metal1-Metal5
+set clock_trunk_layers Metal4-Metal5
 set pin_layer_west_east Metal3
 set pin_layer_north_south Metal4
+
+# Clock targets at the slow corner, over the flops and the SRAM clock pins
+set clock_skew_target 0.150
+set clock_insertion_target 2.2

@@ -4,10 +4,6 @@
 set clock_cluster_size 8
 set clock_max_skew 0.1
 
-# Targets at the slow corner, over the flops and the SRAM clock pins
-set clock_skew_target 0.150
-set clock_insertion_target 2.2
-
 # Repair
 # Hold into the SRAMs' data and address pins needs about 1 ns at the slow corner.
 set slew_margin 10

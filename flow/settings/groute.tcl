@@ -1,8 +1,5 @@
 # Global route
 
-# TopMetal1 belongs to the supply straps
-set route_signal_layers Metal1-Metal5
-
 # Each layer keeps 30 % of its tracks out of the global route's reach. IHP's
 # detailed routing then finishes in about a third of the time.
 set route_layer_adjustment 0.3
