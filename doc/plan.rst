@@ -779,13 +779,27 @@ and the 13 SRAM clock pins. IHP's Liberty limits every output to a fanout of
 clock pins are balanced with the flops and get no planned advance, because
 the read path has about a nanosecond of slack without one and an advance
 would break the skew target. The tree builder is held to 100 ps of skew.
+Clock nets above the leaves are routed on Metal4 and Metal5, and the tree is
+balanced on the layers that the router will use (Metal1 to Metal5). Balanced
+on the placement's estimates alone, its branches moved by up to 130 ps once
+routed.
 
 At the slow corner the tree must stay within 150 ps of skew and 2.2 ns of
 insertion. Sign-off measures registers only, so ``flow/clock_report.tcl``
 measures both figures over the flops and the 13 SRAM clock pins, each pin
-with its latest arrival, and stops ``make cts`` when either is exceeded. The
-first tree has 1.690 ns of insertion and 115 ps of skew there, in 11 to 15
-levels of 1,631 buffers.
+with its latest arrival, and stops ``make cts`` when either is exceeded.
+``make groute`` reports the same figures on the routes' parasitics without
+stopping.
+
+===============================  ==================  ==================
+core_clk at the slow corner      tree stage          after global route
+===============================  ==================  ==================
+insertion, latest sink           1.787 ns            1.859 ns
+skew over all 8,614 sinks        83 ps               146 ps
+SRAM clock pins                  1.703 to 1.764 ns   1.715 to 1.816 ns
+===============================  ==================  ==================
+
+The tree has 1,538 buffers in 9 to 12 levels.
 
 ring_clk runs from its south pin up the street to its 165 sinks at the north
 end (the ring node, the ring side of the crossings and the ring reset
@@ -816,7 +830,7 @@ aspect ratio                                   1.600
 The height is set by the ring column, whose channels take up what the rows
 add. Placed again in this outline, the engine has 85,604 cells of
 1,241,663 um2, which is 50.0 %. The clock trees and the repairs after them
-and after the global route add about 3,000 cells, to 50.9 %.
+and after the global route add about 2,300 cells, to 50.7 %.
 
 Revision B
 ~~~~~~~~~~
@@ -863,9 +877,10 @@ factor unit in the factor channels                 5.69        767             -
 factor unit and deflation array in their zones     9.42        615             +0.198 ns      89,975
 =================================================  ==========  ==============  =============  ==========
 
-The first global route on Metal1 to Metal5, with 30 % of each layer held
-back, leaves 47 tracks over that reduced capacity on 44 gcell edges, every one
-with free tracks left. They lie at the east ends of the ring channels and
+Placement estimates its wires on Metal2 to Metal5, since the rails and cell
+pins crowd Metal1, and the routes use Metal1 to Metal5. The first global
+route, with 30 % of each layer held back, leaves 54 tracks over that reduced
+capacity on 49 gcell edges, every one with free tracks left. They lie at the east ends of the ring channels and
 beside the factor column, where the ring's read data leaves the columns.
 
 Sizes
