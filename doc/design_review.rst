@@ -5,7 +5,6 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. Every fault below is fixed
 in the specification, and each row names the test or run that covers it.
-Where a run has not been made yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -97,18 +96,24 @@ Where a run has not been made yet, the row says so.
      - medium
      - The factor unit sits in the factor channels beside its store.
      - Placed density map and global-route overflow of the first placement
-       (runs/).
+       (runs, first placement): the street is about 51 % full and the
+       global route overflows by 49 tracks with free tracks left. Regions
+       for the factor unit cost 1 ns of setup, so the placer places it
+       freely.
    * - R11
      - The unit estimates left out the multipliers, so the design is about
        42,000 cells rather than 32,000.
      - medium
      - Estimates costed from multipliers and flops. The outline follows the
        measured area, and LANES is chosen by the rule in the specification.
-     - Cell count by unit of the first synthesis (runs/).
+     - Cell count by unit of the first synthesis (runs, first synthesis):
+       74,240 cells at LANES = 1, which meets the interval with 81 cycles.
    * - R12
      - About 7,000 sinks need five buffer levels, so the insertion delay is
        about 1.8 to 2.0 ns, and a planned 0.5 ns SRAM advance breaks the
        150 ps skew target.
      - medium
      - Insertion target 2.2 ns and no planned SRAM advance.
-     - Skew and insertion script on the first clock tree (not run yet).
+     - Skew and insertion script on the first clock tree (runs, first
+       placement): 146 ps and 1.86 ns at the slow corner after global
+       route. Not yet measured after detailed routing.

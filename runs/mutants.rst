@@ -1,0 +1,39 @@
+Mutants
+=======
+
+The sign-off command's mutation check (``signoff run signoff/nve.toml --only
+mutants``) draws 30 mutants over all modules and 20 more in control logic,
+and runs the twelve testbench runs on each. It runs in CI on every landing.
+
+The first draw left six survivors with the bar met (26 of 30 and 17 of 20).
+Each was planted by hand in a scratch copy of the RTL and its effect traced.
+One of them got a better test. The framing run now drives FRAME_ERRORS into
+saturation (about 65,560 dropped tones, one a cycle, each a beat with
+start-of-slot and TLAST both high) and reads 0xffff back. The rest change
+nothing that the specification fixes at the ports. For each of those, a
+cycle-by-cycle trace of every output port over all twelve runs was compared
+with the unchanged RTL and found identical. That comparison and the reasoning
+below are the evidence, not a formal proof.
+
+======================================  ===========================================
+mutant                                  why no test at the ports catches it
+======================================  ===========================================
+``nve_sequencer`` gram_slot bit 7       the inverted bit toggles every cycle after
+inverted after a grant                  the grant, and the Gram array samples the
+                                        tag an even number of cycles later
+``nve_rsqrt`` shift constant for an     the factor unit's pivot is floored at
+operand below 2**6                      2**14, so that input never occurs there
+``nve_crossbar`` conjugate flag of      the flags are all clear at step 0, the only
+one entry stuck at 0                    step at which that swap happens
+``nve_deflate`` step not cleared at     the step count is already 0 from the load
+the end of the load                     and cannot change before it
+``nve_sequencer`` arbitration           both readers are served in some order; the
+preference stuck at 0                   specification leaves the order free and
+                                        interval and data are unchanged
+``nve_gram`` accumulator valid held     the next tone's first product clears the
+two cycles longer                       accumulator and nothing reads it between
+======================================  ===========================================
+
+After the better test: 27 of 30 over all modules and 17 of 20 in control
+logic, coverage 100 % of lines and 99.6 % of branches, bench 5.1 s of CPU in
+all (sign-off run under ``build/signoff/mutants``).
