@@ -5,6 +5,12 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 SIMULATE = poppy sim
 
+# Bench runs in four states, $(call NAME,TOP,FILE_LIST). A netlist takes the
+# kit's cell models with their timing off. Both take the SRAM models' own
+# functional view.
+SIMULATE_RTL = $(SIMULATE) --threads 4 +define+FUNCTIONAL --top $(1) -f $(2)
+SIMULATE_NETLIST = $(SIMULATE) --threads 4 -nospecify +define+FUNCTIONAL --top $(1) -f $(2)
+
 # Equivalence of a layout's netlist with the RTL. The checker refuses paths
 # through links and inputs beside its job, so it runs in the real folder with
 # the inputs one level below.
