@@ -155,3 +155,25 @@ check-targets:
 	@mkdir -p build/checks
 	python3 flow/check_targets.py $(BUILD_DIR)/place.def --utilization $(UTILIZATION) \
 	    --utilization-window $(UTILIZATION_WINDOW) 2>&1 | tee build/checks/targets.log
+
+# Scan shift through all nine chains of a layout netlist. The default is the
+# stage netlist written last, so a later stage takes over once the flow
+# writes one.
+LAYOUT_NETLISTS = $(addprefix $(BUILD_DIR)/,place.v cts.v groute.v route.v)
+SCAN_NETLIST = $(firstword $(shell ls -t $(LAYOUT_NETLISTS) 2>/dev/null) $(BUILD_DIR)/place.v)
+SCAN_DIR = build/scan
+
+.PHONY: scan-shift
+scan-shift:
+	@mkdir -p $(SCAN_DIR)
+	python3 tests/scan/scan_shift.py $(SCAN_NETLIST) --files $(SCAN_DIR)/files.f --log $(SCAN_DIR)/simulation.log \
+	    --simulate '$(call SIMULATE_NETLIST,scan_shift_tb,$(SCAN_DIR)/files.f)' 2>&1 | tee $(SCAN_DIR)/scan_shift.log
+
+# Four-state run of the RTL from reset, idle, looking for X on the outputs
+XCHECK_DIR = build/xcheck
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	python3 tests/xcheck/xcheck.py $(RTL_FILES) --files $(XCHECK_DIR)/files.f --log $(XCHECK_DIR)/simulation.log \
+	    --simulate '$(call SIMULATE_RTL,xcheck_tb,$(XCHECK_DIR)/files.f)' 2>&1 | tee $(XCHECK_DIR)/xcheck.log
