@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute equiv ci FORCE
+.PHONY: all synth floorplan place cts groute route gds equiv ci signoff FORCE
 
 DESIGN_JSON = design.json
 # Empty keeps the RTL's own default, which sign-off proves the layout against
@@ -118,6 +118,38 @@ $(BUILD_DIR)/groute_congestion.png: $(BUILD_DIR)/groute.odb flow/congestion_pict
 
 groute: $(BUILD_DIR)/groute.odb $(BUILD_DIR)/place_density.png $(BUILD_DIR)/groute_congestion.png
 
+# Antenna repair, fill, detailed route, and repair on extracted parasitics
+ROUTE_INPUTS = $(BUILD_DIR)/groute.odb flow/route.tcl flow/timing_report.tcl flow/clock_report.tcl \
+    flow/settings/route.tcl $(TIMING_SCRIPTS)
+
+$(STAMP_DIR)/route.sha: $(BUILD_DIR)/groute.odb FORCE
+	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/route.tcl,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/route.odb: $(STAMP_DIR)/route.sha
+	$(STAGE_ENV) $(LAYOUT) flow/route.tcl 2>&1 | tee $(LOG_DIR)/route.log
+
+$(BUILD_DIR)/route.png: $(BUILD_DIR)/route.odb flow/picture.tcl
+	rm -f $@
+	PICTURE_DEF=$(BUILD_DIR)/route.def PICTURE=$@ $(DRAW) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/route_picture.log
+	test -s $@
+
+route: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.png
+
+# GDS, merged by KLayout from the routed DEF and the kit's layouts
+settings_value = $(shell echo 'source $(SETTINGS); puts [join $(1)]' | tclsh)
+PLATFORM_DIR = $(call settings_value,$$platform)
+MACRO_MASTERS = $(call settings_value,$$macro_masters)
+GDS_PYTHON = $(or $(PYTHON_EXE),python3)
+GDS_OPTIONS = --top $(DESIGN_TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach master,$(MACRO_MASTERS),--lef $(PLATFORM_DIR)/lef/$(master).lef) \
+    --cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(MACRO_MASTERS),--cells $(PLATFORM_DIR)/gds/$(master).gds)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb flow/gds.py
+	$(GDS_PYTHON) flow/gds.py --def $(BUILD_DIR)/route.def $(GDS_OPTIONS) --out $@ 2>&1 | tee $(LOG_DIR)/gds.log
+
+gds: $(BUILD_DIR)/final.gds
+
 # Equivalence of the placed netlist with the RTL
 SLOW_LIBS = $(shell echo 'source $(SETTINGS); puts [dict get $$corner_libs slow]' | tclsh)
 EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv
@@ -155,6 +187,20 @@ check-targets:
 	@mkdir -p build/checks
 	python3 flow/check_targets.py $(BUILD_DIR)/place.def --utilization $(UTILIZATION) \
 	    --utilization-window $(UTILIZATION_WINDOW) 2>&1 | tee build/checks/targets.log
+
+# Whole sign-off from a clean checkout: the flow to GDS, every check of the
+# sign-off configuration, and the project's own checks. All of them run
+# whatever the verdict, and the target fails if any of them did.
+SIGNOFF_DIR = build/signoff/full
+
+signoff: gds
+	python3 flow/power_sources.py $(BUILD_DIR)/route.def --check signoff/nve.toml
+	status=0; \
+	signoff run signoff/nve.toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) check-targets || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
 
 # Scan shift through all nine chains of a layout netlist. The default is the
 # stage netlist written last, so a later stage takes over once the flow

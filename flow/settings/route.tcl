@@ -1,0 +1,24 @@
+# Detailed route
+
+# Antennas
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# Plain fill only, since IHP's decap cells break M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# TopMetal1 carries only the grid, and TopMetal2 belongs to the chip
+set route_bottom_layer Metal1
+set route_top_layer Metal5
+
+# Extraction
+# Sign-off reads these rules with the capacitance 12 % up at the slow corner
+# and 12 % down at the fast one, and so does the check after routing.
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set extraction_spread {slow 1.12 fast 0.88}
+
+# Repair on the extracted parasitics
+# Hold into the SRAMs' data pins is the closest, and 30 ps of margin was seen
+# to leave nothing at sign-off.
+set setup_margin 0.05
+set hold_margin 0.08
