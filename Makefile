@@ -16,7 +16,7 @@ REPORTS_DIR = $(BUILD_DIR)/reports
 LOG_DIR = $(BUILD_DIR)/logs
 STAMP_DIR = $(BUILD_DIR)/stamps
 
-all: place
+all: place views
 
 # Design description
 design_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))' $(DESIGN_JSON) 2>/dev/null)
@@ -223,3 +223,55 @@ xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	python3 tests/xcheck/xcheck.py $(RTL_FILES) --files $(XCHECK_DIR)/files.f --log $(XCHECK_DIR)/simulation.log \
 	    --simulate '$(call SIMULATE_RTL,xcheck_tb,$(XCHECK_DIR)/files.f)' 2>&1 | tee $(XCHECK_DIR)/xcheck.log
+
+# Hand-off views of the routed block. Each timing view is written in a session
+# of its own with only its corner loaded.
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_WORK = $(BUILD_DIR)/views_work
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES = func shift
+VIEW_MODE = func
+VIEW_SETTINGS = $(SETTINGS) flow/settings/route.tcl flow/settings/views.tcl
+VIEWS_ENV = $(STAGE_ENV) VIEWS_DIR=$(VIEWS_DIR)
+VIEW_NAME = $(VIEWS_DIR)/$(DESIGN_TOP)
+
+VIEW_SESSION_FILES = $(VIEW_NAME).v $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc)
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib)
+VIEW_FILES = $(VIEW_NAME).lef $(VIEW_NAME).gds $(VIEW_SESSION_FILES) $(VIEW_LIBS)
+
+$(VIEW_NAME).lef: $(BUILD_DIR)/route.odb flow/abstract.tcl $(SETTINGS)
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(VIEWS_ENV) $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log
+
+$(VIEW_SESSION_FILES) &: $(BUILD_DIR)/route.odb flow/views.tcl $(VIEW_SETTINGS) $(TIMING_SCRIPTS)
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(VIEWS_ENV) $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views.log
+
+# The timing views read the constraints without set_driving_cell, which the
+# model would otherwise count into every arc from the clock port
+$(VIEWS_WORK)/$(DESIGN_TOP)_$(VIEW_MODE)_undriven.sdc: $(VIEW_NAME)_$(VIEW_MODE).sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_NAME)_%.lib: $(VIEW_NAME)_%.spef $(VIEWS_WORK)/$(DESIGN_TOP)_$(VIEW_MODE)_undriven.sdc \
+    $(BUILD_DIR)/route.odb flow/timing_model.tcl $(VIEW_SETTINGS)
+	$(VIEWS_ENV) VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_SDC=$(VIEWS_WORK)/$(DESIGN_TOP)_$(VIEW_MODE)_undriven.sdc \
+	    $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+
+$(VIEW_NAME).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Every view read back by OpenROAD and KLayout
+VIEW_CHECK = openroad -no_init -threads 1 -exit
+VIEW_CHECK_SCRIPTS = flow/check_views.py flow/check_targets.py flow/read_abstract.tcl flow/read_timing_view.tcl \
+    flow/read_netlist.tcl
+
+$(VIEWS_WORK)/check.log: $(VIEW_FILES) $(VIEW_CHECK_SCRIPTS)
+	python3 flow/check_views.py $(VIEWS_DIR) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+	    --def $(BUILD_DIR)/route.def --reference $(REPORTS_DIR)/route_timing.txt \
+	    --openroad '$(VIEW_CHECK)' --work $(VIEWS_WORK) 2>&1 | tee $@
+
+.PHONY: views
+views: $(VIEWS_WORK)/check.log
