@@ -883,6 +883,116 @@ route, with 30 % of each layer held back, leaves 54 tracks over that reduced
 capacity on 49 gcell edges, every one with free tracks left. They lie at the east ends of the ring channels and
 beside the factor column, where the ring's read data leaves the columns.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+The chip team places the engine as a hard block. ``make views`` writes the
+block's views from the routed database into ``build/nve/views/``, reads them
+back and ends with ``check-views: PASS`` or a list of faults. The views are
+build results and are never committed.
+
+=========================  ==================================================
+file                       contents
+=========================  ==================================================
+``nve.gds``                copy of the layout written by ``make gds``
+``nve.lef``                abstract with outline, pins and obstructions
+``nve.v``                  routed netlist without the fill cells
+``nve_CORNER.spef``        parasitics of the routed netlist at each corner
+``nve_CORNER.lib``         timing model of the block in functional mode
+``nve_func.sdc``,          constraints of each mode, written out flat
+``nve_shift.sdc``
+=========================  ==================================================
+
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``,
+named after the cell libraries. The SRAMs come with no -40 C view, so the fast
+corner takes their -55 C one.
+
+The abstract has the block's outline of 2,718.24 x 1,708.56 um. Its 289
+signal pins stand where the pin table above puts them, and each carries its
+gate area (inputs) or diffusion area (outputs), so that the top's antenna
+repair sees the gates behind the block's edge. VDD and VSS are the 71
+TopMetal1 straps of the grid (36 VDD and 35 VSS, 6 um wide and 37.8 um apart
+in turn), each spanning the core. Metal1 to Metal5 are blocked over the whole
+core. In the margin round it only the wires that run there are blocked, cut
+back so that no pin lies under an obstruction. TopMetal1 carries nothing but
+the straps, so it has no obstruction.
+
+The netlist, the constraints and the parasitics come from one session. The
+parasitics are one extraction with the capacitance scaled as sign-off reads
+it: 1.12 at the slow corner, 1.0 at the typical one and 0.88 at the fast one.
+The constraints are the route stage's own, with the port budgets counted from
+the routed trees, and they need none of our scripts. They keep the sg13g2_buf_4
+drivers on the inputs but name no library, so they read at any corner.
+
+Each timing view is written in a session of its own with only its corner's
+libraries loaded, so that no view can take another corner's delays. It is
+made from the functional constraints without ``set_driving_cell``, because
+the model would count the clock port's driver into every arc. The views carry
+the block's own clock insertion from the port to its earliest and latest
+register, which the top's tree must allow for. At a clock slew of 0 it is:
+
+======  ===================  ===================
+corner  core_clk             ring_clk
+======  ===================  ===================
+slow    1.483 to 1.651 ns    0.515 to 0.525 ns
+typ     0.941 to 1.054 ns    0.346 to 0.354 ns
+fast    0.633 to 0.719 ns    0.245 to 0.253 ns
+======  ===================  ===================
+
+``flow/check_views.py`` reads each view as a user of the block would, in
+OpenROAD or in KLayout. It requires that the abstract, each Liberty file and
+the netlist have exactly the RTL's 289 ports with their directions, that every
+signal pin stands on its planned edge and layer with an antenna figure, and
+that the straps alternate evenly across the core. The core must be blocked on
+Metal1 to Metal5 with no pin under an obstruction. Each Liberty file must carry
+the voltage and temperature of its name, and the files must differ. The
+block is then instanced in a wrapper, and its clock-to-output at 20 fF with a
+propagated clock must fall from the slow corner to the fast one. The netlist
+with each corner's SPEF and each mode's SDC must time within 10 ps of the
+route stage, with parasitics on every driver that has a load. The GDS must
+have the single top cell ``nve`` with the abstract's outline and a label on
+each of the 291 pins. On the layout of this revision it gave:
+
+=================================  ========  ========  ========
+clock-to-output at 20 fF (ns)      slow      typ       fast
+=================================  ========  ========  ========
+core_clk to m_axis_tvalid, late    2.237     1.413     0.949
+core_clk to m_axis_tvalid, early   2.211     1.396     0.939
+ring_clk to ring_out_valid, late   1.130     0.724     0.490
+ring_clk to ring_out_valid, early  1.114     0.713     0.484
+=================================  ========  ========  ========
+
+=====  ======  =============================  =============================
+mode   corner  setup, views (route stage)     hold, views (route stage)
+=====  ======  =============================  =============================
+func   slow    +0.150 ns (+0.149 ns)          +0.292 ns (+0.292 ns)
+func   typ     +1.844 ns                      +0.185 ns
+func   fast    +2.511 ns (+2.511 ns)          +0.105 ns (+0.105 ns)
+shift  slow    +1.965 ns (+1.965 ns)          +0.292 ns (+0.292 ns)
+shift  typ     +3.931 ns                      +0.185 ns
+shift  fast    +4.987 ns (+4.987 ns)          +0.105 ns (+0.105 ns)
+=====  ======  =============================  =============================
+
+The route stage times no typical corner, so those rows have nothing to
+compare with. The 16 drivers without parasitics are the unused read data
+outputs A_DOUT[48] to A_DOUT[63] of factor store macro 4, which drive
+nothing. On a damaged copy of the views the check failed as it should. It
+named the pin whose direction was turned, the core left open on Metal3, and
+the slow Liberty file renamed as the fast one (1.08 V and 125 C, with the
+slow clock-to-output of 2.237 ns). The slow SPEF read as the fast one gave
+2.458 ns of setup and 0.113 ns of hold at the fast corner, against 2.511 ns
+and 0.085 ns from the route stage at the time.
+
+Some points are still open. The timing views model functional mode, where
+scan_en and scan_mode are held low, so the top has no view for timing scan
+shift through the block. The area in the Liberty files (4,239,585 um2) is that
+of the placed cells, fill included, and not the outline's 4,644,306 um2. The
+model leaves out the exceptions with ``-to`` or ``-through``, which here are
+the crossings between the two clocks inside the block. No top has read the
+abstract yet, the GDS is checked only for its outline and labels, and the
+netlist has not been proved against the RTL (``make equiv`` proves the placed
+netlist).
+
 Sizes
 -----
 
