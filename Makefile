@@ -248,8 +248,7 @@ $(VIEW_SESSION_FILES) &: $(BUILD_DIR)/route.odb flow/views.tcl $(VIEW_SETTINGS) 
 	@mkdir -p $(@D) $(LOG_DIR)
 	$(VIEWS_ENV) $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views.log
 
-# The timing views read the constraints without set_driving_cell, which the
-# model would otherwise count into every arc from the clock port
+# Functional constraints for the timing views, without the input drivers
 $(VIEWS_WORK)/$(DESIGN_TOP)_$(VIEW_MODE)_undriven.sdc: $(VIEW_NAME)_$(VIEW_MODE).sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@

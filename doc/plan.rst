@@ -926,8 +926,10 @@ drivers on the inputs but name no library, so they read at any corner.
 
 Each timing view is written in a session of its own with only its corner's
 libraries loaded, so that no view can take another corner's delays. It is
-made from the functional constraints without ``set_driving_cell``, because
-the model would count the clock port's driver into every arc. The views carry
+made from the functional constraints without ``set_driving_cell``, so that a
+model writer cannot count the clock port's driver into every arc. Ours gave
+the same slow view with the drivers in, but the line keeps the views right
+if the tool changes. The views carry
 the block's own clock insertion from the port to its earliest and latest
 register, which the top's tree must allow for. At a clock slew of 0 it is:
 

@@ -16,8 +16,8 @@ foreach lib [dict get $view_libs $corner] {
 }
 read_db $results/route.odb
 
-# The constraints come without set_driving_cell, since the model would count
-# the clock port's driver into every arc.
+# The constraints come without set_driving_cell, so that no input driver can
+# enter the model's arcs.
 read_sdc $::env(VIEW_SDC)
 read_spef $views/${top}_$name.spef
 
