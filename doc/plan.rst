@@ -991,9 +991,9 @@ shift through the block. The area in the Liberty files (4,239,585 um2) is that
 of the placed cells, fill included, and not the outline's 4,644,306 um2. The
 model leaves out the exceptions with ``-to`` or ``-through``, which here are
 the crossings between the two clocks inside the block. No top has read the
-abstract yet, the GDS is checked only for its outline and labels, and the
-netlist has not been proved against the RTL (``make equiv`` proves the placed
-netlist).
+abstract yet, and the GDS is checked only for its outline and labels. The
+netlist was proved equal to the RTL once, with the job of ``make equiv`` and
+scan held idle, but ``make views`` does not run that proof.
 
 Sizes
 -----
