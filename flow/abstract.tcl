@@ -42,11 +42,18 @@ proc subtract {box hole} {
     return $pieces
 }
 
+# Each pin is cut out with its layer's spacing round it. Metal that close can
+# only be the pin's own wire, and the top's wire onto the pin must not touch
+# an obstruction.
 set pin_boxes [dict create]
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            dict lappend pin_boxes [[$box getTechLayer] getName] [microns $box]
+            set layer [$box getTechLayer]
+            set spacing [expr {[$layer getSpacing] / double($dbu)}]
+            lassign [microns $box] x0 y0 x1 y1
+            dict lappend pin_boxes [$layer getName] [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+                [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
         }
     }
 }
@@ -96,7 +103,7 @@ puts $file "  OBS"
 dict for {layer boxes} $obstructions {
     puts $file "    LAYER $layer ;"
     foreach box $boxes {
-        puts $file "      RECT  [join $box] ;"
+        puts $file "      RECT  [join [lmap value $box { format %.3f $value }]] ;"
     }
 }
 puts $file "  END"
