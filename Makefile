@@ -264,8 +264,8 @@ $(VIEW_NAME).gds: $(BUILD_DIR)/final.gds
 
 # Every view read back by OpenROAD and KLayout
 VIEW_CHECK = openroad -no_init -threads 1 -exit
-VIEW_CHECK_SCRIPTS = flow/check_views.py flow/check_targets.py flow/read_abstract.tcl flow/read_timing_view.tcl \
-    flow/read_netlist.tcl
+VIEW_CHECK_SCRIPTS = flow/check_views.py flow/check_targets.py flow/read_abstract.tcl flow/route_trial.tcl \
+    flow/read_timing_view.tcl flow/read_netlist.tcl
 
 $(VIEWS_WORK)/check.log: $(VIEW_FILES) $(VIEW_CHECK_SCRIPTS)
 	python3 flow/check_views.py $(VIEWS_DIR) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \

@@ -235,7 +235,7 @@ def main():
                 {**env, "VIEW_LEF": lef})
     width, height = check_abstract(lines, open(lef).read(), ports, routed_core(args.def_file))
 
-    # Timing views, one session each, through a wrapper with the RTL's ports
+    # Wrapper with the RTL's ports around one instance of the block
     wrapper = os.path.join(args.work, f"{top}_wrapper.v")
     buses = {}
     for name in ports:
@@ -246,6 +246,31 @@ def main():
         for base, (direction, bits) in buses.items():
             out.write(f"  {direction} {f'[{max(bits)}:{min(bits)}] ' if bits[0] is not None else ''}{base};\n")
         out.write(f"  {top} u_block ({', '.join(f'.{base}({base})' for base in buses)});\nendmodule\n")
+
+    # Trial top, which routes to every pin and joins the straps from above
+    lines = run(openroad + ["flow/route_trial.tcl"], os.path.join(args.work, "route_trial.log"),
+                {**env, "VIEW_LEF": lef, "VIEW_LIB": os.path.join(views, f"{top}_{args.corners[0]}.lib"),
+                 "VIEW_WRAPPER": wrapper, "VIEW_WRAPPER_TOP": f"{top}_wrapper",
+                 "VIEW_REPORT": os.path.join(args.work, "route_trial_drc.rpt")})
+    trial = {}
+    for line in lines:
+        words = line.split()
+        if words[:1] in (["supply"], ["violations"], ["antenna"]):
+            trial[" ".join(words[:-1])] = int(words[-1])
+        elif words[:1] == ["routed"]:
+            trial["unrouted"] = int(words[2])
+    if len(trial) != 5:
+        raise SystemExit("FAIL trial top: the route printed no summary\ncheck-views: could not run")
+    if trial["violations"] or trial["unrouted"]:
+        fail("trial top", f"{trial['violations']} router violations and {trial['unrouted']} unrouted nets")
+    for name in SUPPLIES:
+        if not trial[f"supply {name}"]:
+            fail("trial top", f"no via joins the {name} straps from TopMetal2")
+    show("trial top", f"{len(ports)} pins routed with {trial['violations']} violations, "
+         f"{trial['supply VDD']} VDD and {trial['supply VSS']} VSS via shapes onto the straps, "
+         f"{trial['antenna']} nets over the antenna ratio")
+
+    # Timing views, one session each
     arcs = " ".join(f"{clock} {periods[clock]} {output}" for clock, output in ARCS)
     figures = {}
     digests = {}
