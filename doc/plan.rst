@@ -913,9 +913,10 @@ gate area (inputs) or diffusion area (outputs), so that the top's antenna
 repair sees the gates behind the block's edge. VDD and VSS are the 71
 TopMetal1 straps of the grid (36 VDD and 35 VSS, 6 um wide and 37.8 um apart
 in turn), each spanning the core. Metal1 to Metal5 are blocked over the whole
-core. In the margin round it only the wires that run there are blocked, cut
-back so that no pin lies under an obstruction. TopMetal1 carries nothing but
-the straps, so it has no obstruction.
+core. In the margin round it only the wires that run there are blocked, and
+each pin is kept clear of obstructions by its layer's spacing, so that the
+top's wire onto a pin touches none. TopMetal1 carries nothing but the straps,
+so it has no obstruction.
 
 The netlist, the constraints and the parasitics come from one session. The
 parasitics are one extraction with the capacitance scaled as sign-off reads
@@ -946,7 +947,10 @@ OpenROAD or in KLayout. It requires that the abstract, each Liberty file and
 the netlist have exactly the RTL's 289 ports with their directions, that every
 signal pin stands on its planned edge and layer with an antenna figure, and
 that the straps alternate evenly across the core. The core must be blocked on
-Metal1 to Metal5 with no pin under an obstruction. Each Liberty file must carry
+Metal1 to Metal5 with no pin under an obstruction. A trial top then places the
+block 120 um inside a die of its own, routes all 289 pins to ports and joins
+the straps with TopMetal2 stripes. It must route without a violation and put
+vias on the straps of both supplies. Each Liberty file must carry
 the voltage and temperature of its name, and the files must differ. The
 block is then instanced in a wrapper, and its clock-to-output at 20 fF with a
 propagated clock must fall from the slow corner to the fast one. The netlist
@@ -975,8 +979,12 @@ shift  typ     +3.931 ns                      +0.185 ns
 shift  fast    +4.987 ns (+4.987 ns)          +0.105 ns (+0.105 ns)
 =====  ======  =============================  =============================
 
-The route stage times no typical corner, so those rows have nothing to
-compare with. The 16 drivers without parasitics are the unused read data
+The trial top routed every pin without a violation and put 972 VDD and 980
+VSS via shapes on the straps. Its router also found 105 of the trial's nets
+over the antenna ratio, so the pins' gate areas are read, and a top will need
+diodes on such nets. With the obstructions cut back to the pins alone, the
+trial found one wire touching an obstruction at ``s_axis_tuser[0]``. The route
+stage times no typical corner, so those rows have nothing to compare with. The 16 drivers without parasitics are the unused read data
 outputs A_DOUT[48] to A_DOUT[63] of factor store macro 4, which drive
 nothing. On a damaged copy of the views the check failed as it should. It
 named the pin whose direction was turned, the core left open on Metal3, and
@@ -990,8 +998,9 @@ scan_en and scan_mode are held low, so the top has no view for timing scan
 shift through the block. The area in the Liberty files (4,239,585 um2) is that
 of the placed cells, fill included, and not the outline's 4,644,306 um2. The
 model leaves out the exceptions with ``-to`` or ``-through``, which here are
-the crossings between the two clocks inside the block. No top has read the
-abstract yet, and the GDS is checked only for its outline and labels. The
+the crossings between the two clocks inside the block. Only the trial top has
+read the abstract so far, and the GDS is checked only for its outline and
+labels. The
 netlist was proved equal to the RTL once, with the job of ``make equiv`` and
 scan held idle, but ``make views`` does not run that proof.
 
