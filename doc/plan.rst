@@ -929,10 +929,10 @@ Each timing view is written in a session of its own with only its corner's
 libraries loaded, so that no view can take another corner's delays. It is
 made from the functional constraints without ``set_driving_cell``, so that a
 model writer cannot count the clock port's driver into every arc. Ours gave
-the same slow view with the drivers in, but the line keeps the views right
-if the tool changes. The views carry
-the block's own clock insertion from the port to its earliest and latest
-register, which the top's tree must allow for. At a clock slew of 0 it is:
+the same slow view with the drivers in, but the views stay right if the tool
+changes. The views carry the block's own clock insertion from the port to its
+earliest and latest register, which the top's tree must allow for. At a clock
+slew of 0 it is:
 
 ======  ===================  ===================
 corner  core_clk             ring_clk
@@ -950,14 +950,14 @@ that the straps alternate evenly across the core. The core must be blocked on
 Metal1 to Metal5 with no pin under an obstruction. A trial top then places the
 block 120 um inside a die of its own, routes all 289 pins to ports and joins
 the straps with TopMetal2 stripes. It must route without a violation and put
-vias on the straps of both supplies. Each Liberty file must carry
-the voltage and temperature of its name, and the files must differ. The
-block is then instanced in a wrapper, and its clock-to-output at 20 fF with a
-propagated clock must fall from the slow corner to the fast one. The netlist
-with each corner's SPEF and each mode's SDC must time within 10 ps of the
-route stage, with parasitics on every driver that has a load. The GDS must
-have the single top cell ``nve`` with the abstract's outline and a label on
-each of the 291 pins. On the layout of this revision it gave:
+vias on the straps of both supplies. Each Liberty file must carry the voltage
+and temperature of its name, and the files must differ. The block is then
+instanced in a wrapper, and its clock-to-output at 20 fF with a propagated
+clock must fall from the slow corner to the fast one. The netlist with each
+corner's SPEF and each mode's SDC must time within 10 ps of the route stage,
+with parasitics on every driver that has a load. The GDS must have the single
+top cell ``nve`` with the abstract's outline and a label on each of the 291
+pins. On the layout of this revision it gave:
 
 =================================  ========  ========  ========
 clock-to-output at 20 fF (ns)      slow      typ       fast
@@ -979,30 +979,34 @@ shift  typ     +3.931 ns                      +0.185 ns
 shift  fast    +4.987 ns (+4.987 ns)          +0.105 ns (+0.105 ns)
 =====  ======  =============================  =============================
 
+The route stage times no typical corner, so those rows have nothing to
+compare with. The 16 drivers without parasitics are the unused read data
+outputs A_DOUT[48] to A_DOUT[63] of factor store macro 4, which drive
+nothing.
+
 The trial top routed every pin without a violation and put 972 VDD and 980
 VSS via shapes on the straps. Its router also found 105 of the trial's nets
 over the antenna ratio, so the pins' gate areas are read, and a top will need
 diodes on such nets. With the obstructions cut back to the pins alone, the
-trial found one wire touching an obstruction at ``s_axis_tuser[0]``. The route
-stage times no typical corner, so those rows have nothing to compare with. The 16 drivers without parasitics are the unused read data
-outputs A_DOUT[48] to A_DOUT[63] of factor store macro 4, which drive
-nothing. On a damaged copy of the views the check failed as it should. It
-named the pin whose direction was turned, the core left open on Metal3, and
-the slow Liberty file renamed as the fast one (1.08 V and 125 C, with the
-slow clock-to-output of 2.237 ns). The slow SPEF read as the fast one gave
+trial found one wire touching an obstruction at ``s_axis_tuser[0]``.
+
+On a damaged copy of the views the check failed as it should. It named the
+pin whose direction was turned, the core left open on Metal3, and the slow
+Liberty file renamed as the fast one (1.08 V and 125 C, with the slow
+clock-to-output of 2.237 ns). The slow SPEF read as the fast one gave
 2.458 ns of setup and 0.113 ns of hold at the fast corner, against 2.511 ns
 and 0.085 ns from the route stage at the time.
 
 Some points are still open. The timing views model functional mode, where
 scan_en and scan_mode are held low, so the top has no view for timing scan
-shift through the block. The area in the Liberty files (4,239,585 um2) is that
-of the placed cells, fill included, and not the outline's 4,644,306 um2. The
-model leaves out the exceptions with ``-to`` or ``-through``, which here are
-the crossings between the two clocks inside the block. Only the trial top has
-read the abstract so far, and the GDS is checked only for its outline and
-labels. The
-netlist was proved equal to the RTL once, with the job of ``make equiv`` and
-scan held idle, but ``make views`` does not run that proof.
+shift through the block. The area in the Liberty files (4,239,585 um2) is
+about that of the placed cells with the fill, not the outline's
+4,644,306 um2. The model leaves out the exceptions with ``-to`` or
+``-through``, which here are the crossings between the two clocks inside the
+block. Only the trial top has read the abstract so far, and the GDS is
+checked only for its outline and labels. The netlist was proved equal to the
+RTL once, with the job of ``make equiv`` and scan held idle, but
+``make views`` does not run that proof.
 
 Sizes
 -----
