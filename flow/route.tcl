@@ -66,6 +66,26 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Metal1 keep-out round the SRAMs
+# The macro's Metal1 obstruction is wide metal in its layout, and the deck's
+# M1.e wants 0.22 um beside a wide line over a parallel run of 1 um. The router
+# keeps only the LEF's 0.18 um from an obstruction, so a strip of routing
+# blockage round each macro holds Metal1 wires clear of it.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set keep_out [expr {round($macro_metal1_keep_out * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    odb::dbObstruction_create $block $metal1 [expr {$x0 - $keep_out}] [expr {$y0 - $keep_out}] $x1 $y0
+    odb::dbObstruction_create $block $metal1 $x1 [expr {$y0 - $keep_out}] [expr {$x1 + $keep_out}] $y1
+    odb::dbObstruction_create $block $metal1 $x0 $y1 [expr {$x1 + $keep_out}] [expr {$y1 + $keep_out}]
+    odb::dbObstruction_create $block $metal1 [expr {$x0 - $keep_out}] $y0 $x0 [expr {$y1 + $keep_out}]
+}
+
 # Detailed route
 set route_options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 set started [clock seconds]

@@ -11,6 +11,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_bottom_layer Metal1
 set route_top_layer Metal5
 
+# Width of the Metal1 routing blockage round each SRAM, in um
+set macro_metal1_keep_out 0.3
+
 # Extraction
 # Sign-off reads these rules with the capacitance 12 % up at the slow corner
 # and 12 % down at the fast one, and so does the check after routing.
