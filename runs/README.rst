@@ -14,8 +14,16 @@ placement, 2,500 x 1,561 um   75b09d8  placement     +0.142  0                  
 placement, 2,698 x 1,686 um   352abf4  placement     +0.146  0                            1.242 mm2
 clock tree on routing layers  ab55207  clock tree    +0.502  0    +0.100                  1.270 mm2
 global route                  ab55207  global route  +0.466  0    +0.101  49 tracks       1.274 mm2
+detailed route                30660f1  route         +0.149  0    +0.105             0    1.279 mm2
+first whole sign-off          30660f1  sign-off      +0.136  0    +0.096             1    1.279 mm2
+route, SRAM Metal1 keep-out   059f0bd  route         +0.067  0    +0.105             0    1.279 mm2
+second whole sign-off         059f0bd  sign-off      +0.109  0    +0.096             0    1.279 mm2
 ============================  =======  ============  ======  ===  ======  =========  ===  ============
 
-Records: ``first_synthesis.rst``, ``first_placement.rst``, ``mutants.rst``.
-Pictures: ``place.png`` (placed layout) and ``place_density.png`` (placed
-cell density), reduced from the flow's own.
+Route rows read the flow's own check on extracted parasitics, and
+sign-off rows the sign-off's, whose DRC column counts the decks' markers.
+
+Records: ``first_synthesis.rst``, ``first_placement.rst``, ``mutants.rst``,
+``first_route.rst`` (with excerpts in ``first_route/``).
+Pictures: ``place.png`` (placed layout), ``place_density.png`` (placed
+cell density) and ``route.png`` (routed layout), reduced from the flow's own.
