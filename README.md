@@ -19,30 +19,28 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is in
 
 ## Status
 
-This is the trial netlist at full size, taken through placement, a trial
-clock tree and global route on the designed floorplan of revision A. It is
-not signed off. Detailed routing, GDS, the full sign-off run, revision B and
-the hand-off views are still to come, so every target below that needs them
-is open.
+Revision A is routed and streamed to GDS, and its second whole sign-off run
+passed every check ([first_route](runs/first_route.rst)). Revision B and
+the hand-off views are still to come.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | tone interval (workload run) | at most 96 cycles | 81 cycles at LANES = 1 | bench, `make ci` |
 | cells, planned size | about 32,000 (customer estimate) | 74,240 after synthesis | [first_synthesis](runs/first_synthesis.rst) |
-| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.466 ns after global route, propagated clocks, estimated wires | [first_placement](runs/first_placement.rst) |
-| hold | met at slow and fast | +0.101 ns after global route (fast) | [first_placement](runs/first_placement.rst) |
-| utilization, revision A | 50 % | 50.0 % after placement, 50.7 % after global route | [first_placement](runs/first_placement.rst) |
-| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 146 ps, 1.86 ns after global route | [first_placement](runs/first_placement.rst) |
+| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.109 ns at sign-off, extracted parasitics | [first_route](runs/first_route.rst) |
+| hold | met at slow and fast | +0.096 ns at sign-off (fast) | [first_route](runs/first_route.rst) |
+| utilization, revision A | 50 % | 50.0 % after placement, 50.8 % after detailed route | [first_route](runs/first_route.rst) |
+| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 146 ps, 1.86 ns after global route; 170 ps, 1.87 ns after detailed route (open) | [first_route](runs/first_route.rst) |
 | utilization, revision B | 56 % | open | |
-| channel input delay | 2.9 ns | constrained, not yet timed with a tree | |
-| vector output delay | 3.2 ns | constrained, not yet timed with a tree | |
-| ring input and output delay | 18 ns | constrained, not yet timed with a tree | |
-| static IR drop | at most 3 % per rail | open | |
+| channel input delay | 2.9 ns | met at sign-off, counted from the tree's mean arrival | [first_route](runs/first_route.rst) |
+| vector output delay | 3.2 ns | met at sign-off, counted from the tree's mean arrival | [first_route](runs/first_route.rst) |
+| ring input and output delay | 18 ns | met at sign-off, counted from the tree's mean arrival | [first_route](runs/first_route.rst) |
+| static IR drop | at most 3 % per rail | 0.05 % on VDD and VSS at sign-off | [first_route](runs/first_route.rst) |
 | signal layers | Metal1 to Metal5 | held by the flow and by `make check-targets` | |
 | line and branch coverage | 90 % | 100 % lines, 99.6 % branches | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | [mutants](runs/mutants.rst) |
 
-Figures come from commit 2e96d27 and the runs recorded in [runs/](runs/README.rst).
+Figures come from commit 059f0bd and the runs recorded in [runs/](runs/README.rst).
 
 ## Building and testing
 
@@ -57,6 +55,9 @@ tools listed with their versions and steps in [tools/](tools/README.rst).
     make place         # synthesis, floorplan and placement of revision A
     make equiv         # the placed netlist against the RTL
     make check-targets # floorplan and scan targets on the placed DEF
+    make route gds     # detailed route, final netlist and GDS
+    make signoff       # everything to GDS, the whole sign-off run and the
+                       # project's own checks
     python3 model/test_model.py   # the model against floating point
     tb/run.sh          # the testbench in Verilator, every run
 
