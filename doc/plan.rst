@@ -807,6 +807,30 @@ synchronizer), where it has a small tree of its own. Once the trees stand,
 the constraints are read again, so that the port budgets count from each
 tree's mean arrival.
 
+Detailed route
+~~~~~~~~~~~~~~
+
+Signals are routed on Metal1 to Metal5 from the global routes, after
+antenna diodes on those routes and plain fill cells (decap cells break the
+kit's M1.b). The SRAM's LEF covers the macro with a Metal1 obstruction that
+is wide metal in its layout, where the deck's M1.e asks for 0.22 um over a
+parallel run of 1 um and the router keeps only 0.18 um. A 0.3 um strip of
+Metal1 routing blockage round each macro therefore keeps every Metal1 wire at
+least 0.48 um from it.
+
+Timing after routing is read as sign-off reads it: one extraction with the
+kit's rules, its capacitance scaled by 1.12 at the slow corner and by 0.88 at
+the fast one. Where setup has under 0.05 ns or hold under 0.08 ns, one repair
+round on those parasitics is routed again. Hold into the SRAMs' data pins
+binds. On the first route it came to -0.004 ns at the fast corner, and about
+670 hold buffers took it to +0.105 ns.
+
+The chip's TopMetal2 straps run every 150 um for each net, VDD's from 75 um
+above the die's south edge and VSS's halfway between, across the block's
+TopMetal1 straps. Sign-off feeds each net at those crossings (396 points on
+VDD and 385 on VSS), which ``flow/power_sources.py`` reads from the routed
+DEF.
+
 Outline
 ~~~~~~~
 
