@@ -20,8 +20,18 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is in
 ## Status
 
 Revision A is routed and streamed to GDS, and its second whole sign-off run
-passed every check ([first_route](runs/first_route.rst)). Revision B and
-the hand-off views are still to come.
+gave SIGNOFF PASS ([first_route](runs/first_route.rst)). It is not yet
+signed off as a whole, because one of the project's own checks misses its
+target: the core clock's skew over the flops and the SRAM clock pins is
+170 ps after detailed routing, against the plan's 150 ps (listed in
+`signoff/pending`). The hand-off views are built by `make views`. Revision B
+is still to come.
+
+RTL freeze is declared at commit e3e8c8e, the last commit that changed
+`rtl/`, since the sign-off runs called for no RTL change. The outline follows
+from the measured area at that freeze: 1.242 mm2 of placed cells and
+1.033 mm2 of macros at 50 % give a core of 4.55 mm2, which is
+2,698 x 1,686 um at 1.6:1.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -58,6 +68,8 @@ tools listed with their versions and steps in [tools/](tools/README.rst).
     make route gds     # detailed route, final netlist and GDS
     make signoff       # everything to GDS, the whole sign-off run and the
                        # project's own checks
+    make views         # hand-off views: LEF, Liberty per corner, netlist,
+                       # SPEF, SDC and GDS under build/nve/views
     python3 model/test_model.py   # the model against floating point
     tb/run.sh          # the testbench in Verilator, every run
 
