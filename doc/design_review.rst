@@ -116,4 +116,5 @@ in the specification, and each row names the test or run that covers it.
      - Insertion target 2.2 ns and no planned SRAM advance.
      - Skew and insertion script on the first clock tree (runs, first
        placement): 146 ps and 1.86 ns at the slow corner after global
-       route. Not yet measured after detailed routing.
+       route, 170 ps and 1.87 ns after detailed routing (runs, first
+       route). The skew target is missed and stays open.
