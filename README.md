@@ -11,7 +11,7 @@ in flight and a factor store of five 256x64 SRAMs holds their factors. A
 byte-wide register ring on its own 25 MHz clock sets the noise variance,
 tones per slot and enable, and reads the status counters.
 
-![Placed layout of revision A](runs/place.png)
+![Routed layout of revision A](runs/route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review is in
