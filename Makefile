@@ -191,16 +191,19 @@ check-targets:
 # Whole sign-off from a clean checkout: the flow to GDS, every check of the
 # sign-off configuration, and the project's own checks. All of them run
 # whatever the verdict, and the target fails if any of them did.
+# The sign-off command stands on a line of its own, because make runs every
+# line that names $(MAKE) even under make -n.
 SIGNOFF_DIR = build/signoff/full
+SIGNOFF_MISSES = build/signoff/misses
 
 signoff: gds
 	python3 flow/power_sources.py $(BUILD_DIR)/route.def --check signoff/nve.toml
-	status=0; \
-	signoff run signoff/nve.toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) check-targets || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) xcheck || status=1; \
-	exit $$status
+	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
+	signoff run signoff/nve.toml -j $(THREADS) --out $(SIGNOFF_DIR) || echo signoff >> $(SIGNOFF_MISSES)
+	$(MAKE) check-targets || echo check-targets >> $(SIGNOFF_MISSES)
+	$(MAKE) scan-shift || echo scan-shift >> $(SIGNOFF_MISSES)
+	$(MAKE) xcheck || echo xcheck >> $(SIGNOFF_MISSES)
+	@if test -s $(SIGNOFF_MISSES); then echo "failed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
 
 # Scan shift through all nine chains of a layout netlist. The default is the
 # stage netlist written last, so a later stage takes over once the flow
