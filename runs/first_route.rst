@@ -129,3 +129,21 @@ block has no metal fill yet. The GDS carries the DEF's pins on both the
 pin purpose (datatype 2) and the drawing purpose (datatype 0) through the
 kit's layer map. The note about copying pins from datatype 16 to 20 is
 sky130's numbering, and ``flow/gds.py`` found no pin shape to copy here.
+
+The stricter copy of the kit's antenna deck, which does not credit a driver
+that only a higher metal joins, ran for 41 minutes on the final GDS, but its
+report was given a relative path that KLayout took from the GDS's folder,
+and it could not be written. The SRAM pins are therefore checked only by
+check_antennas on the LEF's values, which is clean.
+
+The core_clk skew over flops and SRAM clock pins is 170 ps at the slow
+corner after routing, over the tree's own 150 ps target, and stays open.
+
+A third whole run was started by mistake through ``make -n signoff``,
+because make runs every recipe line that names ``$(MAKE)`` even under
+``-n``, and the sign-off command shared such a line. It was stopped in drc,
+and since a run empties its folder first, ``build/signoff/full`` holds that
+stopped run. The second run's verdict and figures are in
+``first_route/signoff.txt`` and ``signoff.csv``. The sign-off command now
+stands on a line of its own.
+
