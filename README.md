@@ -50,6 +50,22 @@ from the measured area at that freeze: 1.242 mm2 of placed cells and
 | line and branch coverage | 90 % | 100 % lines, 99.6 % branches | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | [mutants](runs/mutants.rst) |
 
+Known weaknesses, found by the benches, the checks or by reasoning, and not
+yet fixed:
+
+- The fixed-point loss is large with fewer than four layers, near-singular
+  channels with a small s2 clamp, and a present layer can get a zero vector
+  without a floor being counted (doc/plan.rst, "Fixed-point loss").
+- A ring reset clears the core's enable copy asynchronously to the input
+  interface's flops, and a core reset at the moment a status bundle is loaded
+  can leave one mixed bundle until the next handshake. Neither is judged by
+  the crossing check.
+- The four-state check (`make xcheck`) runs with idle inputs, so an unknown
+  that an idle input hides (the input's configuration-valid and slot-sync
+  flags) does not reach an output there. The scan shift check has no capture
+  cycle and no timing.
+- The stricter antenna deck has not been run to completion on the GDS.
+
 Figures come from commit 059f0bd and the runs recorded in [runs/](runs/README.rst).
 
 ## Building and testing
