@@ -133,6 +133,21 @@ def corner_tones():
 
     add("s2 65535", [gaussian_channel(rng, a) for a in (30, 300, 2000)], [65535])
 
+    add("layer powers 40 dB apart, diag(2000, 2000, 2000, 20)",
+        [diagonal([2000, 2000, 2000, 20])], [1, 0, 400])
+    add("layer powers 54 dB apart, diag(2000, 2000, 2000, 4)",
+        [diagonal([2000, 2000, 2000, 4])], [1, 65535])
+
+    twins = gaussian_channel(rng, 1200)
+    for row in twins:
+        row[3] = row[2]
+    add("layers 2 and 3 identical", [twins], [0, 1, 400])
+
+    correlated = gaussian_channel(rng, 1500, column_gains=[1, 1, 0.01, 0.001])
+    for row in correlated:
+        row[1] = (clip(0.9 * row[0][0] + 0.1 * row[1][0]), clip(0.9 * row[0][1] + 0.1 * row[1][1]))
+    add("correlated strong layers beside layers 40 and 60 dB down", [correlated], [0, 4, 100])
+
     # Found by a search over channels with column powers up to 60 dB apart. With
     # s2 0 it floors pivots and clamps U, t, F, v, P and the output.
     weak = [[(0, -1), (4, 10), (37, -38), (391, -139)],

@@ -117,13 +117,14 @@ def gram(H, s2):
             G[j][l] = total
         G[j][j] = (G[j][j][0] + s2e, G[j][j][1])
 
-    b = max(G[j][j][0] for j in range(LAYERS)).bit_length()
-    eg = max(0, b - 16)
+    # Each layer gets its own power-of-two scale, so that every diagonal
+    # entry of A lands in [2**14, 2**16) however far apart the layers are.
+    k = [(G[j][j][0].bit_length() - 1) >> 1 for j in range(LAYERS)]
     A = upper()
     for j in range(LAYERS):
         for l in range(j, LAYERS):
-            A[j][l] = cshift(G[j][l], eg)
-    return A, eg
+            A[j][l] = cshift(G[j][l], k[j] + k[l] - 14)
+    return A, k
 
 
 # Factor unit
@@ -174,11 +175,11 @@ def factor(A):
 
 # Factor store word
 
-def pack_factor(F, E, index, floors):
+def pack_factor(F, E, index, d):
     fields = [(F[j][j][0], 18, True) for j in range(LAYERS)]
     for j, l in OFF_DIAGONAL:
         fields += [(F[j][l][0], 18, True), (F[j][l][1], 18, True)]
-    fields += [(E, 6, False), (index, 10, False), (floors, 8, False)]
+    fields += [(E, 6, False), (index, 10, False)] + [(d[j], 4, False) for j in range(LAYERS)]
 
     word = 0
     position = 0
@@ -200,8 +201,8 @@ def unpack_factor(word):
         F[j][l] = (signed(word >> base, 18), signed(word >> (base + 18), 18))
     E = (word >> 288) & 0x3F
     index = (word >> 294) & 0x3FF
-    floors = (word >> 304) & 0xFF
-    return F, E, index, floors
+    d = [(word >> (304 + 4 * j)) & 0xF for j in range(LAYERS)]
+    return F, E, index, d
 
 
 # Deflation array
@@ -224,28 +225,30 @@ def load(F):
     return P, sp
 
 
-def deflate(P, sp, E, H):
+def deflate(P, sp, E, d, H):
     P = [row[:] for row in P]
 
     def entry(j, l):
         return P[j][l] if j <= l else conj(P[l][j])
 
+    Hd = [[cshift(H[r][j], -d[j]) for j in range(LAYERS)] for r in range(LAYERS)]
     remaining = list(range(LAYERS))
     steps = []
     floors = 0
     for _ in range(LAYERS):
-        k = min(remaining, key=lambda j: (P[j][j][0], j))
+        k = min(remaining, key=lambda j: (max(P[j][j][0], 0) << 2 * d[j], j))
 
         # nulling vector of layer k
         w = []
         for r in range(LAYERS):
             total = (0, 0)
             for j in remaining:
-                total = cadd(total, cmul(entry(k, j), conj(H[r][j])))
+                total = cadd(total, cmul(entry(k, j), conj(Hd[r][j])))
             w.append(total)
         nb = max(width(part) for value in w for part in value)
-        ex = min(15, max(0, E - sp - nb))
-        shift = E - sp - 16 - ex
+        ek = E - d[k]
+        ex = min(15, max(0, ek - sp - nb))
+        shift = ek - sp - 16 - ex
         out = [csat(cshift(value, shift), 16, "out") for value in w]
         step = {"k": k, "w": w, "nb": nb, "ex": ex, "R": shift, "out": out}
 
@@ -313,18 +316,20 @@ def check_tone(H, s2):
 def tone_trace(H, s2, index=0):
     """Every intermediate value of one tone, keyed by the names of the arithmetic."""
     check_tone(H, s2)
-    A, eg = gram(H, s2)
+    A, k = gram(H, s2)
     unit = factor(A)
-    E = 2 * unit["ef"] + eg
-    word = pack_factor(unit["F"], E, index, unit["floors"])
+    kmax = max(k)
+    E = 2 * unit["ef"] + 2 * kmax - 14
+    d = [kmax - k[j] for j in range(LAYERS)]
+    word = pack_factor(unit["F"], E, index, d)
     F, _, _, _ = unpack_factor(word)
     P, sp = load(F)
-    steps, deflate_floors = deflate(P, sp, E, H)
+    steps, deflate_floors = deflate(P, sp, E, d, H)
     for step in steps:
         step["tdata"] = pack_vector(step["out"])
         step["tuser"] = pack_tuser(index, step["k"], step["ex"])
 
-    trace = {"H": H, "s2": s2, "index": index, "A": A, "eg": eg, "E": E,
+    trace = {"H": H, "s2": s2, "index": index, "A": A, "k": k, "d": d, "E": E,
              "word": word, "P": P, "sp": sp, "steps": steps,
              "floors": unit["floors"] + deflate_floors}
     trace.update((name, unit[name]) for name in ("p", "y", "h", "n", "U", "t", "F", "ef"))
@@ -402,7 +407,8 @@ def dump_lines(trace):
     put("s2", trace["s2"], 16)
     for r in range(LAYERS):
         put(f"tdata_in[{r}]", pack_row(trace["H"][r]), 96)
-    put("eg", trace["eg"], 4)
+    for j in range(LAYERS):
+        put(f"k[{j}]", trace["k"][j], 4)
     for j, l in upper_pairs():
         put(f"A[{j}][{l}]", trace["A"][j][l], 18)
 
@@ -419,6 +425,8 @@ def dump_lines(trace):
         put(f"F[{j}][{l}]", trace["F"][j][l], 18)
     put("ef", trace["ef"], 5)
     put("E", trace["E"], 6)
+    for j in range(LAYERS):
+        put(f"d[{j}]", trace["d"][j], 4)
     put("factor_floors", trace["factor_floors"], 8)
     put("word", trace["word"], 320)
 

@@ -24,6 +24,8 @@ TYPICAL_SEED = 8
 TYPICAL_TONES = 1000
 LAYER_SEED = 9
 LAYER_TONES = 500
+SPREAD_SEED = 10
+SPREAD_TONES = 1000
 
 
 def diagonal(values):
@@ -140,14 +142,15 @@ class WorkedExample(unittest.TestCase):
         H = diagonal([1000] * 4)
         trace = model.tone_trace(H, 400)
         step = trace["steps"][0]
-        print(f"\nworked example: eg {trace['eg']} A {trace['A'][0][0][0]} "
+        print(f"\nworked example: k {trace['k']} A {trace['A'][0][0][0]} "
               f"y {trace['y'][0]} h {trace['h'][0]} ef {trace['ef']} F {trace['F'][0][0][0]} "
               f"E {trace['E']} sp {trace['sp']} P {trace['P'][0][0][0]} "
               f"w {step['w'][0][0]} nb {step['nb']} ex {step['ex']} R {step['R']} "
               f"out {step['out'][0][0]} = {step['out'][0][0] * 2.0 ** (-16 - step['ex']):.7f} "
               f"(exact {1000 / 1000400:.7f})")
 
-        self.assertEqual(trace["eg"], 4)
+        self.assertEqual(trace["k"], [9, 9, 9, 9])
+        self.assertEqual(trace["d"], [0, 0, 0, 0])
         for j in range(4):
             self.assertEqual(trace["A"][j][j], (62525, 0))
             self.assertEqual(trace["p"][j], 62525 * 2**16)
@@ -172,7 +175,7 @@ class WorkedExample(unittest.TestCase):
                                   "--dump", case.name], capture_output=True, text=True)
         self.assertEqual(run.returncode, 0, run.stderr)
         lines = run.stdout.splitlines()
-        for expected in ("eg 4", "A[0][0] 0f43d 00000", "y[3] 0830c", "F[2][2] 020c3 00000",
+        for expected in ("k[0] 9", "d[3] 0", "A[0][0] 0f43d 00000", "y[3] 0830c", "F[2][2] 020c3 00000",
                          "E 2e", "sp 0a", "P[1][1] 10c55 00000", "step0.k 0", "step0.ex 8",
                          "step0.tdata 00000000000000000000000041820000", "step3.tuser 8c00"):
             self.assertIn(expected, lines)
@@ -220,7 +223,7 @@ class FactorWord(unittest.TestCase):
             F[j][j] = (0x1FFFF - j, 0)
         for n, (j, l) in enumerate(model.OFF_DIAGONAL):
             F[j][l] = (-(n + 1), n - 2**17)
-        word = model.pack_factor(F, 53, 1023, 7)
+        word = model.pack_factor(F, 53, 1023, [12, 0, 5, 10])
         self.assertEqual(word >> 320, 0)
         self.assertEqual(word & 0x3FFFF, 0x1FFFF)
         self.assertEqual((word >> 54) & 0x3FFFF, 0x1FFFC)
@@ -228,8 +231,8 @@ class FactorWord(unittest.TestCase):
         self.assertEqual((word >> 90) & 0x3FFFF, 0x20000)
         self.assertEqual((word >> 288) & 0x3F, 53)
         self.assertEqual((word >> 294) & 0x3FF, 1023)
-        self.assertEqual((word >> 304) & 0xFF, 7)
-        self.assertEqual(model.unpack_factor(word), (F, 53, 1023, 7))
+        self.assertEqual((word >> 304) & 0xFFFF, 0xA50C)
+        self.assertEqual(model.unpack_factor(word), (F, 53, 1023, [12, 0, 5, 10]))
 
     def test_ports(self):
         rng = random.Random(1)
@@ -266,6 +269,34 @@ class Corners(unittest.TestCase):
         beats = model.tone(diagonal([1500, 2000, 1000, 2000]), 400)[0]
         self.assertEqual([(tuser >> 10) & 3 for _, tuser, _ in beats], [1, 3, 0, 2])
 
+    def test_layer_powers_far_apart(self):
+        # Three strong layers beside one 40 or 54 dB down. A single exponent per
+        # tone left the strong layers' entries of P a few LSBs wide.
+        for weak in (20, 4):
+            H = diagonal([2000, 2000, 2000, weak])
+            fixed = vectors(model.tone(H, 1)[0])
+            order = [layer for _, layer in fixed]
+            errors = [np.linalg.norm(w - exact) / np.linalg.norm(exact)
+                      for (w, _), (exact, _, _, _) in zip(fixed, mmse_sic(H, 1, order))]
+            print(f"\ndiag(2000, 2000, 2000, {weak}), s2 1: order {order}, "
+                  f"relative errors {', '.join(f'{e:.1e}' for e in errors)}")
+            self.assertEqual(sorted(order), [0, 1, 2, 3])
+            self.assertLess(max(errors), 1e-3)
+
+    def test_identical_layers(self):
+        # Layers 2 and 3 identical and s2 at its floor: the placed layers must
+        # never be picked again however the remaining norms compare.
+        rng = random.Random(3)
+        H = random_channel(rng, 1200)
+        for row in H:
+            row[3] = row[2]
+        for s2 in (0, 1):
+            trace = model.tone_trace(H, s2)
+            order = [step["k"] for step in trace["steps"]]
+            print(f"\nlayers 2 and 3 identical, s2 {s2}: order {order}, "
+                  f"norms {[trace['P'][j][j][0] for j in range(4)]}")
+            self.assertEqual(sorted(order), [0, 1, 2, 3])
+
     def test_reduced_norms_set_the_order(self):
         # Full-row norms put layer 0 ahead of layer 1 in the last two steps, the
         # downdated norms put layer 1 first.
@@ -274,7 +305,7 @@ class Corners(unittest.TestCase):
              [(500, 0), (0, 0), (-1000, 0), (-1000, 0)],
              [(0, 0), (0, 0), (0, 0), (1000, 0)]]
         trace = model.tone_trace(H, 400)
-        full = sorted(range(4), key=lambda j: (trace["P"][j][j][0], j))
+        full = sorted(range(4), key=lambda j: (trace["P"][j][j][0] << 2 * trace["d"][j], j))
         order = [step["k"] for step in trace["steps"]]
         reference = [layer for _, layer, _, _ in mmse_sic(H, 400)]
         print(f"\nfull-row norm order {full}, model order {order}, MMSE-SIC order {reference}")
@@ -322,11 +353,39 @@ class FloatingPoint(unittest.TestCase):
         self.assertGreaterEqual(figures["agree"], 0.99)
         self.assertNotIn("out", figures["clamps"])
 
+    def test_layer_spread(self):
+        # Column powers up to 60 dB apart, half of them with two columns 90 %
+        # correlated, and an SNR of 10 to 40 dB on the strongest column
+        def draw(rng):
+            # redrawn until every column has a nonzero entry
+            while True:
+                amplitude = 10 ** rng.uniform(math.log10(1000), math.log10(2047))
+                gains = [10 ** rng.uniform(-3, 0) for _ in range(4)]
+                H = random_channel(rng, amplitude, gains)
+                if all(any(H[r][j] != (0, 0) for r in range(4)) for j in range(4)):
+                    break
+            if rng.random() < 0.5:
+                a, b = rng.sample(range(4), 2)
+                for row in H:
+                    row[b] = (max(-2048, min(2047, round(0.9 * row[a][0] * gains[b] / gains[a]
+                                                         + row[b][0] * 0.44))),
+                              max(-2048, min(2047, round(0.9 * row[a][1] * gains[b] / gains[a]
+                                                         + row[b][1] * 0.44))))
+            s2 = min(65535, max(1, int(amplitude**2 * max(gains) ** 2 / 10 ** (rng.uniform(10, 40) / 10))))
+            return H, s2
+
+        print(f"\n{SPREAD_TONES} channels with layer powers up to 60 dB apart "
+              "against floating-point MMSE-SIC:")
+        figures = compare(random.Random(SPREAD_SEED), SPREAD_TONES, draw)
+        self.assertLess(figures["median"], -60)
+        self.assertLess(figures["p99"], -40)
+        self.assertLess(figures["loss_p99"], 0.1)
+        self.assertGreaterEqual(figures["agree"], 0.99)
+        self.assertNotIn("out", figures["clamps"])
+
     def test_fewer_layers(self):
-        # Typical channels with columns 2 and 3, or column 3, zero. The empty
-        # layers' pivots set the factor scale, so the bounds sit well above the
-        # four-layer ones.
-        for active, bound in ((2, -40), (3, -40)):
+        # Typical channels with columns 2 and 3, or column 3, zero
+        for active, bound in ((2, -60), (3, -60)):
             def draw(rng):
                 amplitude = 10 ** rng.uniform(math.log10(300), math.log10(1500))
                 H = random_channel(rng, amplitude, [1.0] * active + [0.0] * (4 - active))
@@ -337,6 +396,8 @@ class FloatingPoint(unittest.TestCase):
                   "against floating-point MMSE-SIC:")
             figures = compare(random.Random(LAYER_SEED), LAYER_TONES, draw, active)
             self.assertLess(figures["median"], bound)
+            self.assertLess(figures["p99"], -40)
+            self.assertLess(figures["loss_p99"], 0.1)
             self.assertGreaterEqual(figures["agree"], 0.99)
 
 
