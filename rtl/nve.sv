@@ -80,7 +80,7 @@ module nve #(
   logic         gram_out_valid;
   logic         gram_out_ready;
   logic [287:0] gram_out_a;
-  logic [3:0]   gram_out_eg;
+  logic [19:0]  gram_out_scale;
   logic [17:0]  gram_out_tag;
 
   // Factor unit to store
@@ -262,7 +262,7 @@ module nve #(
     .out_valid (gram_out_valid),
     .out_ready (gram_out_ready),
     .out_a     (gram_out_a),
-    .out_eg    (gram_out_eg),
+    .out_scale (gram_out_scale),
     .out_tag   (gram_out_tag)
   );
 
@@ -274,7 +274,7 @@ module nve #(
     .in_valid     (gram_out_valid),
     .in_ready     (gram_out_ready),
     .in_a         (gram_out_a),
-    .in_eg        (gram_out_eg),
+    .in_scale     (gram_out_scale),
     .in_tag       (gram_out_tag),
     .store_valid  (store_valid),
     .store_slot   (store_slot),

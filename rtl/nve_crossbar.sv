@@ -1,18 +1,20 @@
 // Select and swap for one working matrix
 //
-// The smallest diagonal among unplaced positions wins, with ties going to the
+// The smallest norm key among unplaced positions wins, with ties going to the
 // lower layer tag, and its row and column move to position 3 while the other
-// positions close up in order. Only the upper triangle is stored, so an entry
+// positions close up in order. Placed positions compare above every key. Only the upper triangle is stored, so an entry
 // that crosses the diagonal on the way keeps its bits and toggles its
 // conjugate flag instead of being negated.
 module nve_crossbar (
   input  logic [3:0][17:0] diag,
+  input  logic [3:0][22:0] key,
   input  logic [5:0][17:0] off_re,
   input  logic [5:0][17:0] off_im,
   input  logic [5:0]       off_conj,
   input  logic [3:0][1:0]  tag,
   input  logic [3:0]       placed,
   output logic [3:0][17:0] diag_out,
+  output logic [3:0][22:0] key_out,
   output logic [5:0][17:0] off_re_out,
   output logic [5:0][17:0] off_im_out,
   output logic [5:0]       off_conj_out,
@@ -21,7 +23,7 @@ module nve_crossbar (
   output logic             floored
 );
 
-  logic [3:0][20:0] key;
+  logic [3:0][25:0] order_key;
   logic [3:0][3:0]  less;
   logic [3:0]       select;
   logic [3:0]       shifted;
@@ -35,10 +37,10 @@ module nve_crossbar (
     return 5;
   endfunction
 
-  // Sort keys: placed rows all ones, otherwise the norm in offset binary and the tag
+  // Sort keys: placed rows all ones, otherwise a zero flag, the key and the tag
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      key[a] = placed[a] ? '1 : {1'b0, ~diag[a][17], diag[a][16:0], tag[a]};
+      order_key[a] = placed[a] ? '1 : {1'b0, key[a], tag[a]};
     end
   end
 
@@ -47,7 +49,7 @@ module nve_crossbar (
     less = '0;
     for (int a = 0; a < 4; a++) begin
       for (int b = a + 1; b < 4; b++) begin
-        less[a][b] = key[a] < key[b];
+        less[a][b] = order_key[a] < order_key[b];
         less[b][a] = ~less[a][b];
       end
     end
@@ -78,8 +80,10 @@ module nve_crossbar (
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       diag_out[a] = shifted[a] ? diag[a + 1] : diag[a];
+      key_out[a] = shifted[a] ? key[a + 1] : key[a];
       tag_out[a] = shifted[a] ? tag[a + 1] : tag[a];
     end
+    key_out[3] = '0;
     diag_out[3] = '0;
     tag_out[3] = '0;
     pivot = '0;

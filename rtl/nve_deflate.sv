@@ -7,6 +7,9 @@
 // context at a time. Lane 0 follows a fixed table for the load and the
 // downdate, and the nulling products fill every lane slot left over. Vectors
 // wait in a buffer per context and leave as whole packets in tone order.
+// Each layer carries the distance d of its Gram scale below the largest one,
+// so the norms are compared as P[j][j] * 4**d[j] and the channel is held with
+// column j shifted left by d[j].
 module nve_deflate #(
   parameter int LANES = 2
 ) (
@@ -68,10 +71,10 @@ module nve_deflate #(
     return value[17:0];
   endfunction
 
-  function automatic logic [15:0] saturate16(input logic signed [48:0] value);
-    if (value > 49'sd32767) begin
+  function automatic logic [15:0] saturate16(input logic signed [51:0] value);
+    if (value > 52'sd32767) begin
       return 16'h7fff;
-    end else if (value < -49'sd32768) begin
+    end else if (value < -52'sd32768) begin
       return 16'h8000;
     end
     return value[15:0];
@@ -97,6 +100,37 @@ module nve_deflate #(
     half = 38'sd1 <<< (15 - h);
     sum = (negate ? ~38'(x) : 38'(x)) + half + 38'(negate);
     return saturate18(40'(sum >>> (16 - h)));
+  endfunction
+
+  // Norm as an exponent and a normalized mantissa, so that keys compare as
+  // max(value, 0) * 4**d
+  function automatic logic [22:0] norm_key(input logic signed [17:0] value, input logic [3:0] d);
+    logic [4:0]  bits;
+    logic [16:0] mantissa;
+    if (value <= 18'sd0) begin
+      return '0;
+    end
+    bits = '0;
+    for (int i = 0; i < 17; i++) begin
+      if (value[i]) begin
+        bits = 5'(i + 1);
+      end
+    end
+    mantissa = value[16:0] << (5'd17 - bits);
+    return {6'(bits) + {1'b0, d, 1'b0}, mantissa};
+  endfunction
+
+  // Channel column shifted left by its layer's d, 14 bits a part
+  function automatic logic [447:0] scaled_channel(input logic [383:0] h, input logic [15:0] d);
+    for (int r = 0; r < 4; r++) begin
+      for (int j = 0; j < 4; j++) begin
+        logic signed [13:0] part_re;
+        logic signed [13:0] part_im;
+        part_re = 14'(signed'(h[96 * r + 24 * j + 12 +: 12])) <<< d[4 * j +: 4];
+        part_im = 14'(signed'(h[96 * r + 24 * j +: 12])) <<< d[4 * j +: 4];
+        scaled_channel[28 * (4 * r + j) +: 28] = {part_re, part_im};
+      end
+    end
   endfunction
 
   // Frame phase
@@ -137,7 +171,9 @@ module nve_deflate #(
   logic [5:0]         off_conj [2];
   logic [1:0]         tag [2][4];
   logic signed [17:0] pending [2][4];
-  logic [383:0]       channel [2];
+  logic [447:0]       channel [2];
+  logic [22:0]        key [2][4];
+  logic [15:0]        distance [2];
   logic [5:0]         exponent [2];
   logic [4:0]         shift [2];
   logic [9:0]         tone_index [2];
@@ -166,6 +202,7 @@ module nve_deflate #(
   // Select and swap
 
   logic [3:0][17:0] cross_diag [2];
+  logic [3:0][22:0] cross_key [2];
   logic [5:0][17:0] cross_re [2];
   logic [5:0][17:0] cross_im [2];
   logic [5:0]       cross_conj [2];
@@ -175,6 +212,7 @@ module nve_deflate #(
 
   for (genvar c = 0; c < 2; c++) begin : g_crossbar
     logic [3:0][17:0] packed_diag;
+    logic [3:0][22:0] packed_key;
     logic [5:0][17:0] packed_re;
     logic [5:0][17:0] packed_im;
     logic [3:0][1:0]  packed_tag;
@@ -183,6 +221,7 @@ module nve_deflate #(
     always_comb begin
       for (int a = 0; a < 4; a++) begin
         packed_diag[a] = diag[c][a];
+        packed_key[a] = key[c][a];
         packed_tag[a] = tag[c][a];
         placed[a] = (3'(a) + 3'(step[c])) > 3'd3;
       end
@@ -194,12 +233,14 @@ module nve_deflate #(
 
     nve_crossbar u_crossbar (
       .diag         (packed_diag),
+      .key          (packed_key),
       .off_re       (packed_re),
       .off_im       (packed_im),
       .off_conj     (off_conj[c]),
       .tag          (packed_tag),
       .placed       (placed),
       .diag_out     (cross_diag[c]),
+      .key_out      (cross_key[c]),
       .off_re_out   (cross_re[c]),
       .off_im_out   (cross_im[c]),
       .off_conj_out (cross_conj[c]),
@@ -265,7 +306,7 @@ module nve_deflate #(
   logic [5:0]         own_conj;
   logic [1:0]         own_tag [4];
   logic [1:0]         own_order [4];
-  logic [383:0]       own_channel;
+  logic [447:0]       own_channel;
 
   always_comb begin
     own_mode = mode[owner];
@@ -534,7 +575,7 @@ module nve_deflate #(
       logic [2:0]         index;
       logic signed [17:0] p_re;
       logic signed [17:0] p_im;
-      logic [23:0]        h;
+      logic [27:0]        h;
       number = null_op + 4'(i);
       layer = member[number[3:2]];
       slot_valid[i] = 2'(i) < null_count;
@@ -562,9 +603,9 @@ module nve_deflate #(
       end
 
       // P times conj(H): products re*re, im*im, im*re, re*im
-      h = own_channel[24 * {number[1:0], layer} +: 24];
+      h = own_channel[28 * {number[1:0], layer} +: 28];
       slot_a[i] = {p_re, p_im, p_im, p_re};
-      slot_b[i] = {{{6{h[11]}}, h[11:0]}, {{6{h[23]}}, h[23:12]}, {{6{h[11]}}, h[11:0]}, {{6{h[23]}}, h[23:12]}};
+      slot_b[i] = {{{4{h[13]}}, h[13:0]}, {{4{h[27]}}, h[27:14]}, {{4{h[13]}}, h[13:0]}, {{4{h[27]}}, h[27:14]}};
     end
   end
 
@@ -871,6 +912,29 @@ module nve_deflate #(
     cross_value_im = downdate(off_im[context_2][cross_entry], m[2], m[3], 1'b1);
   end
 
+  // Keys of the downdated diagonal, one cycle after the values, so that the
+  // normalization stays off the downdate path
+  logic [2:0]         rekey_write;
+  logic               rekey_context;
+  logic signed [17:0] rekey_value [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rekey_write <= '0;
+    end else begin
+      for (int j = 0; j < 3; j++) begin
+        rekey_write[j] <= magnitude_write[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rekey_context <= context_2;
+    for (int j = 0; j < 3; j++) begin
+      rekey_value[j] <= magnitude_value[j];
+    end
+  end
+
   // Working matrices and context registers
 
   for (genvar c = 0; c < 2; c++) begin : g_context
@@ -879,7 +943,9 @@ module nve_deflate #(
     logic signed [17:0] matrix_im [6];
     logic [5:0]         matrix_conj;
     logic [1:0]         matrix_tag [4];
-    logic [383:0]       held_channel;
+    logic [447:0]       held_channel;
+    logic [22:0]        matrix_key [4];
+    logic [15:0]        held_distance;
     logic [5:0]         held_exponent;
     logic [9:0]         held_index;
     logic [7:0]         held_slot;
@@ -892,6 +958,7 @@ module nve_deflate #(
     assign diagonal_load = (mode[c] == LOAD1) && (local_cycle[c] == 5'd11);
     assign matrix_enable = transfer[c] | select_fire[c] | diagonal_load
                            | (load_write && load_context_3 == 1'(c))
+                           | (rekey_write != '0 && rekey_context == 1'(c))
                            | (context_2 == 1'(c) && (op_2 == OP_MAGNITUDE || op_2 == OP_CROSS));
 
     nve_clock_gate u_matrix_gate (
@@ -922,6 +989,7 @@ module nve_deflate #(
       end else if (select_fire[c]) begin
         for (int j = 0; j < 4; j++) begin
           matrix_diag[j] <= cross_diag[c][j];
+          matrix_key[j] <= cross_key[c][j];
           matrix_tag[j] <= cross_tag[c][j];
         end
         for (int n = 0; n < 6; n++) begin
@@ -937,6 +1005,14 @@ module nve_deflate #(
         if (diagonal_load) begin
           for (int j = 0; j < 4; j++) begin
             matrix_diag[j] <= pending[c][j];
+            matrix_key[j] <= norm_key(pending[c][j], held_distance[4 * j +: 4]);
+          end
+        end
+        if (rekey_context == 1'(c)) begin
+          for (int j = 0; j < 3; j++) begin
+            if (rekey_write[j]) begin
+              matrix_key[j] <= norm_key(rekey_value[j], held_distance[4 * matrix_tag[j] +: 4]);
+            end
           end
         end
         if (context_2 == 1'(c)) begin
@@ -954,7 +1030,8 @@ module nve_deflate #(
     end
 
     always_ff @(posedge channel_clk) begin
-      held_channel <= in_h;
+      held_channel <= scaled_channel(in_h, in_word[319:304]);
+      held_distance <= in_word[319:304];
       held_exponent <= in_word[293:288];
       held_index <= in_word[303:294];
       held_slot <= in_slot;
@@ -962,6 +1039,7 @@ module nve_deflate #(
 
     for (genvar a = 0; a < 4; a++) begin : g_position
       assign diag[c][a] = matrix_diag[a];
+      assign key[c][a] = matrix_key[a];
       assign tag[c][a] = matrix_tag[a];
     end
 
@@ -972,6 +1050,7 @@ module nve_deflate #(
 
     assign off_conj[c] = matrix_conj;
     assign channel[c] = held_channel;
+    assign distance[c] = held_distance;
     assign exponent[c] = held_exponent;
     assign tone_index[c] = held_index;
     assign tone_slot[c] = held_slot;
@@ -1068,8 +1147,10 @@ module nve_deflate #(
 
   // Nulling sums, one bank per context
 
-  logic signed [32:0] acc_re [2][4];
-  logic signed [32:0] acc_im [2][4];
+  // A product is below 2**31 and a sum of four below 2**33, because every part
+  // of the scaled channel is below 2**13.
+  logic signed [35:0] acc_re [2][4];
+  logic signed [35:0] acc_im [2][4];
   logic               vector_done;
   logic               done_context;
   logic [1:0]         done_vector;
@@ -1079,12 +1160,12 @@ module nve_deflate #(
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (null_2[l]) begin
-        acc_re[context_2][row_2[l]] <= (first_2[l] ? 33'sd0 : acc_re[context_2][row_2[l]])
-                                       + 33'(product[l][0]) + (33'(product[l][1]) ^ {33{conj_2[l]}})
-                                       + 33'(conj_2[l]);
-        acc_im[context_2][row_2[l]] <= (first_2[l] ? 33'sd0 : acc_im[context_2][row_2[l]])
-                                       + (33'(product[l][2]) ^ {33{conj_2[l]}}) + ~33'(product[l][3])
-                                       + 33'(conj_2[l]) + 33'sd1;
+        acc_re[context_2][row_2[l]] <= (first_2[l] ? 36'sd0 : acc_re[context_2][row_2[l]])
+                                       + 36'(product[l][0]) + (36'(product[l][1]) ^ {36{conj_2[l]}})
+                                       + 36'(conj_2[l]);
+        acc_im[context_2][row_2[l]] <= (first_2[l] ? 36'sd0 : acc_im[context_2][row_2[l]])
+                                       + (36'(product[l][2]) ^ {36{conj_2[l]}}) + ~36'(product[l][3])
+                                       + 36'(conj_2[l]) + 36'sd1;
       end
     end
   end
@@ -1119,22 +1200,26 @@ module nve_deflate #(
   logic [5:0]         vector_amount;
 
   always_comb begin
-    logic [32:0]       any;
+    logic [35:0]       any;
     logic [5:0]        nb;
+    logic [1:0]        layer;
     logic signed [7:0] headroom;
     logic signed [7:0] difference;
+    logic signed [7:0] amount;
     any = '0;
     for (int r = 0; r < 4; r++) begin
-      any = any | (acc_re[done_context][r] ^ {33{acc_re[done_context][r][32]}});
-      any = any | (acc_im[done_context][r] ^ {33{acc_im[done_context][r][32]}});
+      any = any | (acc_re[done_context][r] ^ {36{acc_re[done_context][r][35]}});
+      any = any | (acc_im[done_context][r] ^ {36{acc_im[done_context][r][35]}});
     end
     nb = 6'd1;
-    for (int i = 0; i < 33; i++) begin
+    for (int i = 0; i < 36; i++) begin
       if (any[i]) begin
         nb = 6'(i + 2);
       end
     end
-    headroom = 8'(exponent[done_context]) - 8'(shift[done_context]);
+    layer = order[done_context][done_vector];
+    headroom = 8'(exponent[done_context]) - 8'(shift[done_context])
+               - 8'(distance[done_context][4 * layer +: 4]);
     difference = headroom - 8'(nb);
     if (difference < 8'sd0) begin
       vector_ex = 4'd0;
@@ -1143,7 +1228,10 @@ module nve_deflate #(
     end else begin
       vector_ex = difference[3:0];
     end
-    vector_amount = 6'(headroom - 8'(vector_ex));
+    // A shift left by more than 16 saturates every entry but zero, as a shift
+    // by exactly 16 does, so the amount stops at 0.
+    amount = headroom - 8'(vector_ex);
+    vector_amount = (amount < 8'sd0) ? 6'd0 : 6'(amount);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1168,8 +1256,8 @@ module nve_deflate #(
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      logic signed [48:0] wide_re;
-      logic signed [48:0] wide_im;
+      logic signed [51:0] wide_re;
+      logic signed [51:0] wide_im;
       wide_re = {acc_re[shape_context][r], 16'd0};
       wide_im = {acc_im[shape_context][r], 16'd0};
       wide_re = wide_re >>> shape_amount;
@@ -1253,9 +1341,11 @@ module nve_deflate #(
     assert property (@(posedge clk) disable iff (!rst_n)
                      !(mode[c] == STEP && step[c] != 2'd3) || step_age <= 5'd18);
 
-    // Norms are final before they are compared
+    // Norms and their keys are final before they are compared
     assert property (@(posedge clk) disable iff (!rst_n)
                      !select_fire[c] || !(context_2 == 1'(c) && (op_2 == OP_MAGNITUDE || op_2 == OP_CROSS)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !select_fire[c] || !(rekey_context == 1'(c) && rekey_write != '0));
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !in_valid || in_ready);

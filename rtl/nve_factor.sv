@@ -15,7 +15,7 @@ module nve_factor (
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [287:0] in_a,
-  input  logic [3:0]   in_eg,
+  input  logic [19:0]  in_scale,
   input  logic [17:0]  in_tag,
   output logic         store_valid,
   output logic [7:0]   store_slot,
@@ -111,7 +111,7 @@ module nve_factor (
   logic [15:0] a_diagonal [4];
   logic signed [17:0] a_re [6];
   logic signed [17:0] a_im [6];
-  logic [3:0]  eg;
+  logic [19:0] scale;
   logic [17:0] tag;
 
   logic [31:0] pivot;
@@ -243,7 +243,7 @@ module nve_factor (
         a_re[n] <= in_a[72 + 36*n +: 18];
         a_im[n] <= in_a[72 + 36*n + 18 +: 18];
       end
-      eg <= in_eg;
+      scale <= in_scale;
       tag <= in_tag;
     end
   end
@@ -322,7 +322,7 @@ module nve_factor (
       for (int j = 0; j < 4; j++) begin
         f_diagonal[j] <= 16'(diagonal_sum[j] >> diagonal_shift[j]);
       end
-      exponent <= 6'd42 - {1'b0, h_top, 1'b0} + 6'(eg);
+      exponent <= 6'd28 - {1'b0, h_top, 1'b0} + {1'b0, scale[19:16], 1'b0};
     end
   end
 
@@ -567,7 +567,7 @@ module nve_factor (
     end
     store_word[293:288] = exponent;
     store_word[303:294] = tag[17:8];
-    store_word[311:304] = 8'(floors);
+    store_word[319:304] = scale[15:0];
   end
 
   assign store_slot = tag[7:0];

@@ -1,11 +1,12 @@
-// Gram array: G = H^H H + s2 I, normalized to the tone's exponent eg
+// Gram array: G = H^H H + s2 I, with a power-of-two scale per layer
 //
 // One complex multiply-accumulate pipe takes one product of two H entries a
-// cycle, four per entry of G, with the four diagonal entries first so that eg
-// is known before the first off-diagonal sum leaves the accumulator. The
-// off-diagonal entries are stored already shifted by eg, and the diagonal is
-// kept whole and shifted on the way out. The stored matrix is the output, so
-// the next tone starts once the last one has been taken.
+// cycle, four per entry of G, with the four diagonal entries first so that
+// each layer's scale k is known before the first off-diagonal sum leaves the
+// accumulator. An off-diagonal entry (j, l) is stored already shifted by
+// k[j] + k[l] - 14, and the diagonal is kept whole and shifted on the way out.
+// The stored matrix is the output, so the next tone starts once the last one
+// has been taken.
 module nve_gram (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,7 +20,7 @@ module nve_gram (
   output logic         out_valid,
   input  logic         out_ready,
   output logic [287:0] out_a,
-  output logic [3:0]   out_eg,
+  output logic [19:0]  out_scale,
   output logic [17:0]  out_tag
 );
 
@@ -67,16 +68,21 @@ module nve_gram (
   logic [25:0] diagonal [4];
   logic [17:0] off_re [6];
   logic [17:0] off_im [6];
-  logic [3:0]  eg;
-  logic signed [26:0] shifted_re;
-  logic signed [26:0] shifted_im;
+  logic [3:0]  scale [4];
+  logic [3:0]  scale_max;
+  logic [3:0]  scale_last;
+  logic [3:0]  scale_low;
+  logic [4:0]  off_shift;
+  logic signed [40:0] shifted_re;
+  logic signed [40:0] shifted_im;
   logic [3:0]  off_index;
 
-  function automatic logic [3:0] exponent(input logic [25:0] value);
-    exponent = 4'd0;
-    for (int k = 16; k < 26; k++) begin
-      if (value[k]) begin
-        exponent = 4'(k - 15);
+  // Half the index of the leading one, 0 to 12
+  function automatic logic [3:0] layer_scale(input logic [25:0] value);
+    layer_scale = 4'd0;
+    for (int i = 0; i < 26; i++) begin
+      if (value[i]) begin
+        layer_scale = 4'(i >> 1);
       end
     end
   endfunction
@@ -196,20 +202,39 @@ module nve_gram (
   end
 
   // Store and normalize
-  assign shifted_re = sum_re >>> eg;
-  assign shifted_im = sum_im >>> eg;
+  // The shift k[j] + k[l] - 14 runs from -14 to 10, so the sum is first moved
+  // 14 places left and then shifted right by k[j] + k[l].
   assign off_index = sum_group - 4'd4;
+
+  always_comb begin
+    case (off_index[2:0])
+      3'd0: off_shift = 5'(scale[0]) + 5'(scale[1]);
+      3'd1: off_shift = 5'(scale[0]) + 5'(scale[2]);
+      3'd2: off_shift = 5'(scale[0]) + 5'(scale[3]);
+      3'd3: off_shift = 5'(scale[1]) + 5'(scale[2]);
+      3'd4: off_shift = 5'(scale[1]) + 5'(scale[3]);
+      default: off_shift = 5'(scale[2]) + 5'(scale[3]);
+    endcase
+  end
+
+  assign shifted_re = $signed({sum_re, 14'd0}) >>> off_shift;
+  assign shifted_im = $signed({sum_im, 14'd0}) >>> off_shift;
+
+  assign scale_last = layer_scale(sum_re[25:0]);
+  assign scale_low = (scale[0] > scale[1]) ? scale[0] : scale[1];
 
   always_ff @(posedge gated_clk) begin
     if (sum_done) begin
       if (sum_group < 4'd4) begin
         diagonal[sum_group[1:0]] <= sum_re[25:0];
+        scale[sum_group[1:0]] <= scale_last;
       end else begin
         off_re[off_index[2:0]] <= shifted_re[17:0];
         off_im[off_index[2:0]] <= shifted_im[17:0];
       end
       if (sum_group == 4'd3) begin
-        eg <= exponent(diagonal[0] | diagonal[1] | diagonal[2] | sum_re[25:0]);
+        scale_max <= (scale_low > scale[2] && scale_low > scale_last) ? scale_low
+                     : (scale[2] > scale_last) ? scale[2] : scale_last;
       end
     end
   end
@@ -217,7 +242,9 @@ module nve_gram (
   // Output
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      out_a[18*j +: 18] = {2'b00, 16'(diagonal[j] >> eg)};
+      logic [39:0] wide;
+      wide = {diagonal[j], 14'd0} >> {scale[j], 1'b0};
+      out_a[18*j +: 18] = {2'b00, wide[15:0]};
     end
     for (int n = 0; n < 6; n++) begin
       out_a[72 + 36*n +: 18] = off_re[n];
@@ -225,6 +252,12 @@ module nve_gram (
     end
   end
 
-  assign out_eg = eg;
+  // Scale of the largest layer, and each layer's distance below it
+  always_comb begin
+    out_scale[19:16] = scale_max;
+    for (int j = 0; j < 4; j++) begin
+      out_scale[4*j +: 4] = scale_max - scale[j];
+    end
+  end
 
 endmodule
