@@ -935,6 +935,25 @@ module nve_deflate #(
     end
   end
 
+  // Keys for the two writers of the diagonal, shared by the contexts. The
+  // diagonal loads of the two contexts lie half a frame apart.
+  logic [22:0] rekey [3];
+  logic [22:0] load_key [4];
+  logic        load_key_context;
+  logic [447:0] scaled_h;
+
+  always_comb begin
+    load_key_context = (mode[1] == LOAD1) && (local_cycle[1] == 5'd11);
+    for (int j = 0; j < 3; j++) begin
+      rekey[j] = norm_key(rekey_value[j], distance[rekey_context][4 * tag[rekey_context][j] +: 4]);
+    end
+    for (int j = 0; j < 4; j++) begin
+      load_key[j] = norm_key(pending[load_key_context][j], distance[load_key_context][4 * j +: 4]);
+    end
+  end
+
+  assign scaled_h = scaled_channel(in_h, in_word[319:304]);
+
   // Working matrices and context registers
 
   for (genvar c = 0; c < 2; c++) begin : g_context
@@ -1005,13 +1024,13 @@ module nve_deflate #(
         if (diagonal_load) begin
           for (int j = 0; j < 4; j++) begin
             matrix_diag[j] <= pending[c][j];
-            matrix_key[j] <= norm_key(pending[c][j], held_distance[4 * j +: 4]);
+            matrix_key[j] <= load_key[j];
           end
         end
         if (rekey_context == 1'(c)) begin
           for (int j = 0; j < 3; j++) begin
             if (rekey_write[j]) begin
-              matrix_key[j] <= norm_key(rekey_value[j], held_distance[4 * matrix_tag[j] +: 4]);
+              matrix_key[j] <= rekey[j];
             end
           end
         end
@@ -1030,7 +1049,7 @@ module nve_deflate #(
     end
 
     always_ff @(posedge channel_clk) begin
-      held_channel <= scaled_channel(in_h, in_word[319:304]);
+      held_channel <= scaled_h;
       held_distance <= in_word[319:304];
       held_exponent <= in_word[293:288];
       held_index <= in_word[303:294];
@@ -1349,6 +1368,8 @@ module nve_deflate #(
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !in_valid || in_ready);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(mode[0] == LOAD1 && local_cycle[0] == 5'd11 && load_key_context));
   assert property (@(posedge clk) disable iff (!rst_n) op_2 != OP_CROSS || !off_conj[context_2][arg_2[2:0]]);
   assert property (@(posedge clk) disable iff (!rst_n) !shape_valid || !buffer_valid[shape_context][shape_vector]);
 
