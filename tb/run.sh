@@ -32,7 +32,7 @@ if [ "$step" = build ] || [ "$step" = all ]; then
   fi
   mkdir -p "$build"
   # Warnings are not errors here, as in sign-off
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
     --x-initial unique --x-assign unique --top-module nve_tb --Mdir "$build/obj" -o bench \
     -j 4 --output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Irtl -Itb $rtl $models $bench > "$build/build.log" 2>&1 \
