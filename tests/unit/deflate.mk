@@ -1,14 +1,16 @@
-# Unit benches of the deflation array and nve_rsqrt (make -f tests/unit/deflate.mk)
+# Unit benches of the deflation array and nve_rsqrt (make -f tests/unit/deflate.mk, RTL=DIR for
+# another copy of the sources)
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 UNIT := $(ROOT)/tests/unit
+RTL ?= $(ROOT)/rtl
 BUILD := $(ROOT)/build/unit/deflate
 MODEL ?= $(ROOT)/model
 PYTHON ?= python3
 VERILATOR ?= verilator
 VFLAGS := --binary --timing -j 4 -Wno-fatal --assert --x-assign unique --x-initial unique
 RUNFLAGS := +verilator+rand+reset+2
-GATE_RTL := $(ROOT)/rtl/nve_clock_gate.sv $(ROOT)/tb/models/sg13g2_slgcp_1.sv
+GATE_RTL := $(RTL)/nve_clock_gate.sv $(ROOT)/tb/models/sg13g2_slgcp_1.sv
 
 .PHONY: all rsqrt deflate
 all: rsqrt deflate
@@ -24,21 +26,23 @@ $(BUILD)/rsqrt.vec: $(UNIT)/rsqrt_vectors.py $(MODEL)/nve_model.py
 	mkdir -p $(BUILD)
 	$(PYTHON) $< $@ --model $(MODEL)
 
-$(BUILD)/rsqrt/Vtb_nve_rsqrt: $(UNIT)/tb_nve_rsqrt.sv $(ROOT)/rtl/nve_rsqrt.sv $(SEED_RTL)
+$(BUILD)/rsqrt/Vtb_nve_rsqrt: $(UNIT)/tb_nve_rsqrt.sv $(RTL)/nve_rsqrt.sv $(SEED_RTL)
+	mkdir -p $(BUILD)/rsqrt
 	$(VERILATOR) $(VFLAGS) --top-module tb_nve_rsqrt -Mdir $(BUILD)/rsqrt $^
 
 rsqrt: $(BUILD)/rsqrt/Vtb_nve_rsqrt $(BUILD)/rsqrt.vec
 	$< $(RUNFLAGS) +vectors=$(BUILD)/rsqrt.vec
 
 # Deflation array at each lane count: full rate, then backpressure and gaps
-DEFLATE_RTL := $(ROOT)/rtl/nve_deflate.sv $(ROOT)/rtl/nve_crossbar.sv $(ROOT)/rtl/nve_lane.sv \
-    $(ROOT)/rtl/nve_rsqrt.sv $(SEED_RTL) $(GATE_RTL)
+DEFLATE_RTL := $(RTL)/nve_deflate.sv $(RTL)/nve_crossbar.sv $(RTL)/nve_lane.sv \
+    $(RTL)/nve_rsqrt.sv $(SEED_RTL) $(GATE_RTL)
 
 $(BUILD)/deflate.vec: $(UNIT)/deflate_vectors.py $(MODEL)/nve_model.py $(ROOT)/tests/cases/corners.vec
 	mkdir -p $(BUILD)
 	$(PYTHON) $< $@ --model $(MODEL)
 
 $(BUILD)/lanes%/Vtb_nve_deflate: $(UNIT)/tb_nve_deflate.sv $(DEFLATE_RTL)
+	mkdir -p $(BUILD)/lanes$*
 	$(VERILATOR) $(VFLAGS) -GLANES=$* --top-module tb_nve_deflate -Mdir $(BUILD)/lanes$* $^
 
 deflate%: $(BUILD)/lanes%/Vtb_nve_deflate $(BUILD)/deflate.vec

@@ -24,6 +24,7 @@ WRAPPER_SOURCES := $(UNIT)/tb_nve_wrappers.sv $(RTL)/nve_sram_256x48.sv $(RTL)/n
 	$(RTL)/nve_sync.sv $(RTL)/nve_reset_sync.sv $(CLOCK_GATE) $(RING_MACRO) $(SRAM_CORE)
 
 $(BUILD)/wrappers/Vtb_nve_wrappers: $(WRAPPER_SOURCES)
+	mkdir -p $(BUILD)/wrappers
 	$(VERILATOR) $(VFLAGS) $(SRAM_FLAGS) --top-module tb_nve_wrappers -Mdir $(BUILD)/wrappers $^
 
 wrappers: $(BUILD)/wrappers/Vtb_nve_wrappers
@@ -35,6 +36,7 @@ SEQUENCER_SOURCES := $(UNIT)/tb_nve_sequencer.sv $(RTL)/nve_sequencer.sv $(RTL)/
 	$(RING_MACRO) $(STORE_MACRO) $(SRAM_CORE)
 
 $(BUILD)/sequencer/Vtb_nve_sequencer: $(SEQUENCER_SOURCES)
+	mkdir -p $(BUILD)/sequencer
 	$(VERILATOR) $(VFLAGS) $(SRAM_FLAGS) --top-module tb_nve_sequencer -Mdir $(BUILD)/sequencer $^
 
 sequencer: $(BUILD)/sequencer/Vtb_nve_sequencer
@@ -42,6 +44,7 @@ sequencer: $(BUILD)/sequencer/Vtb_nve_sequencer
 
 # Channel input
 $(BUILD)/axis_in/Vtb_nve_axis_in: $(UNIT)/tb_nve_axis_in.sv $(RTL)/nve_axis_in.sv
+	mkdir -p $(BUILD)/axis_in
 	$(VERILATOR) $(VFLAGS) --top-module tb_nve_axis_in -Mdir $(BUILD)/axis_in $^
 
 axis_in: $(BUILD)/axis_in/Vtb_nve_axis_in
@@ -49,6 +52,7 @@ axis_in: $(BUILD)/axis_in/Vtb_nve_axis_in
 
 # Vector output
 $(BUILD)/axis_out/Vtb_nve_axis_out: $(UNIT)/tb_nve_axis_out.sv $(RTL)/nve_axis_out.sv
+	mkdir -p $(BUILD)/axis_out
 	$(VERILATOR) $(VFLAGS) --top-module tb_nve_axis_out -Mdir $(BUILD)/axis_out $^
 
 axis_out: $(BUILD)/axis_out/Vtb_nve_axis_out
@@ -61,6 +65,7 @@ CASES := $(ROOT)/tests/cases
 LANES ?= 2
 
 $(BUILD)/top$(LANES)/Vtb_nve_top: $(TOP_SOURCES)
+	mkdir -p $(BUILD)/top$(LANES)
 	$(VERILATOR) $(VFLAGS) $(SRAM_FLAGS) -GLANES=$(LANES) --top-module tb_nve_top -Mdir $(BUILD)/top$(LANES) $^
 
 top: $(BUILD)/top$(LANES)/Vtb_nve_top
