@@ -12,6 +12,7 @@ parser.add_argument("output", help="folder for gram.vec and factor.vec")
 parser.add_argument("--model", default=os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--random", type=int, default=400, help="random channel tones")
+parser.add_argument("--spread", type=int, default=200, help="random tones with layer powers far apart")
 parser.add_argument("--matrices", type=int, default=100, help="random A that no channel gives")
 args = parser.parse_args()
 
@@ -93,40 +94,69 @@ for s2 in (0, 5):
         H[r][3] = (2047, -2048)
     tones.append((H, s2))
 
+# Layers far apart in power, so that every scale and distance is reached
+for weak in (20, 4, 1):
+    H = [[(2000 if r == j else 0, 0) for j in range(LAYERS)] for r in range(LAYERS)]
+    H[3][3] = (weak, 0)
+    for s2 in (0, 1, 400, 65535):
+        tones.append((H, s2))
+for _ in range(args.spread):
+    amplitude = rng.choice([100, 1000, 2047])
+    H = channel(amplitude)
+    for j in range(LAYERS):
+        gain = 10 ** rng.uniform(-3.5, 0)
+        for r in range(LAYERS):
+            H[r][j] = (clip(round(H[r][j][0] * gain), 12), clip(round(H[r][j][1] * gain), 12))
+    tones.append((H, rng.choice([0, 1, rng.getrandbits(8), rng.getrandbits(16)])))
+
 # Random channels
 for _ in range(args.random):
     amplitude = rng.choice([3, 30, 100, 500, 1000, 2000])
     s2 = min(65535, int(amplitude * amplitude * 4 * rng.choice([0, 0.0001, 0.001, 0.01, 0.1, 1, 10])))
     tones.append((channel(amplitude), s2))
 
-# Gram vectors, and the factor vectors that follow from them
+# Gram vectors, and the factor vectors that follow from them. The scale
+# field is {kmax, d[3], d[2], d[1], d[0]}.
+def pack_scale(kmax, d):
+    return kmax << 16 | sum(d[j] << (4 * j) for j in range(LAYERS))
+
+
 gram_lines = []
 factor_cases = []
+scales = collections.Counter()
+distances = collections.Counter()
 for H, s2 in tones:
     model.check_tone(H, s2)
     tag = rng.getrandbits(18)
-    A, eg = model.gram(H, s2)
-    gram_lines.append(f"{pack_h(H):096x} {s2:04x} {tag:05x} {pack_a(A):072x} {eg:x}")
-    factor_cases.append((A, eg, tag))
+    A, k = model.gram(H, s2)
+    kmax = max(k)
+    d = [kmax - k[j] for j in range(LAYERS)]
+    scale = pack_scale(kmax, d)
+    gram_lines.append(f"{pack_h(H):096x} {s2:04x} {tag:05x} {pack_a(A):072x} {scale:05x}")
+    factor_cases.append((A, kmax, d, tag))
+    scales.update(k)
+    distances.update(d)
 
-# Hermitian A of any sign, for the saturating paths
+# Hermitian A of any sign, for the saturating paths. The factor unit passes
+# the distances through, so they take any 4-bit value here.
 for _ in range(args.matrices):
     A = model.upper()
     for j in range(LAYERS):
         A[j][j] = (rng.choice([0, 1, rng.getrandbits(8), rng.getrandbits(16)]), 0)
     for j, l in model.OFF_DIAGONAL:
         A[j][l] = (rng.randint(-(1 << 17), (1 << 17) - 1), rng.randint(-(1 << 17), (1 << 17) - 1))
-    factor_cases.append((A, rng.randint(0, 10), rng.getrandbits(18)))
+    factor_cases.append((A, rng.randint(0, 15), [rng.randint(0, 15) for _ in range(LAYERS)],
+                         rng.getrandbits(18)))
 
 floors = collections.Counter()
 factor_lines = []
 model.clamps.clear()
-for A, eg, tag in factor_cases:
+for A, kmax, d, tag in factor_cases:
     unit = model.factor(A)
-    E = 2 * unit["ef"] + eg
-    word = model.pack_factor(unit["F"], E, tag >> 8, unit["floors"])
+    E = 2 * unit["ef"] + 2 * kmax - 14
+    word = model.pack_factor(unit["F"], E, tag >> 8, d)
     floors[unit["floors"]] += 1
-    factor_lines.append(f"{pack_a(A):072x} {eg:x} {tag:05x} {word:080x} {unit['floors']:x}")
+    factor_lines.append(f"{pack_a(A):072x} {pack_scale(kmax, d):05x} {tag:05x} {word:080x} {unit['floors']:x}")
 
 os.makedirs(args.output, exist_ok=True)
 with open(os.path.join(args.output, "gram.vec"), "w") as out:
@@ -135,5 +165,7 @@ with open(os.path.join(args.output, "factor.vec"), "w") as out:
     out.write("\n".join(factor_lines) + "\n")
 
 print(f"{len(gram_lines)} Gram vectors, {len(factor_lines)} factor vectors")
+print("layers by scale k:", dict(sorted(scales.items())))
+print("layers by distance d:", dict(sorted(distances.items())))
 print("tones by pivot floors:", dict(sorted(floors.items())))
 print("factor clamps by site:", dict(sorted(model.clamps.items())))

@@ -13,7 +13,7 @@ module tb_nve_factor;
   logic         in_valid = 1'b0;
   logic         in_ready;
   logic [287:0] in_a = '0;
-  logic [3:0]   in_eg = '0;
+  logic [19:0]  in_scale = '0;
   logic [17:0]  in_tag = '0;
   logic         store_valid;
   logic [7:0]   store_slot;
@@ -31,7 +31,7 @@ module tb_nve_factor;
   end
 
   logic [287:0] vector_a [$];
-  logic [3:0]   vector_eg [$];
+  logic [19:0]  vector_scale [$];
   logic [17:0]  vector_tag [$];
   logic [319:0] vector_word [$];
   logic [2:0]   vector_floors [$];
@@ -49,7 +49,7 @@ module tb_nve_factor;
     string path;
     int    file;
     logic [287:0] a;
-    logic [3:0]   eg;
+    logic [19:0]  scale;
     logic [17:0]  tag;
     logic [319:0] word;
     logic [2:0]   floors;
@@ -60,9 +60,9 @@ module tb_nve_factor;
     if (file == 0) begin
       $fatal(1, "cannot open %s", path);
     end
-    while ($fscanf(file, "%h %h %h %h %h", a, eg, tag, word, floors) == 5) begin
+    while ($fscanf(file, "%h %h %h %h %h", a, scale, tag, word, floors) == 5) begin
       vector_a.push_back(a);
-      vector_eg.push_back(eg);
+      vector_scale.push_back(scale);
       vector_tag.push_back(tag);
       vector_word.push_back(word);
       vector_floors.push_back(floors);
@@ -81,11 +81,12 @@ module tb_nve_factor;
       if (next >= STEADY_TONES) begin
         in_valid = 1'b0;
         in_a = {9{$urandom()}};
+        in_scale = 20'($urandom());
         repeat ($urandom_range(0, 3) == 0 ? $urandom_range(0, 100) : $urandom_range(0, 4)) @(negedge clk);
       end
       in_valid = 1'b1;
       in_a = vector_a[next];
-      in_eg = vector_eg[next];
+      in_scale = vector_scale[next];
       in_tag = vector_tag[next];
       while (!in_ready) begin
         @(negedge clk);
@@ -117,10 +118,11 @@ module tb_nve_factor;
           if (store_word !== vector_word[received] || store_slot !== vector_tag[received][7:0] ||
               store_floors !== vector_floors[received]) begin
             if (failed < 10) begin
-              $display("ERROR: tone %0d: slot=%h floors=%0d word=%h", received, store_slot, store_floors,
-                       store_word);
-              $display("       model slot=%h floors=%0d word=%h", vector_tag[received][7:0],
-                       vector_floors[received], vector_word[received]);
+              $display("ERROR: tone %0d: slot=%h floors=%0d E=%0d d=%h word=%h", received, store_slot,
+                       store_floors, store_word[293:288], store_word[319:304], store_word);
+              $display("       model slot=%h floors=%0d E=%0d d=%h word=%h", vector_tag[received][7:0],
+                       vector_floors[received], vector_word[received][293:288], vector_word[received][319:304],
+                       vector_word[received]);
             end
             failed++;
           end

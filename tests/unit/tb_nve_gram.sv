@@ -18,7 +18,7 @@ module tb_nve_gram;
   logic         out_valid;
   logic         out_ready = 1'b0;
   logic [287:0] out_a;
-  logic [3:0]   out_eg;
+  logic [19:0]  out_scale;
   logic [17:0]  out_tag;
 
   nve_gram dut (.*);
@@ -35,7 +35,7 @@ module tb_nve_gram;
   logic [15:0]  vector_s2 [$];
   logic [17:0]  vector_tag [$];
   logic [287:0] vector_a [$];
-  logic [3:0]   vector_eg [$];
+  logic [19:0]  vector_scale [$];
 
   int cycle = 0;
   int checked = 0;
@@ -52,7 +52,7 @@ module tb_nve_gram;
     logic [15:0]  s2;
     logic [17:0]  tag;
     logic [287:0] a;
-    logic [3:0]   eg;
+    logic [19:0]  scale;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors= file");
     end
@@ -60,12 +60,12 @@ module tb_nve_gram;
     if (file == 0) begin
       $fatal(1, "cannot open %s", path);
     end
-    while ($fscanf(file, "%h %h %h %h %h", h, s2, tag, a, eg) == 5) begin
+    while ($fscanf(file, "%h %h %h %h %h", h, s2, tag, a, scale) == 5) begin
       vector_h.push_back(h);
       vector_s2.push_back(s2);
       vector_tag.push_back(tag);
       vector_a.push_back(a);
-      vector_eg.push_back(eg);
+      vector_scale.push_back(scale);
     end
     $fclose(file);
     if (vector_h.size() <= STEADY_TONES) begin
@@ -129,7 +129,7 @@ module tb_nve_gram;
   logic         last_take = 1'b0;
   logic         last_stalled = 1'b0;
   logic [287:0] last_a;
-  logic [3:0]   last_eg;
+  logic [19:0]  last_scale;
   logic [17:0]  last_tag;
 
   always @(posedge clk) begin
@@ -139,7 +139,7 @@ module tb_nve_gram;
         $display("ERROR: in_ready fell without a transfer in cycle %0d", cycle);
         failed++;
       end
-      if (last_stalled && (!out_valid || out_a !== last_a || out_eg !== last_eg || out_tag !== last_tag)) begin
+      if (last_stalled && (!out_valid || out_a !== last_a || out_scale !== last_scale || out_tag !== last_tag)) begin
         $display("ERROR: output changed before it was taken in cycle %0d", cycle);
         failed++;
       end
@@ -151,11 +151,12 @@ module tb_nve_gram;
           $display("ERROR: unexpected output");
           failed++;
         end else begin
-          if (out_a !== vector_a[received] || out_eg !== vector_eg[received] || out_tag !== vector_tag[received]) begin
+          if (out_a !== vector_a[received] || out_scale !== vector_scale[received] || out_tag !== vector_tag[received]) begin
             if (failed < 10) begin
-              $display("ERROR: tone %0d: a=%h eg=%0d tag=%h", received, out_a, out_eg, out_tag);
-              $display("       model a=%h eg=%0d tag=%h", vector_a[received], vector_eg[received],
-                       vector_tag[received]);
+              $display("ERROR: tone %0d: a=%h kmax=%0d d=%h tag=%h", received, out_a, out_scale[19:16],
+                       out_scale[15:0], out_tag);
+              $display("       model a=%h kmax=%0d d=%h tag=%h", vector_a[received], vector_scale[received][19:16],
+                       vector_scale[received][15:0], vector_tag[received]);
             end
             failed++;
           end
@@ -168,7 +169,7 @@ module tb_nve_gram;
     last_take <= in_valid && in_ready;
     last_stalled <= out_valid && !out_ready;
     last_a <= out_a;
-    last_eg <= out_eg;
+    last_scale <= out_scale;
     last_tag <= out_tag;
   end
 
