@@ -13,6 +13,7 @@ parser.add_argument("--cases", default=os.path.join(os.path.dirname(__file__), "
 parser.add_argument("--random", type=int, default=300)
 parser.add_argument("--synthetic", type=int, default=300)
 parser.add_argument("--search", type=int, default=4000)
+parser.add_argument("--ties", type=int, default=60)
 parser.add_argument("--seed", type=int, default=7)
 args = parser.parse_args()
 
@@ -49,11 +50,11 @@ def from_channel(H, s2, index):
     return trace["word"], H, trace["steps"], trace["floors"] - trace["factor_floors"]
 
 
-def from_factor(F, E, H, index):
+def from_factor(F, E, d, H, index):
     """A factor word that the factor unit need not produce, for the corners of the downdate."""
-    word = model.pack_factor(F, E, index, 0)
+    word = model.pack_factor(F, E, index, d)
     P, sp = model.load(model.unpack_factor(word)[0])
-    steps, floors = model.deflate(P, sp, E, H)
+    steps, floors = model.deflate(P, sp, E, d, H)
     for step in steps:
         step["tdata"] = model.pack_vector(step["out"])
         step["tuser"] = model.pack_tuser(index, step["k"], step["ex"])
@@ -68,8 +69,36 @@ def random_factor(rng):
         F[j][j] = (min(abs(part()), (1 << 17) - 1) if rng.random() < 0.9 else part(), 0)
         for l in range(j + 1, 4):
             F[j][l] = (part(), part())
-    H = [[(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)) for _ in range(4)] for _ in range(4)]
-    return F, rng.randrange(26, 54), H
+
+    if rng.random() < 0.3:
+        d = [0] * 4
+    else:
+        d = [rng.randint(0, 12) for _ in range(4)]
+        d[rng.randrange(4)] = 0
+    return F, rng.randrange(26, 54), d, scaled_channel(rng, d)
+
+
+def scaled_channel(rng, d):
+    """H with each column small enough to fit 14 bits once shifted left by its d, as the Gram scales ensure."""
+    H = [[None] * 4 for _ in range(4)]
+    for j in range(4):
+        bound = min(2048, 1 << (13 - d[j]))
+        for r in range(4):
+            H[r][j] = (rng.randrange(-bound, bound), rng.randrange(-bound, bound))
+    return H
+
+
+def tied_factor(rng):
+    """Diagonal F built so that the norms times 4**d tie across distances, unless the load shift sp cuts them."""
+    d = [rng.randint(0, 3) for _ in range(4)]
+    d[rng.randrange(4)] = 0
+    base = rng.randrange(1, 64) << rng.randint(0, 6)
+    F = model.upper()
+    for j in range(4):
+        F[j][j] = (base << (max(d) + rng.randint(0, 1) - d[j]), 0)
+        for l in range(j + 1, 4):
+            F[j][l] = (0, 0)
+    return F, rng.randrange(26, 54), d, scaled_channel(rng, d)
 
 
 def half_rounding(steps):
@@ -86,19 +115,45 @@ def half_rounding(steps):
     return count
 
 
+def scaled_ties(word, steps):
+    """Selects whose winning key P[j][j] * 4**d[j] is positive and shared by a layer at another distance."""
+    F, _, _, d = model.unpack_factor(word)
+    P, _ = model.load(F)
+    norm = [P[j][j][0] for j in range(4)]
+    remaining = list(range(4))
+    count = 0
+    for step in steps:
+        keys = {j: max(norm[j], 0) << (2 * d[j]) for j in remaining}
+        tied = [j for j in remaining if keys[j] == keys[step["k"]]]
+        count += keys[step["k"]] > 0 and len({d[j] for j in tied}) > 1
+        remaining.remove(step["k"])
+        for j in remaining:
+            norm[j] = step["P"][(j, j)][0]
+    return count
+
+
 cases = [from_channel(H, s2, number % 1024) for number, (H, s2) in enumerate(tones)]
 for _ in range(args.synthetic):
-    F, E, H = random_factor(rng)
-    cases.append(from_factor(F, E, H, len(cases) % 1024))
+    F, E, d, H = random_factor(rng)
+    cases.append(from_factor(F, E, d, H, len(cases) % 1024))
 
 # Products that round exactly at one half are rare, so search for a few
 halves = 0
 for _ in range(args.search):
-    F, E, H = random_factor(rng)
-    case = from_factor(F, E, H, len(cases) % 1024)
+    F, E, d, H = random_factor(rng)
+    case = from_factor(F, E, d, H, len(cases) % 1024)
     if half_rounding(case[2]):
         cases.append(case)
         halves += 1
+
+# Equal keys from layers at different distances, where only the tag decides
+ties = 0
+for _ in range(args.ties):
+    F, E, d, H = tied_factor(rng)
+    case = from_factor(F, E, d, H, len(cases) % 1024)
+    if scaled_ties(case[0], case[2]):
+        cases.append(case)
+        ties += 1
 
 floored = 0
 with open(args.output, "w") as out:
@@ -109,4 +164,5 @@ with open(args.output, "w") as out:
         for step in steps:
             fields += [f"{step['tdata']:032x}", f"{step['tuser']:04x}"]
         out.write(" ".join(fields) + "\n")
-print(f"{len(cases)} tones, {floored} with a floored downdate pivot, {halves} with a product at one half")
+print(f"{len(cases)} tones, {floored} with a floored downdate pivot, {halves} with a product at one half, "
+      f"{ties} with equal keys at different distances")
