@@ -1,5 +1,5 @@
-# Unit benches of the deflation array and nve_rsqrt (make -f tests/unit/deflate.mk, RTL=DIR for
-# another copy of the sources)
+# Unit benches of nve_rsqrt, the crossbar and the deflation array
+# (make -f tests/unit/deflate.mk, RTL=DIR for another copy of the sources)
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 UNIT := $(ROOT)/tests/unit
@@ -12,8 +12,8 @@ VFLAGS := --binary --timing -j 4 -Wno-fatal --assert --x-assign unique --x-initi
 RUNFLAGS := +verilator+rand+reset+2
 GATE_RTL := $(RTL)/nve_clock_gate.sv $(ROOT)/tb/models/sg13g2_slgcp_1.sv
 
-.PHONY: all rsqrt deflate
-all: rsqrt deflate
+.PHONY: all rsqrt crossbar deflate
+all: rsqrt crossbar deflate
 
 # Seed table, generated from the model
 SEED_RTL := $(BUILD)/nve_rsqrt_seed.sv
@@ -32,6 +32,14 @@ $(BUILD)/rsqrt/Vtb_nve_rsqrt: $(UNIT)/tb_nve_rsqrt.sv $(RTL)/nve_rsqrt.sv $(SEED
 
 rsqrt: $(BUILD)/rsqrt/Vtb_nve_rsqrt $(BUILD)/rsqrt.vec
 	$< $(RUNFLAGS) +vectors=$(BUILD)/rsqrt.vec
+
+# Crossbar: saturated keys beside placed positions, then random keys
+$(BUILD)/crossbar/Vtb_nve_crossbar: $(UNIT)/tb_nve_crossbar.sv $(RTL)/nve_crossbar.sv
+	mkdir -p $(BUILD)/crossbar
+	$(VERILATOR) $(VFLAGS) --top-module tb_nve_crossbar -Mdir $(BUILD)/crossbar $^
+
+crossbar: $(BUILD)/crossbar/Vtb_nve_crossbar
+	$< $(RUNFLAGS)
 
 # Deflation array at each lane count: full rate, then backpressure and gaps
 DEFLATE_RTL := $(RTL)/nve_deflate.sv $(RTL)/nve_crossbar.sv $(RTL)/nve_lane.sv \
