@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route gds equiv ci signoff FORCE
+.PHONY: all synth floorplan place cts groute route eco gds equiv ci signoff FORCE
 
 DESIGN_JSON = design.json
 # Empty keeps the RTL's own default, which sign-off proves the layout against
@@ -83,7 +83,7 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.tcl
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
 
 # Clock trees, constraints read again behind them, repair
-CTS_INPUTS = $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_report.tcl flow/timing_report.tcl \
+CTS_INPUTS = $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_report.tcl flow/clock_arrivals.tcl flow/timing_report.tcl \
     flow/settings/cts.tcl $(TIMING_SCRIPTS)
 
 $(STAMP_DIR)/cts.sha: $(BUILD_DIR)/place.odb FORCE
@@ -95,7 +95,7 @@ $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
 cts: $(BUILD_DIR)/cts.odb
 
 # Global route, repair on its parasitics, and the changed nets routed again
-GROUTE_INPUTS = $(BUILD_DIR)/cts.odb flow/groute.tcl flow/timing_report.tcl flow/clock_report.tcl \
+GROUTE_INPUTS = $(BUILD_DIR)/cts.odb flow/groute.tcl flow/timing_report.tcl flow/clock_report.tcl flow/clock_arrivals.tcl \
     flow/settings/groute.tcl $(TIMING_SCRIPTS)
 
 $(STAMP_DIR)/groute.sha: $(BUILD_DIR)/cts.odb FORCE
@@ -119,8 +119,9 @@ $(BUILD_DIR)/groute_congestion.png: $(BUILD_DIR)/groute.odb flow/congestion_pict
 groute: $(BUILD_DIR)/groute.odb $(BUILD_DIR)/place_density.png $(BUILD_DIR)/groute_congestion.png
 
 # Antenna repair, fill, detailed route, and repair on extracted parasitics
-ROUTE_INPUTS = $(BUILD_DIR)/groute.odb flow/route.tcl flow/timing_report.tcl flow/clock_report.tcl \
-    flow/settings/route.tcl $(TIMING_SCRIPTS)
+ROUTE_SCRIPTS = flow/route_procs.tcl flow/route_checks.tcl flow/timing_report.tcl flow/clock_report.tcl \
+    flow/clock_arrivals.tcl flow/settings/route.tcl $(TIMING_SCRIPTS)
+ROUTE_INPUTS = $(BUILD_DIR)/groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
 
 $(STAMP_DIR)/route.sha: $(BUILD_DIR)/groute.odb FORCE
 	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/route.tcl,$(ROUTE_INPUTS))
@@ -128,12 +129,23 @@ $(STAMP_DIR)/route.sha: $(BUILD_DIR)/groute.odb FORCE
 $(BUILD_DIR)/route.odb: $(STAMP_DIR)/route.sha
 	$(STAGE_ENV) $(LAYOUT) flow/route.tcl 2>&1 | tee $(LOG_DIR)/route.log
 
-$(BUILD_DIR)/route.png: $(BUILD_DIR)/route.odb flow/picture.tcl
+route: $(BUILD_DIR)/route.odb
+
+# ECO on the routed database: clock skew trim, repair and the final checks
+ECO_INPUTS = $(BUILD_DIR)/route.odb flow/eco.tcl flow/settings/eco.tcl $(ROUTE_SCRIPTS)
+
+$(STAMP_DIR)/eco.sha: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/eco.tcl,$(ECO_INPUTS))
+
+$(BUILD_DIR)/final.odb: $(STAMP_DIR)/eco.sha
+	$(STAGE_ENV) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
+
+$(BUILD_DIR)/route.png: $(BUILD_DIR)/final.odb flow/picture.tcl
 	rm -f $@
-	PICTURE_DEF=$(BUILD_DIR)/route.def PICTURE=$@ $(DRAW) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/route_picture.log
+	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE=$@ $(DRAW) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/route_picture.log
 	test -s $@
 
-route: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.png
+eco: $(BUILD_DIR)/final.odb $(BUILD_DIR)/route.png
 
 # GDS, merged by KLayout from the routed DEF and the kit's layouts
 settings_value = $(shell echo 'source $(SETTINGS); puts [join $(1)]' | tclsh)
@@ -145,8 +157,8 @@ GDS_OPTIONS = --top $(DESIGN_TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLAT
     $(foreach master,$(MACRO_MASTERS),--lef $(PLATFORM_DIR)/lef/$(master).lef) \
     --cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(MACRO_MASTERS),--cells $(PLATFORM_DIR)/gds/$(master).gds)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/route.odb flow/gds.py
-	$(GDS_PYTHON) flow/gds.py --def $(BUILD_DIR)/route.def $(GDS_OPTIONS) --out $@ 2>&1 | tee $(LOG_DIR)/gds.log
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
+	$(GDS_PYTHON) flow/gds.py --def $(BUILD_DIR)/final.def $(GDS_OPTIONS) --out $@ 2>&1 | tee $(LOG_DIR)/gds.log
 
 gds: $(BUILD_DIR)/final.gds
 
@@ -197,7 +209,7 @@ SIGNOFF_DIR = build/signoff/full
 SIGNOFF_MISSES = build/signoff/misses
 
 signoff: gds
-	python3 flow/power_sources.py $(BUILD_DIR)/route.def --check signoff/nve.toml
+	python3 flow/power_sources.py $(BUILD_DIR)/final.def --check signoff/nve.toml
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
 	signoff run signoff/nve.toml -j $(THREADS) --out $(SIGNOFF_DIR) || echo signoff >> $(SIGNOFF_MISSES)
 	$(MAKE) check-targets || echo check-targets >> $(SIGNOFF_MISSES)
@@ -208,7 +220,7 @@ signoff: gds
 # Scan shift through all nine chains of a layout netlist. The default is the
 # stage netlist written last, so a later stage takes over once the flow
 # writes one.
-LAYOUT_NETLISTS = $(addprefix $(BUILD_DIR)/,place.v cts.v groute.v route.v)
+LAYOUT_NETLISTS = $(addprefix $(BUILD_DIR)/,place.v cts.v groute.v route.v final.v)
 SCAN_NETLIST = $(firstword $(shell ls -t $(LAYOUT_NETLISTS) 2>/dev/null) $(BUILD_DIR)/place.v)
 SCAN_DIR = build/scan
 
@@ -243,11 +255,11 @@ VIEW_SESSION_FILES = $(VIEW_NAME).v $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib)
 VIEW_FILES = $(VIEW_NAME).lef $(VIEW_NAME).gds $(VIEW_SESSION_FILES) $(VIEW_LIBS)
 
-$(VIEW_NAME).lef: $(BUILD_DIR)/route.odb flow/abstract.tcl $(SETTINGS)
+$(VIEW_NAME).lef: $(BUILD_DIR)/final.odb flow/abstract.tcl $(SETTINGS)
 	@mkdir -p $(@D) $(LOG_DIR)
 	$(VIEWS_ENV) $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log
 
-$(VIEW_SESSION_FILES) &: $(BUILD_DIR)/route.odb flow/views.tcl $(VIEW_SETTINGS) $(TIMING_SCRIPTS)
+$(VIEW_SESSION_FILES) &: $(BUILD_DIR)/final.odb flow/views.tcl $(VIEW_SETTINGS) $(TIMING_SCRIPTS)
 	@mkdir -p $(@D) $(LOG_DIR)
 	$(VIEWS_ENV) $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views.log
 
@@ -257,7 +269,7 @@ $(VIEWS_WORK)/$(DESIGN_TOP)_$(VIEW_MODE)_undriven.sdc: $(VIEW_NAME)_$(VIEW_MODE)
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEW_NAME)_%.lib: $(VIEW_NAME)_%.spef $(VIEWS_WORK)/$(DESIGN_TOP)_$(VIEW_MODE)_undriven.sdc \
-    $(BUILD_DIR)/route.odb flow/timing_model.tcl $(VIEW_SETTINGS)
+    $(BUILD_DIR)/final.odb flow/timing_model.tcl $(VIEW_SETTINGS)
 	$(VIEWS_ENV) VIEW_CORNER=$(firstword $(subst _, ,$*)) VIEW_SDC=$(VIEWS_WORK)/$(DESIGN_TOP)_$(VIEW_MODE)_undriven.sdc \
 	    $(LAYOUT) flow/timing_model.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
 
@@ -272,7 +284,7 @@ VIEW_CHECK_SCRIPTS = flow/check_views.py flow/check_targets.py flow/read_abstrac
 
 $(VIEWS_WORK)/check.log: $(VIEW_FILES) $(VIEW_CHECK_SCRIPTS)
 	python3 flow/check_views.py $(VIEWS_DIR) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
-	    --def $(BUILD_DIR)/route.def --reference $(REPORTS_DIR)/route_timing.txt \
+	    --def $(BUILD_DIR)/final.def --reference $(REPORTS_DIR)/final_timing.txt \
 	    --openroad '$(VIEW_CHECK)' --work $(VIEWS_WORK) 2>&1 | tee $@
 
 .PHONY: views

@@ -5,7 +5,7 @@ set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set top $::env(DESIGN_TOP)
 
-read_db $results/route.odb
+read_db $results/final.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc microns {box} {

@@ -12,50 +12,8 @@ read_db $results/groute.odb
 set block [ord::get_db_block]
 set clock_tree_built 1
 source flow/timing_setup.tcl
+source flow/route_procs.tcl
 set_routing_layers -signal $route_layers -clock $clock_trunk_layers
-
-proc count_masters {master} {
-    set count 0
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] eq $master} {
-            incr count
-        }
-    }
-    return $count
-}
-
-# Parasitics for the timer, one extraction scaled for each corner
-proc read_parasitics {} {
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef $::results/route.spef
-    set file [open $::results/route.spef]
-    set text [read $file]
-    close $file
-    foreach corner $::corners {
-        set scale [dict get $::extraction_spread $corner]
-        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
-            error "route: the SPEF gives no capacitance unit of 1 PF"
-        }
-        set file [open $::results/route_$corner.spef w]
-        puts -nonewline $file $scaled
-        close $file
-        foreach mode $::modes {
-            read_spef -corner ${mode}_$corner $::results/route_$corner.spef
-        }
-    }
-}
-
-proc worst_slacks {} {
-    set setup {}
-    set hold {}
-    foreach mode $::modes {
-        foreach corner $::corners {
-            lappend setup [worst_slack -max -scene ${mode}_$corner]
-            lappend hold [worst_slack -min -scene ${mode}_$corner]
-        }
-    }
-    return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
-}
 
 # Antenna diodes on the global routes
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -95,58 +53,12 @@ set route_seconds [expr {[clock seconds] - $started}]
 # Timing on extracted parasitics, repaired only where a margin is missed
 # A repair round works on the spread parasitics, then legalizes and routes
 # only the nets that it changed.
-read_parasitics
+read_parasitics route
 set stage route_first
 source flow/timing_report.tcl
-lassign [worst_slacks] setup hold
-if {$setup < $setup_margin || $hold < $hold_margin} {
-    puts [format "route: setup %.3f ns and hold %.3f ns, repairing" $setup $hold]
-    remove_fillers
-    global_route -start_incremental
-    if {$setup < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin
-    }
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental
-    detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -verbose 1
-    filler_placement $fill_cells
-    global_connect
-}
+repair_round route $reports/route_drc.rpt
 
-# Checks of the final routes
-set drc_file [open $reports/route_drc.rpt]
-set drc_text [read $drc_file]
-close $drc_file
-set drc_count [regexp -all -nocase -line {^\s*violation type:} $drc_text]
-if {$drc_count == 0 && [string trim $drc_text] ne ""} {
-    error "route: $reports/route_drc.rpt lists markers in a form this script does not count"
-}
-set antenna_count [check_antennas -report_file $reports/route_antenna.txt]
-set summary [list \
-    "route time          $route_seconds s" \
-    "router violations   $drc_count" \
-    "antenna violations  $antenna_count" \
-    "antenna diodes      [count_masters $antenna_diode]"]
-set file [open $reports/route_checks.txt w]
-puts $file [join $summary "\n"]
-close $file
-puts [join $summary "\n"]
-
-# Written ahead of the last extraction, which drops the router's patches
-global_connect
-write_db $results/route.odb
-write_def $results/route.def
-write_verilog $results/route.v
-
-read_parasitics
-source flow/checks.tcl
-check_macros
-check_supplies 0
-check_endpoints
+# Checks of the final routes, and the results
+set drc_report $reports/route_drc.rpt
 set stage route
-source flow/timing_report.tcl
-set clock_targets_bind 0
-source flow/clock_report.tcl
-report_wire_length -summary > $reports/route_wire.txt
+source flow/route_checks.tcl

@@ -14,7 +14,7 @@ set name [dict get $view_corners $corner]
 foreach lib [dict get $view_libs $corner] {
     read_liberty $lib
 }
-read_db $results/route.odb
+read_db $results/final.odb
 
 # The constraints come without set_driving_cell, so that no input driver can
 # enter the model's arcs.

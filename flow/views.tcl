@@ -10,7 +10,7 @@ set top $::env(DESIGN_TOP)
 foreach lib [concat {*}[dict values $corner_libs]] {
     read_liberty $lib
 }
-read_db $results/route.odb
+read_db $results/final.odb
 set block [ord::get_db_block]
 set clock_tree_built 1
 source flow/timing_setup.tcl
