@@ -841,6 +841,68 @@ module nve_tb;
       drain();
       check_counters();
       check_config_registers();
+
+      noise_in_ring(ids, values);
+    endtask
+
+    // A slot's s2 stays with its tones however long they wait in the ring.
+    // NOISE_VAR is written behind one long slot, then behind short slots
+    // that fill the s2 queue and hold the input for thousands of cycles.
+    static task noise_in_ring(int ids[$], logic [15:0] values[$]);
+      int first[$];
+      int second[$];
+      int found[$];
+      int lengths[$] = '{4, 1, 3, 2, 4, 1};
+      int base = scoreboard.in_flight_at_start.size();
+      int stall = 0;
+      bit watching = 1'b1;
+      members(ids, values[0], first);
+      members(ids, values[1], second);
+      source.gap_percent = 0;
+      sink.ready_percent = 100;
+
+      // Long slot, new NOISE_VAR, next slot
+      plan_slot(first, 240, 240);
+      plan_slot(second, 40, 40);
+      run_plan();
+      wait_starts();
+      checks++;
+      if (scoreboard.in_flight_at_start[base + 1] < 150) begin
+        fail($sformatf("bench: only %0d tones in flight at the second start of slot",
+                       scoreboard.in_flight_at_start[base + 1]));
+      end
+      drain();
+      check_counters();
+
+      // Short slots queued behind a long one
+      // With enable on and ring slots free, only a full s2 queue holds a
+      // tone back at a tone boundary. The margin of eight slots covers the
+      // cycles by which in_flight leads the core's own count.
+      fork
+        while (watching) begin
+          @(posedge core_clk);
+          if (s_axis_tvalid && !s_axis_tready && scoreboard.beat == 0 && !scoreboard.resync &&
+              !scoreboard.enable_low && scoreboard.in_flight < RING_SLOTS - 8) begin
+            stall++;
+          end
+        end
+      join_none
+      plan_slot(second, 240, 240);
+      foreach (lengths[i]) begin
+        members(ids, values[i + 2], found);
+        plan_slot(found, lengths[i], lengths[i]);
+      end
+      plan_slot(first, 20, 20);
+      run_plan();
+      drain();
+      watching = 1'b0;
+      check_counters();
+      $display("input held at a tone boundary by the s2 queue for %0d cycles", stall);
+      checks++;
+      if (stall < 1000) fail($sformatf("input held by the s2 queue for %0d cycles, expected thousands", stall));
+      for (int i = base; i < scoreboard.in_flight_at_start.size(); i++) begin
+        $display("start of slot %0d: %0d tones in flight", i - base, scoreboard.in_flight_at_start[i]);
+      end
     endtask
 
     static task test_framing();

@@ -69,6 +69,7 @@ module nve_tb_scoreboard
   int latency_last = 0;
   int first_beats[$];
   int tone_starts[$];
+  int in_flight_at_start[$];
   int errors = 0;
   int reset_grace = 0;
 
@@ -120,6 +121,7 @@ module nve_tb_scoreboard
       slot_length = config_tones;
       slot_s2 = config_s2;
       starts++;
+      in_flight_at_start.push_back(in_flight - 1);
     end else begin
       if (slot_tones == slot_length) slot_errors = saturate(slot_errors + 1);
       index = (index + 1) % 1024;
