@@ -78,8 +78,11 @@ module nve_tb;
 
   nve_tb_sink sink (
     .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
     .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready)
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser)
   );
 
   nve_tb_ring_master ring (
@@ -134,11 +137,12 @@ module nve_tb;
     endfunction
 
     static task finish();
-      int total = errors + ring.errors + scoreboard.errors;
+      int total = errors + ring.errors + scoreboard.errors + sink.errors;
       $display("test %s seed %0d: %0d tones accepted, %0d packets and %0d beats checked, %0d ring frames checked, %0d register checks",
                test, seed, scoreboard.tones_accepted, scoreboard.packets_checked, scoreboard.beats_checked,
                ring.frames_checked, checks);
-      $display("errors: %0d bench, %0d core side, %0d ring side", errors, scoreboard.errors, ring.errors);
+      $display("errors: %0d bench, %0d core side, %0d ring side, %0d packet shape", errors, scoreboard.errors, ring.errors,
+               sink.errors);
       if (total == 0 && scoreboard.packets_checked > 0 && ring.frames_checked > 0) $display("BENCH PASS");
       else $display("BENCH FAIL");
       $finish;
@@ -992,6 +996,57 @@ module nve_tb;
       run_plan();
       drain();
       check_counters();
+
+      slot_length(first);
+    endtask
+
+    // Slots one tone long and one tone short at TONES_PER_SLOT = 64. Every
+    // tone gives a packet with its own TLAST, and the index runs on past 63
+    // until the next flag.
+    static task slot_length(int first[$]);
+      int lengths[$] = '{65, 63, 4};
+      int slot_errors = scoreboard.slot_errors;
+      int packets = sink.packets;
+      int base = sink.indices.size();
+      int expected[$];
+      source.gap_percent = 0;
+      sink.ready_percent = 100;
+
+      // Tone 65 comes without the flag where one is expected
+      plan_slot(first, lengths[0], 64);
+      run_plan();
+      wait_sent();
+      settle();
+      check_register(SLOT_ERRORS, 16'(slot_errors + 1));
+
+      // The next start of slot comes a tone late
+      plan_slot(first, lengths[1], 64);
+      run_plan();
+      wait_sent();
+      settle();
+      check_register(SLOT_ERRORS, 16'(slot_errors + 2));
+
+      // and the one after it a tone early
+      plan_slot(first, lengths[2], 64);
+      run_plan();
+      drain();
+      check_counters();
+      check_register(SLOT_ERRORS, 16'(slot_errors + 3));
+
+      // Indices from the sink
+      foreach (lengths[slot]) for (int i = 0; i < lengths[slot]; i++) expected.push_back(i);
+      checks++;
+      if (sink.packets - packets != expected.size() || sink.indices.size() - base != expected.size()) begin
+        fail($sformatf("%0d packets with TLAST and %0d first beats for %0d tones", sink.packets - packets,
+                       sink.indices.size() - base, expected.size()));
+      end
+      foreach (expected[i]) begin
+        if (base + i < sink.indices.size() && sink.indices[base + i] != expected[i]) begin
+          fail($sformatf("packet %0d of the slot length cases has tone index %0d, expected %0d", i,
+                         sink.indices[base + i], expected[i]));
+          break;
+        end
+      end
     endtask
 
     // Frames for other nodes and reads, beside whatever the run does
