@@ -40,12 +40,15 @@ if [ "$step" = build ] || [ "$step" = all ]; then
 fi
 
 run_one() {
-  local name log
+  local name log result
   name=$(echo "$*" | tr -d '+' | tr ' ' ',')
   log="$build/run.$name.log"
   "$build/obj/bench" +verilator+seed+1 "$@" "+period_ns=$period" > "$log" 2>&1 || true
-  printf '%-40s %-12s %s\n' "$name" "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)" \
-    "$(grep -oE 'cpu [0-9.]+ s' "$log" | tail -1)"
+  # A failed assertion stops the simulator before the bench prints a result
+  result=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
+  result=${result:-BENCH FAIL}
+  printf '%-40s %-12s %-12s %s\n' "$name" "$result" "$(grep -oE 'cpu [0-9.]+ s' "$log" | tail -1)" \
+    "$(grep -m1 -E '%Error|^ERROR' "$log" || true)"
 }
 
 if [ "$step" = run ] || [ "$step" = all ]; then
