@@ -213,4 +213,14 @@ module nve_config_sync (
     end
   end
 
+  // Bundle loads only between handshakes
+  // No disable iff, because the rule holds through a ring reset as well.
+  assert property (@(posedge ring_clk) config_request || config_acknowledge_ring |=> $stable(config_bundle));
+
+  // Bundle steady while the core may capture it
+  // Disabled by the core reset only. The ring reset clears the core side
+  // itself, and disabling on it would hide a core side that misses it.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   config_request_core && !config_blocked |-> $stable(config_bundle));
+
 endmodule
