@@ -711,6 +711,74 @@ module nve_tb;
       policies_on = 1'b0;
       check_counters();
       check_config_registers();
+
+      capture_sweep(ids, values);
+    endtask
+
+    // Ring resets swept across the configuration handshake
+    // After a release the handshake runs on a fixed ring_clk schedule, one
+    // every 6 ring cycles (240 ns) at core periods under 13 ns, so the time
+    // of the next reset after the release sets the phase it meets. Each step
+    // resets 66 ring cycles after the last release, once the configuration
+    // written since is back in the core, plus an offset that grows by 3/4 of
+    // a core cycle a step across two handshakes.
+    static task capture_sweep(int ids[$], logic [15:0] values[$]);
+      int      found[$];
+      int      next = 0;
+      int      steps = int'($ceil(480.0 / (period_ns * 0.75)));
+      realtime released;
+      realtime reset_at;
+      realtime lead;
+      realtime longest = 0.0;
+      $display("%0t: %0d ring resets in steps of %.2f ns", $time, steps, period_ns * 0.75);
+      source.gap_percent = 0;
+      sink.ready_percent = 90;
+      sink.stall_percent = 0;
+      ring.wait_idle();
+      ring.reset_now(random_range(1, 4));
+      released = $realtime;
+
+      // One slot of four tones a step, the noise variance alternating
+      for (int k = 0; k < steps; k++) begin
+        logic [15:0] s2 = values[k % 2];
+        members(ids, s2, found);
+
+        // Start of slot waits for enable
+        queue_tone(found[next++ % found.size()], 1'b1);
+        check_register(STATUS, 16'h0000, 16'h0001);
+        checks++;
+        if (!s_axis_tvalid || s_axis_tready || scoreboard.beat != 0) begin
+          fail($sformatf("tvalid %b, tready %b at beat %0d after a ring reset, expected a tone held at its first beat",
+                         s_axis_tvalid, s_axis_tready, scoreboard.beat));
+        end
+
+        // Configuration written again
+        ring.write_register(NOISE_VAR, s2);
+        ring.write_register(TONES_PER_SLOT, 16'd4);
+        scoreboard.config_s2 = s2;
+        scoreboard.config_tones = 10'd4;
+        set_enable(1'b1);
+        check_register(STATUS, 16'h0001, 16'h0001);
+
+        // Rest of the slot, a few cycles before the next reset
+        if ($realtime - released > longest) longest = $realtime - released;
+        lead = random_range(1, 8) * period_ns;
+        reset_at = released + 66 * 40.0 + k * period_ns * 0.75;
+        if (reset_at - lead < $realtime) fail_now("bench: configuration took longer than 66 ring cycles after ring reset");
+        #(reset_at - lead - $realtime);
+        for (int i = 0; i < 3; i++) queue_tone(found[next++ % found.size()], 1'b0);
+        #(lead);
+        ring.reset_now(random_range(1, 4));
+        released = $realtime;
+      end
+      $display("%0d ring resets swept, enable read back %.0f ns after release at most", steps, longest);
+
+      // Tones held back by the last reset
+      configure(values[0], 4);
+      set_enable(1'b1);
+      drain();
+      check_counters();
+      check_config_registers();
     endtask
 
     static task test_registers();

@@ -229,6 +229,17 @@ module nve_tb_ring_master
     end
   endtask
 
+  // A ring reset at the caller's own time rather than the sender's. The
+  // caller must see the sender idle first, because nothing here waits for
+  // a frame to end.
+  task automatic reset_now(int cycles);
+    busy = 1'b1;
+    assert_reset();
+    repeat (cycles) @(posedge ring_clk);
+    release_reset(request_t'(0));
+    busy = 1'b0;
+  endtask
+
   task automatic send_frame(request_t request);
     outstanding_t entry;
     int           idle = request.idle_before < 1 ? 1 : request.idle_before;
