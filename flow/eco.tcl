@@ -83,6 +83,26 @@ if {[llength $early]} {
     set drc_report $reports/route_drc.rpt
 }
 
+# Antenna repair with bridges and diodes on the detailed routes
+# Our router's check leaves out part of the Metal2 that sign-off counts on
+# nets into the SRAMs' pins (0 violations here against a ratio of 241 on
+# A_ADDR[2] of factor store macro 2 there), so the repair keeps a wide margin
+# below the allowed ratios on every net.
+remove_fillers
+global_route -start_incremental
+repair_antennas $antenna_diode -ratio_margin $eco_antenna_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+set started [clock seconds]
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $reports/final_drc.rpt -verbose 1
+set route_seconds [expr {$route_seconds + [clock seconds] - $started}]
+filler_placement $fill_cells
+global_connect
+set drc_report $reports/final_drc.rpt
+puts "eco: [count_masters $antenna_diode] antenna diodes after the repair"
+
 # Timing, one repair round where a margin is missed, then the checks and
 # results as after the route
 read_parasitics final
