@@ -43,8 +43,8 @@ in the specification, and each row names the test or run that covers it.
        again, or rows are ordered by unreduced norms (2, 1, 3, 0 against
        2, 1, 0, 3).
      - medium
-     - Placed rows hold all ones in the norm registers and the next norms
-       are the downdated diagonal.
+     - Placed rows compare above every norm, by a flag above the key, and
+       the next norms are the downdated diagonal.
      - Model test with a channel where the two orders differ; random and
        corners runs check the layer order of every packet.
    * - R5
@@ -117,4 +117,86 @@ in the specification, and each row names the test or run that covers it.
      - Skew and insertion script on the first clock tree (runs, first
        placement): 146 ps and 1.86 ns at the slow corner after global
        route, 170 ps and 1.87 ns after detailed routing (runs, first
-       route). The skew target is missed and stays open.
+       route). On the current layout the ECO stage's clock trim takes the
+       routed tree from 160 to 138 ps at 1.84 ns (runs, second route).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, with nothing run,
+raised five more cases. Each got a directed test, an assertion or a model
+check, run on the design as it stood. The first failed and was fixed in the
+arithmetic. The other four held for the plan but not for the design, whose
+specification had already settled them, and their tests pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - H = diag(2000, 2000, 2000, 20) and s2 = 1 put 40 dB between the
+       layers. With one exponent for the tone, the strong layers' diagonal
+       entries of P are 8 LSB wide and their vectors come out 4.6 % small.
+       With a weak entry of 4 they are zero.
+     - high
+     - Fixed. The Gram array gives each layer its own power-of-two scale,
+       the factor word carries each layer's distance below the largest, the
+       select compares the norms scaled back, and the nulling products use
+       the channel shifted by the same distances. Widths are set by the
+       error limits in the specification (section "Fixed-point loss"), which
+       include correlated layers up to 60 dB apart.
+     - Model test (both diagonal channels within 1e-3, and the spread test
+       at -51.3 dB at the 99th percentile against -6.4 dB before); corners
+       run with both channels and with correlated strong and weak layers,
+       bit for bit; unit benches of the Gram array, the factor unit and the
+       deflation array.
+   * - S2
+     - Slot n ends with 200 tones waiting in the ring when NOISE_VAR changes
+       from 100 to 400 and slot n+1 starts. Taken at the start of slot, the
+       new value would reach the 200 old tones.
+     - high
+     - Already handled. Each slot's s2 travels in a queue of four entries to
+       the Gram array, and the input stalls at a tone boundary while the
+       queue is full.
+     - registers run: a 240-tone slot still waiting in the ring when s2
+       changes and the next slot starts, then six short slots that fill
+       the queue and stall the input, every output checked against the
+       model with its own slot's s2.
+   * - S3
+     - Layers 2 and 3 identical and s2 at its floor saturate their norms at
+       all ones, which ties with the all-ones mark of a placed row, so a
+       placed layer is sent again.
+     - medium
+     - Already handled. A placed row carries a flag above the key, so it
+       loses to every remaining row, however large its norm.
+     - Unit bench of ``nve_crossbar`` (every placed pattern against keys at
+       all ones); corners run with identical layers at s2 0 and 1; the
+       sink's check that each packet holds each layer once, in every run.
+   * - S4
+     - What TONES_PER_SLOT does and what m_axis_tlast marks are not stated,
+       so a 601st tone could start a slot, continue it or be dropped, and a
+       detector might wait a whole slot for TLAST.
+     - medium
+     - Already handled, and stated more plainly. Only the start mark begins
+       a slot, the count only feeds SLOT_ERRORS, and TLAST closes every
+       packet.
+     - framing run at 64 tones per slot: a tone past the count, a start
+       mark one tone early, their indices and SLOT_ERRORS; the sink's
+       check in every run that TLAST is on beat 3 of each packet alone.
+   * - S5
+     - A ring reset just before the core captures the configuration bundle
+       clears the ring side asynchronously, so the core could store a mixed
+       or metastable bundle before the synchronized reset blocks capture.
+     - high
+     - Already handled. The bundle registers have no reset and load only
+       between handshakes, and the ring reset reaches the core's capture
+       block asynchronously.
+     - Two assertions in ``nve_config_sync`` on the bundle's stability,
+       active in every run; both ring_reset runs sweep a ring reset across
+       two handshakes in steps of three quarters of a core cycle and check
+       the input stall, STATUS and the next slot's outputs.

@@ -83,7 +83,8 @@ m_axis_tuser    contents
 ==============  ===============================================
 
 The vector in true units is the data times 2**(-16 - ex) per input LSB. All
-four beats carry the same tone index. m_axis_tlast is high on beat 3. Once
+four beats carry the same tone index. m_axis_tlast is high on beat 3 of every
+packet, so it closes each tone, not a slot. Once
 m_axis_tvalid is high it stays high, with the beat unchanged, until the beat
 is accepted. m_axis_tready may be held low for any time; the ring then fills
 and the input stalls.
@@ -197,6 +198,14 @@ enable cleared in mid-tone                  the tone completes; the next tone
                                             waits
 NOISE_VAR or TONES_PER_SLOT written         takes effect at the next
 in mid-slot                                 start-of-slot tone
+NOISE_VAR written while the last slot's     the waiting tones keep their own
+tones still wait in the ring                slot's value
+start mark after fewer than                 a new slot starts at tone index 0,
+TONES_PER_SLOT tones                        and SLOT_ERRORS counts one
+a tone past TONES_PER_SLOT without the      the tone is processed with the next
+start mark                                  index, and SLOT_ERRORS counts one
+ring_rst_n asserted while the core          the core takes the whole bundle or
+captures the configuration bundle           none, and enable is cleared at once
 core_rst_n asserted during a transfer       the transfer is lost; tready and
                                             tvalid go low at once (the reset is
                                             asynchronous)

@@ -103,15 +103,23 @@ Gram array
     for j <= l:
         G[j][l] = sum over r of conj(H[r][j]) * H[r][l]   # exact, 27 bits
     G[j][j] += s2e                                    # real diagonal
-    b = max(G[j][j] for j).bit_length()
-    eg = max(0, b - 16)                               # 0 to 11
-    A[j][l] = G[j][l] >> eg                           # each part
+    k[j] = (G[j][j].bit_length() - 1) >> 1            # 0 to 12
+    A[j][l] = G[j][l] >> (k[j] + k[l] - 14)           # each part, << when negative
+    kmax = max(k)
+    d[j] = kmax - k[j]                                # 0 to 12
 
-After normalization the largest diagonal entry of A lies in [2**15, 2**16)
-whenever eg > 0, and every part of A fits in 18 bits because no part of
-G[j][l] exceeds max(G[j][j], G[l][l]). s2 is in units of the Gram LSB (the
-square of an input LSB). A value of 0 is raised to 1 so that G is always
-positive definite.
+Each layer gets its own power-of-two scale, so A = D G D with
+D = diag(2**(7 - k[j])). Every diagonal entry of A then lies in
+[2**14, 2**16), however far apart the layers' powers are, and every part of A
+fits in 18 bits because no part of G[j][l] exceeds sqrt(G[j][j] G[l][l]). s2
+is in units of the Gram LSB (the square of an input LSB). A value of 0 is
+raised to 1 so that G is always positive definite.
+
+The scale matters when the layers differ in power. With a single exponent for
+the tone, H = diag(2000, 2000, 2000, 20) and s2 = 1 leave the strong layers'
+diagonal entries of P (below) at 8 LSB against 87,375 for the weak one, and
+their vectors come out 4.6 % small. With a scale per layer they are held to
+5e-5.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -171,8 +179,12 @@ a quarter of an A LSB are floored and counted. ::
 All sums are exact. ``n * y`` and ``-t * y`` multiply a complex value by a
 real one. The scale is chosen so that the largest diagonal entry of F lies
 near 2**14, which leaves three bits of headroom for off-diagonal entries
-before they saturate. With F in that scale, G^-1 = F F^H * 2**-(2 ef + eg),
-and the factor store keeps E = 2 ef + eg (26 to 53).
+before they saturate. With F in that scale and the layer scales above,
+
+    G^-1[j][l] = (F F^H)[j][l] * 2**-(2 ef + 2 kmax - 14 - d[j] - d[l])
+
+and the factor store keeps E = 2 ef + 2 kmax - 14 (12 to 52) and the four
+distances d[j]. The unit's pivot floors go straight to the status counter.
 
 The factor store word (320 bits, bit 0 in macro 0 bit 0, macro i holding bits
 64i+63 to 64i):
@@ -190,8 +202,8 @@ bits          contents
 72+36n+18
 293:288       E
 303:294       tone index
-311:304       pivot floors of this tone in the factor unit
-319:312       zero
+4j+307:       d[j], for j = 0 to 3
+4j+304
 ============  ===============================================
 
 Deflation array
@@ -210,18 +222,23 @@ squared row norms of F. ::
 P is Hermitian and only its upper triangle is defined here. Below, P[j][l]
 for j > l means conj(P[l][j]).
 
-The four steps order the layers and emit one nulling vector each. The
-remaining set S starts as {0, 1, 2, 3}. ::
+P is the inverse Gram matrix of the scaled layers, so layer j's true norm is
+P[j][j] * 4**d[j] up to a common factor. The channel is used with the same
+scale, column j shifted left by d[j]. Every part of Hd is below 2**13 in
+magnitude, because A[j][j] < 2**16. The four steps order the layers and emit
+one nulling vector each. The remaining set S starts as {0, 1, 2, 3}. ::
 
+    Hd[r][j] = H[r][j] << d[j]                                   # 14 bits
     for step in 0..3:
-        k = the j in S with the smallest P[j][j] (the lowest j on a tie)
+        k = the j in S with the smallest max(P[j][j], 0) << 2 d[j]
+            (the lowest j on a tie)
 
         # nulling vector of layer k
         for r in 0..3:
-            w[r] = sum over j in S of P[k][j] * conj(H[r][j])    # exact
+            w[r] = sum over j in S of P[k][j] * conj(Hd[r][j])   # exact, 35 bits
         nb = max(width(c) for the 8 parts c of w)
-        ex = min(15, max(0, E - sp - nb))
-        R = E - sp - 16 - ex
+        ex = min(15, max(0, E - d[k] - sp - nb))
+        R = E - d[k] - sp - 16 - ex
         out[r] = sat16(w[r] >> R) if R >= 0 else sat16(w[r] << -R)
         emit vector (out, layer k, exponent ex)
 
@@ -235,12 +252,16 @@ remaining set S starts as {0, 1, 2, 3}. ::
             for j <= l in S:
                 P[j][l] = sat18(P[j][l] - rnd(v[j] * conj(v[l]), 16))
 
-The nulling vector of layer k is row k of P H_S^H, where H_S holds the columns
-of H in S. In true units it is out * 2**(-16 - ex) per input LSB, which the
+The select compares the keys as an exponent and a normalized mantissa
+(``bit_length`` of the diagonal entry plus 2 d[j], then the entry shifted up to
+17 bits), which orders them exactly as the products above. A placed row
+compares above every key, so it is never selected again, even against a
+saturated diagonal entry. The nulling vector of layer k is row k of
+P Hd_S^H, where Hd_S holds the columns of Hd in S. In true units it is out * 2**(-16 - ex) per input LSB, which the
 detector applies. The MMSE nulling vector has a norm of at most
 1/(2 sqrt(s2)) per input LSB, so for s2 >= 1 every exact entry is below 0.5.
 The fixed-point vector can still clamp at ex = 0 (see "Fixed-point loss"). A
-vector of zeros has nb = 1, so its exponent is min(15, E - sp - 1). The
+vector of zeros has nb = 1, so its exponent is min(15, E - d[k] - sp - 1). The
 deflation is the rank-one downdate P <- P - p_k p_k^H / P[k][k], in which v is
 p_k / sqrt(P[k][k]), and it leaves the inverse Gram matrix of the channel
 with layer k removed. Its diagonal is the next step's set of norms.
@@ -251,7 +272,7 @@ the status counter ``PIVOT_FLOORS``.
 Worked example
 ~~~~~~~~~~~~~~
 
-H = 1000 I and s2 = 400 give G = 1000400 I, b = 20, eg = 4 and A = 62525 I.
+H = 1000 I and s2 = 400 give G = 1000400 I, k[j] = 9, d[j] = 0 and A = 62525 I.
 The factor unit gets p = 62525 * 2**16 (z = 0, h = 0) and
 y = 33548, so ef = 21, F[j][j] = 8387 and E = 46. The load gives
 PQ[j][j] = 70341769, sp = 10 and P[j][j] = 68693. Step 0 selects layer 0
@@ -271,39 +292,44 @@ post-detection SINR of the floating-point vector with that of the engine's
 vector, with the layers already detected cancelled. ``model/test_model.py``
 prints these figures.
 
-=========================  ==========  ==========  ==========  ==========
-figure                     full range  typical     3 layers    2 layers
-=========================  ==========  ==========  ==========  ==========
-channels                   2,000       1,000       500         500
-vector error, median       -71.6 dB    -70.5 dB    -50.3 dB    -52.9 dB
-vector error, 99th pct.    -40.5 dB    -44.7 dB    -23.3 dB    -24.6 dB
-SINR loss, 99th pct.       0.27 dB     0.06 dB     9.2 dB      6.6 dB
-SINR loss, worst           20.3 dB     1.6 dB      18.4 dB     16.5 dB
-order agreement            100 %       100 %       99.4 %      100 %
-=========================  ==========  ==========  ==========  ==========
+=========================  ==========  ==========  ==========  ==========  ==========
+figure                     full range  typical     spread      3 layers    2 layers
+=========================  ==========  ==========  ==========  ==========  ==========
+channels                   2,000       1,000       1,000       500         500
+vector error, median       -74.1 dB    -71.3 dB    -78.3 dB    -77.8 dB    -81.3 dB
+vector error, 99th pct.    -47.9 dB    -44.8 dB    -51.3 dB    -62.7 dB    -70.7 dB
+SINR loss, 99th pct.       0.14 dB     0.05 dB     0.02 dB     0.001 dB    0.000 dB
+SINR loss, worst           19.5 dB     8.4 dB      4.9 dB      0.03 dB     0.00 dB
+order agreement            100 %       99.9 %      99.9 %      99.8 %      100 %
+=========================  ==========  ==========  ==========  ==========  ==========
 
 Full range means an rms entry of 20 to 2047 LSB and an SNR per entry
 (\|H[r][j]\|**2 / s2) of 0 to 40 dB, with column powers spread over 30 dB on
-a quarter of the channels. Typical means 300 to 1500 LSB at 10 to 30 dB. The
-three- and two-layer channels are typical ones with the unused columns zero.
+a quarter of the channels. Typical means 300 to 1500 LSB at 10 to 30 dB.
+Spread means column powers up to 60 dB apart (rms entry 1000 to 2047 LSB on
+the strongest column, SNR 10 to 40 dB there), and on half of the channels two
+columns 90 % correlated. The three- and two-layer channels are typical ones
+with the unused columns zero.
 
-With four layers the loss is small. Its tail comes from ill-conditioned
-channels at high SNR. P is normalized only once, at load, so every downdate
-leaves the remaining entries with fewer significant bits, and the 8 fraction
-bits of U limit the precision of the smallest pivots.
+The model's test holds every run of it to these limits: a median vector error
+below -65 dB (-60 dB for spread and fewer layers), a 99th percentile below
+-40 dB (-35 dB for full range), a 99th-percentile SINR loss below 0.1 dB (0.5 dB for full range),
+99 % order agreement and no clamped output. They set the widths above. With a
+single Gram exponent for the tone, the spread channels gave -6.4 dB at the
+99th percentile and 15.9 dB of SINR loss, and the two-layer channels -24.6 dB
+and 6.6 dB, because the weak or empty layers set the scale of F and P.
 
-With fewer layers the loss is much larger. The pivot of an unused layer is
-about s2 / 2**eg, far below the others, so that layer sets hs and with it the
-scale of F. The diagonal entries of F for the used layers then lie near
-2**(14 - hs + h) instead of 2**14, which on typical two-layer channels leaves
-them 8 to 11 bits.
+The tail comes from ill-conditioned channels at high SNR. F has one scale for
+the tone and P is normalized only once, at load, so each downdate leaves the
+remaining entries with fewer significant bits, and the 8 fraction bits of U
+limit the precision of the smallest pivots. The worst typical channel
+(condition number 124, smallest singular value 14 against sqrt(s2) = 23) has
+vector errors of 1 to 5 % and loses 8.4 dB on its first layer.
 
-Two cases give vectors that are wrong rather than imprecise, and both occur in
-``tests/cases``. When s2 is lost in the normalization (s2 < 2**eg) of a nearly
-singular channel, pivots are floored, F saturates and the outputs clamp at
-ex = 0. When the downdates drive the last remaining diagonal entry of P to
-zero, that layer's vector is zero with ex = 15 although the layer is present,
-and no floor is counted.
+Rank-one channels at s2 of 0 or 1 still give vectors that are wrong rather
+than imprecise, and ``tests/cases`` holds them. Their pivots are floored, F
+saturates and the outputs clamp at ex = 0. The floors are counted in
+``PIVOT_FLOORS``.
 
 Sequencing and throughput
 -------------------------
@@ -554,6 +580,14 @@ next tone is only seen with its first beat, so this stall holds back any tone.
 It only happens when four start-of-slot tones wait for the Gram array, which
 takes slots of four tones or fewer.
 
+The queue is what keeps a slot's tones on their own noise variance while they
+wait. Say slot n ends with 200 tones still in the ring, NOISE_VAR is changed
+from 100 to 400, and the first tone of slot n+1 arrives. The copy in the core
+already holds 400, but the queue holds slot n's 100 until the Gram array
+reaches slot n+1's first tone, so the 200 waiting tones are formed with 100.
+A start mark carries no data of its own in the ring, since all 384 bits of a
+ring address hold the channel.
+
 Both streams are registered at the port, so neither side can answer a
 handshake in the cycle it happens. The input has no skid buffer. It decides
 s_axis_tready a cycle ahead and lets in a beat that may start a tone only if
@@ -618,6 +652,14 @@ where one was expected, increments ``SLOT_ERRORS``. The tone is processed
 either way, with the index rule above. The first start-of-slot tone after a
 reset or a resynchronization is never an error.
 
+So only the start mark begins a slot. ``TONES_PER_SLOT`` feeds the check and
+nothing else: it never starts a slot, and no tone is dropped for its count.
+With 600 tones per slot, a 601st tone without the mark gets index 600 and
+counts one error, and the start mark after it counts another, because it
+comes late. A start mark after 599 tones counts one error and begins the next
+slot at index 0, so short slots are accepted. m_axis_tlast marks the fourth
+beat of every packet, that is every tone, and never the end of a slot.
+
 Framing
 ~~~~~~~
 
@@ -654,7 +696,11 @@ Ring reset alone
    The ring registers return to their reset values (enable 0). The ring reset
    is also synchronized into the core domain, where it clears the core's
    enable copy at once and blocks capture of the bundle until the reset has
-   ended and a full handshake has completed after it. A tone already on the
+   ended and a full handshake has completed after it. The synchronizer
+   asserts asynchronously, so the block takes effect in the same cycle as the
+   reset. The bundle's holding registers on the ring side have no reset and
+   load only between handshakes, and the ring reset clears only the request,
+   so a capture that the reset meets still sees a stable, whole bundle. A tone already on the
    input is completed, tones already accepted keep their slot's values and
    leave, and no new tone is accepted until enable is written again.
 
@@ -682,8 +728,8 @@ read therefore returns data two cycles after the address is presented.
 Floorplan
 ---------
 
-The engine is a block of 2,718.24 x 1,708.56 um. Its core of 2,698.08 x
-1,685.88 um sits inside a margin of about 10 um, rounded up to a whole site
+The engine is a block of 2,778.24 x 1,746.36 um. Its core of 2,758.08 x
+1,723.68 um sits inside a margin of about 10 um, rounded up to a whole site
 across and a whole row along. Data flows west to east through five vertical
 zones, and the 13 SRAMs stand in two columns with their long sides east to
 west. The x values below count from the core's west edge.
@@ -701,7 +747,7 @@ centre street  716 to 1,000      Gram array, sequencer, the ring node at the
 factor column  1,000 to 1,784    5 factor store macros as two pairs and a single,
                                  their capture registers, and much of the
                                  factor unit in the channels
-east zone      1,784 to 2,698    deflation array, output interface, east pins
+east zone      1,784 to 2,758    deflation array, output interface, east pins
 =============  ================  ===============================================
 
 Macros
@@ -727,8 +773,8 @@ ring column, south to north    pair k holds beat k: macro 2k (MX), a channel,
 factor column, south to north  macro 0 (MX), channel, macro 1 (R0), 10 um,
                                macro 2 (MX), channel, macro 3 (R0), channel,
                                macro 4 (R0), whose pins face the top channel
-ring channels (4)              (1,685.88 - 8 x 118.78 - 3 x 10) / 4 = 176.41 um
-factor channels (3)            (1,685.88 - 5 x 118.78 - 10) / 3 = 360.66 um
+ring channels (4)              (1,723.68 - 8 x 118.78 - 3 x 10) / 4 = 185.86 um
+factor channels (3)            (1,723.68 - 5 x 118.78 - 10) / 3 = 373.26 um
 halo                           20 um round every macro, where no row is left
 =============================  ====================================================
 
@@ -750,7 +796,7 @@ ports                                            edge   layer   stretch
 ===============================================  =====  ======  ======================
 
 Pins stand at least 4.2 um apart. No pin may stand in the eastmost eighth of
-the north and south edges, which is 339.8 um of the die's 2,718.24 um, so
+the north and south edges, which is 347.3 um of the die's 2,778.24 um, so
 that revision B keeps every one of them.
 
 Power grid
@@ -773,7 +819,7 @@ the chip, whose straps cross the block's pins.
 Clock trees
 ~~~~~~~~~~~
 
-core_clk enters at its south pin and drives one tree over the 8,601 flops
+core_clk enters at its south pin and drives one tree over the 9,099 flops
 and the 13 SRAM clock pins. IHP's Liberty limits every output to a fanout of
 8, clock nets included, so no leaf cluster holds more than 8 sinks. The SRAM
 clock pins are balanced with the flops and get no planned advance, because
@@ -788,18 +834,30 @@ At the slow corner the tree must stay within 150 ps of skew and 2.2 ns of
 insertion. Sign-off measures registers only, so ``flow/clock_report.tcl``
 measures both figures over the flops and the 13 SRAM clock pins, each pin
 with its latest arrival, and stops ``make cts`` when either is exceeded.
-``make groute`` reports the same figures on the routes' parasitics without
-stopping.
+``make groute`` and ``make route`` report the same figures on the routes'
+parasitics without stopping.
 
-===============================  ==================  ==================
-core_clk at the slow corner      tree stage          after global route
-===============================  ==================  ==================
-insertion, latest sink           1.787 ns            1.859 ns
-skew over all 8,614 sinks        83 ps               146 ps
-SRAM clock pins                  1.703 to 1.764 ns   1.715 to 1.816 ns
-===============================  ==================  ==================
+The builder balances the branches behind clock gates against the free ones
+only coarsely. After detailed routing a few leaf clusters of ungated flops in
+the deflation array (the pending norms and the reciprocal square root) arrive
+up to 160 ps before the latest sinks, which sit behind the working matrices'
+gates. ``make eco`` therefore trims the routed tree. Every core_clk leaf net
+whose sinks all arrive more than 140 ps before the latest sink gets a copy of
+its own driver at the centre of its sinks, which delays it by about 0.1 ns.
+The changed nets are routed again and the stage checks timing as the route
+stage does.
 
-The tree has 1,538 buffers in 9 to 12 levels.
+================================  ==================  ==================  ==================  ==================
+core_clk at the slow corner       tree stage          after global route  after detailed      after the trim
+                                                                          route               (``make eco``)
+================================  ==================  ==================  ==================  ==================
+insertion, latest sink            1.821 ns            1.918 ns            1.844 ns            1.844 ns
+skew over all 9,112 sinks         97 ps               178 ps              160 ps              138 ps
+SRAM clock pins                   1.724 to 1.780 ns   1.741 to 1.905 ns   1.718 to 1.806 ns   1.718 to 1.806 ns
+================================  ==================  ==================  ==================  ==================
+
+The trim buffered 4 leaf nets. The final netlist has 1,618 clock buffers on
+both trees.
 
 ring_clk runs from its south pin up the street to its 165 sinks at the north
 end (the ring node, the ring side of the crossings and the ring reset
@@ -823,12 +881,22 @@ kit's rules, its capacitance scaled by 1.12 at the slow corner and by 0.88 at
 the fast one. Where setup has under 0.05 ns or hold under 0.08 ns, one repair
 round on those parasitics is routed again. Hold into the SRAMs' data pins
 binds. On the first route it came to -0.004 ns at the fast corner, and about
-670 hold buffers took it to +0.105 ns.
+670 hold buffers took it to +0.105 ns. The route of the current engine met
+both margins without a repair round, at +0.120 ns of setup and +0.119 ns of
+hold, and the clock trim after it changed neither.
+
+Our router's antenna check leaves out part of the Metal2 that sign-off
+counts on nets into the SRAMs' pins. On the current layout it found no
+violation, where sign-off read a ratio of 241 (200 allowed) on A_ADDR[2] of
+factor store macros 2 and 3, and 147 by our check. ``make eco`` therefore
+repairs antennas on the detailed routes with a margin of 55 %, so that every
+net stays under about 90 by our check. That took 1,019 bridges on 974 nets
+and 5 diodes, with no change in slack.
 
 The chip's TopMetal2 straps run every 150 um for each net, VDD's from 75 um
 above the die's south edge and VSS's halfway between, across the block's
-TopMetal1 straps. Sign-off feeds each net at those crossings (396 points on
-VDD and 385 on VSS), which ``flow/power_sources.py`` reads from the routed
+TopMetal1 straps. Sign-off feeds each net at those crossings (444 points on
+VDD and 396 on VSS), which ``flow/power_sources.py`` reads from the routed
 DEF.
 
 Outline
@@ -841,37 +909,41 @@ without fill, and macros, over the core area.
 =============================================  ================
 quantity                                       value
 =============================================  ================
-standard cells at placement (85,608 cells)     1,241,496 um2
+standard cells at placement (93,474 cells)     1,344,432 um2
 macros, 8 x 70,850 + 5 x 93,180                1,032,700 um2
-cells and macros                               2,274,196 um2
-core at 50 %                                   4,548,392 um2
-height at 1.6:1, sqrt(4,548,392 / 1.6)         1,686.0 um
-height of the ring stack in whole rows         446 x 3.78 = 1,685.88 um
-width, 4,548,392 / 1,685.88 in whole sites     5,621 x 0.48 = 2,698.08 um
+cells and macros                               2,377,132 um2
+core at 50 %                                   4,754,264 um2
+height at 1.6:1, sqrt(4,754,264 / 1.6)         1,723.8 um
+height of the ring stack in whole rows         456 x 3.78 = 1,723.68 um
+width, 4,754,264 / 1,723.68 in whole sites     5,746 x 0.48 = 2,758.08 um
 aspect ratio                                   1.600
 =============================================  ================
 
-The height is set by the ring column, whose channels take up what the rows
-add. Placed again in this outline, the engine has 85,604 cells of
-1,241,663 um2, which is 50.0 %. The clock trees and the repairs after them
-and after the global route add about 2,300 cells, to 50.7 %.
+The cell area is the one measured when the engine with its per-layer
+arithmetic was first placed, in the earlier outline of 2,698.08 x 1,685.88 um
+(52.3 % there). The height is set by the ring column, whose channels take up
+what the rows add. Placed again in this outline, the engine has 93,289 cells
+of 1,337,440 um2, which is 49.9 %. The clock trees and the repairs after them
+add about 3,800 cells, to 50.9 % in the final layout.
 
 Revision B
 ~~~~~~~~~~
 
 Revision B freezes the scan-inserted netlist and moves the east edge west
 until utilization is 56 %, with the height and every macro kept. At the area
-measured after placement, its core is 2,274,365 / 0.56 / 1,685.88 =
-2,409.1 um wide, so the east edge moves 289.0 um west. The factor column ends
-at 1,784.48 um and leaves 625 um of east zone. The 289 um that revision B
-removes lie inside the pin-free eighth (339.8 um), so every north and south
+measured after placement, its core is 2,370,140 / 0.56 / 1,723.68 =
+2,455.4 um wide, so the east edge moves 302.7 um west. The factor column ends
+at 1,784.48 um and leaves 671 um of east zone. The 303 um that revision B
+removes lie inside the pin-free eighth (347.3 um), so every north and south
 pin stays within its outline. The floorplan script checks the macros against
-an edge 290 um west of revision A's.
+an edge 302 um west of revision A's.
 
 Unit placement
 ~~~~~~~~~~~~~~
 
-The factor unit and the deflation array are left to the placer. The review
+The factor unit and the deflation array are left to the placer. The figures
+in this section were measured on the first outline (2,698.08 x 1,685.88 um),
+before the per-layer arithmetic, and were not measured again. The review
 feared 83 % local density in the centre street (R10). Placed freely, the
 street is 51 % full and the placer puts 116,000 um2 of the factor unit's
 251,000 um2 into the factor column by itself.
@@ -931,11 +1003,11 @@ CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``,
 named after the cell libraries. The SRAMs come with no -40 C view, so the fast
 corner takes their -55 C one.
 
-The abstract has the block's outline of 2,718.24 x 1,708.56 um. Its 289
+The abstract has the block's outline of 2,778.24 x 1,746.36 um. Its 289
 signal pins stand where the pin table above puts them, and each carries its
 gate area (inputs) or diffusion area (outputs), so that the top's antenna
-repair sees the gates behind the block's edge. VDD and VSS are the 71
-TopMetal1 straps of the grid (36 VDD and 35 VSS, 6 um wide and 37.8 um apart
+repair sees the gates behind the block's edge. VDD and VSS are the 73
+TopMetal1 straps of the grid (37 VDD and 36 VSS, 6 um wide and 37.8 um apart
 in turn), each spanning the core. Metal1 to Metal5 are blocked over the whole
 core. In the margin round it only the wires that run there are blocked, and
 each pin is kept clear of obstructions by its layer's spacing, so that the
@@ -961,9 +1033,9 @@ slew of 0 it is:
 ======  ===================  ===================
 corner  core_clk             ring_clk
 ======  ===================  ===================
-slow    1.483 to 1.651 ns    0.515 to 0.525 ns
-typ     0.941 to 1.054 ns    0.346 to 0.354 ns
-fast    0.633 to 0.719 ns    0.245 to 0.253 ns
+slow    1.553 to 1.685 ns    0.788 to 0.802 ns
+typ     0.983 to 1.076 ns    0.510 to 0.519 ns
+fast    0.651 to 0.728 ns    0.350 to 0.357 ns
 ======  ===================  ===================
 
 ``flow/check_views.py`` reads each view as a user of the block would, in
@@ -986,35 +1058,33 @@ pins. On the layout of this revision it gave:
 =================================  ========  ========  ========
 clock-to-output at 20 fF (ns)      slow      typ       fast
 =================================  ========  ========  ========
-core_clk to m_axis_tvalid, late    2.237     1.413     0.949
-core_clk to m_axis_tvalid, early   2.211     1.396     0.939
-ring_clk to ring_out_valid, late   1.130     0.724     0.490
-ring_clk to ring_out_valid, early  1.114     0.713     0.484
+core_clk to m_axis_tvalid, late    2.621     1.623     1.056
+core_clk to m_axis_tvalid, early   2.547     1.569     1.028
+ring_clk to ring_out_valid, late   1.497     0.941     0.624
+ring_clk to ring_out_valid, early  1.467     0.919     0.613
 =================================  ========  ========  ========
 
 =====  ======  =============================  =============================
 mode   corner  setup, views (route stage)     hold, views (route stage)
 =====  ======  =============================  =============================
-func   slow    +0.150 ns (+0.149 ns)          +0.292 ns (+0.292 ns)
-func   typ     +1.844 ns                      +0.185 ns
-func   fast    +2.511 ns (+2.511 ns)          +0.105 ns (+0.105 ns)
-shift  slow    +1.965 ns (+1.965 ns)          +0.292 ns (+0.292 ns)
-shift  typ     +3.931 ns                      +0.185 ns
-shift  fast    +4.987 ns (+4.987 ns)          +0.105 ns (+0.105 ns)
+func   slow    +0.121 ns (+0.120 ns)          +0.330 ns (+0.330 ns)
+func   typ     +2.064 ns                      +0.215 ns
+func   fast    +2.671 ns (+2.671 ns)          +0.119 ns (+0.119 ns)
+shift  slow    +1.913 ns (+1.912 ns)          +0.330 ns (+0.330 ns)
+shift  typ     +3.872 ns                      +0.215 ns
+shift  fast    +4.941 ns (+4.940 ns)          +0.119 ns (+0.119 ns)
 =====  ======  =============================  =============================
 
 The route stage times no typical corner, so those rows have nothing to
-compare with. The 16 drivers without parasitics are the unused read data
-outputs A_DOUT[48] to A_DOUT[63] of factor store macro 4, which drive
-nothing.
+compare with. Every driver with a load has parasitics.
 
-The trial top routed every pin without a violation and put 972 VDD and 980
-VSS via shapes on the straps. Its router also found 105 of the trial's nets
+The trial top routed every pin without a violation and put 1,036 VDD and
+1,044 VSS via shapes on the straps. Its router also found 102 of the trial's nets
 over the antenna ratio, so the pins' gate areas are read, and a top will need
 diodes on such nets. With the obstructions cut back to the pins alone, the
 trial found one wire touching an obstruction at ``s_axis_tuser[0]``.
 
-On a damaged copy of the views the check failed as it should. It named the
+On a damaged copy of the first layout's views the check failed as it should. It named the
 pin whose direction was turned, the core left open on Metal3, and the slow
 Liberty file renamed as the fast one (1.08 V and 125 C, with the slow
 clock-to-output of 2.237 ns). The slow SPEF read as the fast one gave
@@ -1023,9 +1093,9 @@ and 0.085 ns from the route stage at the time.
 
 Some points are still open. The timing views model functional mode, where
 scan_en and scan_mode are held low, so the top has no view for timing scan
-shift through the block. The area in the Liberty files (4,239,585 um2) is
+shift through the block. The area in the Liberty files (4,445,264 um2) is
 about that of the placed cells with the fill, not the outline's
-4,644,306 um2. The model leaves out the exceptions with ``-to`` or
+4,851,807 um2. The model leaves out the exceptions with ``-to`` or
 ``-through``, which here are the crossings between the two clocks inside the
 block. Only the trial top has read the abstract so far, and the GDS is
 checked only for its outline and labels. The netlist was proved equal to the
@@ -1035,38 +1105,41 @@ RTL once, with the job of ``make equiv`` and scan held idle, but
 Sizes
 -----
 
-The first synthesis of the whole engine, at the slow corner with the
-hierarchy kept for the count, gave these cell counts (macros count as one
-cell each, inside their wrappers):
+Synthesis of the whole engine, at the slow corner with the hierarchy kept for
+the count, gives these cell counts (macros count as one cell each, inside
+their wrappers). The first synthesis gave 74,240 cells at LANES = 1 and
+83,491 at LANES = 2. The per-layer scale of the Gram array ("Gram array")
+added about 7,200 cells, nearly all in the deflation array: the norm keys,
+the channel held with its columns shifted, the wider nulling sums and the
+wider multiplier operand.
 
 =========================  ==========  ==========
 unit                       LANES = 1   LANES = 2
 =========================  ==========  ==========
-deflation array            41,559      50,632
-factor unit                19,008      19,164
-Gram array                 6,877       6,818
-sequencer                  2,052       2,058
-output interface           1,832       1,800
-configuration crossings    886         888
-register ring node         309         313
-channel ring (8 macros)    618         618
-factor store (5 macros)    488         486
-input interface            402         405
-whole engine               74,240      83,491
+deflation array            48,348      57,596
+factor unit                19,049      19,214
+Gram array                 7,321       7,388
+sequencer                  2,055       2,057
+output interface           1,804       1,815
+configuration crossings    886         884
+register ring node         312         313
+channel ring (8 macros)    621         620
+factor store (5 macros)    501         503
+input interface            403         405
+whole engine               81,472      90,949
 =========================  ==========  ==========
 
 The customer's estimate was about 32,000 cells, and the plan's costing about
 42,000. Both left out most of what the deflation array needs besides its
-multipliers: two working matrices with their conjugate flags, two copies of H,
-the exact nulling sums and a packet buffer of about 1,100 flops. Its logic
-outside the lanes and the reciprocal square root is about 31,000 cells
-alone. The planned size of this document is therefore the measured one,
-74,000 cells at LANES = 1.
+multipliers: two working matrices with their conjugate flags and norm keys,
+two copies of H, the exact nulling sums and a packet buffer of about 1,100
+flops. The planned size of this document is therefore the measured one,
+81,000 cells at LANES = 1.
 
 LANES is the value nearest 32,000 cells among those that meet the 96-cycle
 interval. The testbench's workload gives 81 cycles at LANES = 1, and 65 at
 LANES = 2 and 3, where the factor unit's 65-cycle schedule sets the interval.
 LANES = 1 meets the target with the fewest cells, so it is the default.
 
-Synthesis at LANES = 1 gives 8,766 flip-flops, 165 of them on ring_clk, and
-1.034 mm2 of cells beside 1.033 mm2 of macros.
+Synthesis at LANES = 1 gives 9,264 flip-flops, 165 of them on ring_clk, and
+1.115 mm2 of cells beside 1.033 mm2 of macros.
