@@ -207,11 +207,13 @@ check-targets:
 # line that names $(MAKE) even under make -n.
 SIGNOFF_DIR = build/signoff/full
 SIGNOFF_MISSES = build/signoff/misses
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS =
 
 signoff: gds
 	python3 flow/power_sources.py $(BUILD_DIR)/final.def --check signoff/nve.toml
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
-	signoff run signoff/nve.toml -j $(THREADS) --out $(SIGNOFF_DIR) || echo signoff >> $(SIGNOFF_MISSES)
+	signoff run signoff/nve.toml -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || echo signoff >> $(SIGNOFF_MISSES)
 	$(MAKE) check-targets || echo check-targets >> $(SIGNOFF_MISSES)
 	$(MAKE) scan-shift || echo scan-shift >> $(SIGNOFF_MISSES)
 	$(MAKE) xcheck || echo xcheck >> $(SIGNOFF_MISSES)

@@ -108,4 +108,5 @@ puts "eco: [count_masters $antenna_diode] antenna diodes after the repair"
 read_parasitics final
 repair_round final $drc_report
 set stage final
+set clock_targets_bind 1
 source flow/route_checks.tcl

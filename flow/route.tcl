@@ -59,6 +59,8 @@ source flow/timing_report.tcl
 repair_round route $reports/route_drc.rpt
 
 # Checks of the final routes, and the results
+# The clock targets bind only after the ECO's trim.
 set drc_report $reports/route_drc.rpt
 set stage route
+set clock_targets_bind 0
 source flow/route_checks.tcl

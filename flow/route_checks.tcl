@@ -1,5 +1,5 @@
 # Checks of the final routes, and the stage's results
-# Expects stage, drc_report and route_seconds.
+# Expects stage, drc_report, route_seconds and clock_targets_bind.
 
 set drc_file [open $drc_report]
 set drc_text [read $drc_file]
@@ -31,6 +31,5 @@ check_macros
 check_supplies 0
 check_endpoints
 source flow/timing_report.tcl
-set clock_targets_bind 0
 source flow/clock_report.tcl
 report_wire_length -summary > $reports/${stage}_wire.txt
