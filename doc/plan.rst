@@ -881,9 +881,10 @@ kit's rules, its capacitance scaled by 1.12 at the slow corner and by 0.88 at
 the fast one. Where setup has under 0.05 ns or hold under 0.08 ns, one repair
 round on those parasitics is routed again. Hold into the SRAMs' data pins
 binds. On the first route it came to -0.004 ns at the fast corner, and about
-670 hold buffers took it to +0.105 ns. The route of the current engine met
-both margins without a repair round, at +0.120 ns of setup and +0.119 ns of
-hold, and the clock trim after it changed neither.
+670 hold buffers took it to +0.105 ns. On the current engine the fresh
+route read -0.018 ns of hold at the fast corner, and one repair round of
+about 750 cells took it to +0.119 ns, with setup at +0.120 ns. The clock
+trim and the antenna repair after it changed neither.
 
 Our router's antenna check leaves out part of the Metal2 that sign-off
 counts on nets into the SRAMs' pins. On the current layout it found no

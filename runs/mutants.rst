@@ -37,3 +37,8 @@ two cycles longer                       accumulator and nothing reads it between
 After the better test: 27 of 30 over all modules and 17 of 20 in control
 logic, coverage 100 % of lines and 99.6 % of branches, bench 5.1 s of CPU in
 all (sign-off run under ``build/signoff/mutants``).
+
+The per-layer arithmetic (runs, second route) changed the RTL of the Gram
+array, the factor unit and the deflation array. The fourth whole sign-off
+run at commit 37a4dbe drew the same six survivors, with 27 of 30 and 17 of
+20 caught, 100 % of lines and 99.1 % of branches covered.

@@ -19,54 +19,58 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is in
 
 ## Status
 
-Revision A is routed and streamed to GDS, and its second whole sign-off run
-gave SIGNOFF PASS ([first_route](runs/first_route.rst)). It is not yet
-signed off as a whole, because one of the project's own checks misses its
-target: the core clock's skew over the flops and the SRAM clock pins is
-170 ps after detailed routing, against the plan's 150 ps (listed in
-`signoff/pending`). The hand-off views are built by `make views`. Revision B
+Revision A is routed, trimmed by an ECO on the routed database and streamed
+to GDS, and its latest whole sign-off run gave SIGNOFF PASS
+([second_route](runs/second_route.rst)). The project's own checks pass:
+floorplan and scan targets, the scan shift through all nine chains, the
+four-state check, and the clock tree's skew and insertion. `signoff/pending`
+lists no open item. The hand-off views are built by `make views`. Revision B
 is still to come.
 
-RTL freeze is declared at commit e3e8c8e, the last commit that changed
-`rtl/`, since the sign-off runs called for no RTL change. The outline follows
-from the measured area at that freeze: 1.242 mm2 of placed cells and
-1.033 mm2 of macros at 50 % give a core of 4.55 mm2, which is
-2,698 x 1,686 um at 1.6:1.
+RTL freeze is declared at commit 6530247, the last commit that changed
+`rtl/`. It follows the per-layer Gram scale, which a second review of the
+plan called for (doc/design_review.rst, S1). The outline follows from the
+area measured after that change: 1.344 mm2 of placed cells and 1.033 mm2 of
+macros at 50 % give a core of 4.75 mm2, which is 2,758 x 1,724 um at 1.6:1.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | tone interval (workload run) | at most 96 cycles | 81 cycles at LANES = 1 | bench, `make ci` |
-| cells, planned size | about 32,000 (customer estimate) | 74,240 after synthesis | [first_synthesis](runs/first_synthesis.rst) |
-| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.109 ns at sign-off, extracted parasitics | [first_route](runs/first_route.rst) |
-| hold | met at slow and fast | +0.096 ns at sign-off (fast) | [first_route](runs/first_route.rst) |
-| utilization, revision A | 50 % | 50.0 % after placement, 50.8 % after detailed route | [first_route](runs/first_route.rst) |
-| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 146 ps, 1.86 ns after global route; 170 ps, 1.87 ns after detailed route (open) | [first_route](runs/first_route.rst) |
+| cells, planned size | about 32,000 (customer estimate) | 81,472 after synthesis | [second_route](runs/second_route.rst) |
+| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.122 ns at sign-off, extracted parasitics | [second_route](runs/second_route.rst) |
+| hold | met at slow and fast | +0.105 ns at sign-off (fast) | [second_route](runs/second_route.rst) |
+| utilization, revision A | 50 % | 49.9 % after placement, 50.9 % in the final layout | [second_route](runs/second_route.rst) |
+| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 138 ps, 1.84 ns after the ECO's trim (160 ps before it) | [second_route](runs/second_route.rst) |
 | utilization, revision B | 56 % | open | |
-| channel input delay | 2.9 ns | met at sign-off, counted from the tree's mean arrival | [first_route](runs/first_route.rst) |
-| vector output delay | 3.2 ns | met at sign-off, counted from the tree's mean arrival | [first_route](runs/first_route.rst) |
-| ring input and output delay | 18 ns | met at sign-off, counted from the tree's mean arrival | [first_route](runs/first_route.rst) |
-| static IR drop | at most 3 % per rail | 0.05 % on VDD and VSS at sign-off | [first_route](runs/first_route.rst) |
+| channel input delay | 2.9 ns | met at sign-off, counted from the tree's mean arrival | [second_route](runs/second_route.rst) |
+| vector output delay | 3.2 ns | met at sign-off, counted from the tree's mean arrival | [second_route](runs/second_route.rst) |
+| ring input and output delay | 18 ns | met at sign-off, counted from the tree's mean arrival | [second_route](runs/second_route.rst) |
+| static IR drop | at most 3 % per rail | 0.06 % on VDD and 0.04 % on VSS at sign-off | [second_route](runs/second_route.rst) |
 | signal layers | Metal1 to Metal5 | held by the flow and by `make check-targets` | |
-| line and branch coverage | 90 % | 100 % lines, 99.6 % branches | `make ci` |
+| vector error, layers up to 60 dB apart | 99th percentile below -40 dB (specification) | -51.3 dB (model test) | `python3 model/test_model.py` |
+| line and branch coverage | 90 % | 100 % lines, 99.1 % branches | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | [mutants](runs/mutants.rst) |
 
 Known weaknesses, found by the benches, the checks or by reasoning, and not
 yet fixed:
 
-- The fixed-point loss is large with fewer than four layers, near-singular
-  channels with a small s2 clamp, and a present layer can get a zero vector
-  without a floor being counted (doc/plan.rst, "Fixed-point loss").
+- Rank-one channels at an s2 of 0 or 1 floor their pivots and clamp their
+  outputs, and an ill-conditioned channel at high SNR can lose several dB on
+  one layer (8.4 dB on the worst of 1,000 typical channels), because the
+  factor has one scale for the tone (doc/plan.rst, "Fixed-point loss").
 - A ring reset clears the core's enable copy asynchronously to the input
   interface's flops, and a core reset at the moment a status bundle is loaded
   can leave one mixed bundle until the next handshake. Neither is judged by
-  the crossing check.
+  the crossing check. The bench's ring reset sweep covers handshakes in
+  steady state, not the blocked first handshake after a reset.
 - The four-state check (`make xcheck`) runs with idle inputs, so an unknown
   that an idle input hides (the input's configuration-valid and slot-sync
   flags) does not reach an output there. The scan shift check has no capture
   cycle and no timing.
-- The stricter antenna deck has not been run to completion on the GDS.
+- Our router's antenna check counts less Metal2 than sign-off's on nets into
+  the SRAMs, so the ECO repairs with a 55 % margin on every net.
 
-Figures come from commit 059f0bd and the runs recorded in [runs/](runs/README.rst).
+Figures come from commit 37a4dbe and the runs recorded in [runs/](runs/README.rst).
 
 ## Building and testing
 
@@ -81,9 +85,11 @@ tools listed with their versions and steps in [tools/](tools/README.rst).
     make place         # synthesis, floorplan and placement of revision A
     make equiv         # the placed netlist against the RTL
     make check-targets # floorplan and scan targets on the placed DEF
-    make route gds     # detailed route, final netlist and GDS
+    make eco gds       # detailed route, the ECO on it (clock trim and
+                       # antenna repair), final netlist and GDS
     make signoff       # everything to GDS, the whole sign-off run and the
-                       # project's own checks
+                       # project's own checks (SIGNOFF_FLAGS=--record keeps
+                       # its figures in runs/signoff.csv)
     make views         # hand-off views: LEF, Liberty per corner, netlist,
                        # SPEF, SDC and GDS under build/nve/views
     python3 model/test_model.py   # the model against floating point
