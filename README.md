@@ -69,6 +69,9 @@ yet fixed:
   cycle and no timing.
 - Our router's antenna check counts less Metal2 than sign-off's on nets into
   the SRAMs, so the ECO repairs with a 55 % margin on every net.
+- Sign-off's own clock skew figure reads 173 ps over the registers, against
+  138 ps by our script over flops and SRAM clock pins, and the difference is
+  not explained ([second_route](runs/second_route.rst)).
 
 Figures come from commit 37a4dbe and the runs recorded in [runs/](runs/README.rst).
 
