@@ -119,7 +119,7 @@ $(BUILD_DIR)/groute_congestion.png: $(BUILD_DIR)/groute.odb flow/congestion_pict
 groute: $(BUILD_DIR)/groute.odb $(BUILD_DIR)/place_density.png $(BUILD_DIR)/groute_congestion.png
 
 # Antenna repair, fill, detailed route, and repair on extracted parasitics
-ROUTE_SCRIPTS = flow/route_procs.tcl flow/route_checks.tcl flow/timing_report.tcl flow/clock_report.tcl \
+ROUTE_SCRIPTS = flow/route_procs.tcl flow/cut_resistance.tcl flow/route_checks.tcl flow/timing_report.tcl flow/clock_report.tcl \
     flow/clock_arrivals.tcl flow/settings/route.tcl $(TIMING_SCRIPTS)
 ROUTE_INPUTS = $(BUILD_DIR)/groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
 
@@ -261,7 +261,7 @@ $(VIEW_NAME).lef: $(BUILD_DIR)/final.odb flow/abstract.tcl $(SETTINGS)
 	@mkdir -p $(@D) $(LOG_DIR)
 	$(VIEWS_ENV) $(LAYOUT) flow/abstract.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log
 
-$(VIEW_SESSION_FILES) &: $(BUILD_DIR)/final.odb flow/views.tcl $(VIEW_SETTINGS) $(TIMING_SCRIPTS)
+$(VIEW_SESSION_FILES) &: $(BUILD_DIR)/final.odb flow/views.tcl flow/cut_resistance.tcl $(VIEW_SETTINGS) $(TIMING_SCRIPTS)
 	@mkdir -p $(@D) $(LOG_DIR)
 	$(VIEWS_ENV) $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views.log
 

@@ -23,7 +23,10 @@ proc worst_slacks {} {
 }
 
 # Parasitics for the timer, one extraction scaled for each corner
+source flow/cut_resistance.tcl
+
 proc read_parasitics {name} {
+    restore_cut_resistance
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $::results/$name.spef
     set file [open $::results/$name.spef]

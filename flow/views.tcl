@@ -34,6 +34,8 @@ foreach mode $modes {
 }
 
 # Parasitics, one extraction scaled for each corner
+source flow/cut_resistance.tcl
+restore_cut_resistance
 extract_parasitics -ext_model_file $extraction_rules
 set extracted $views/$top.spef.extracted
 write_spef $extracted
