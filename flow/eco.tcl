@@ -78,6 +78,9 @@ if {[llength $early]} {
     filler_placement $fill_cells
     global_connect
     set drc_report $reports/final_drc.rpt
+
+    # Port budgets count from the tree's mean arrival, which the trim moved
+    read_constraints
 } else {
     set route_seconds 0
     set drc_report $reports/route_drc.rpt

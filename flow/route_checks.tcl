@@ -25,7 +25,10 @@ write_db $results/$stage.odb
 write_def $results/$stage.def
 write_verilog $results/$stage.v
 
+# The port budgets refer to the register nearest the tree's mean arrival,
+# chosen again on the extracted parasitics.
 read_parasitics $stage
+read_constraints
 source flow/checks.tcl
 check_macros
 check_supplies 0

@@ -18,21 +18,6 @@ source flow/timing_setup.tcl
 # Netlist, without the fill cells
 write_verilog -remove_cells $fill_cells $views/$top.v
 
-# Constraints of each mode, written flat with the port budgets taken from the
-# routed tree. The writer names the slow library in set_driving_cell, which
-# stops read_sdc at any other corner, so the name is dropped.
-foreach mode $modes {
-    set sdc $views/${top}_$mode.sdc
-    write_sdc -mode $mode -digits 4 $sdc
-    set file [open $sdc]
-    set text [read $file]
-    close $file
-    regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
-    set file [open $sdc w]
-    puts -nonewline $file $text
-    close $file
-}
-
 # Parasitics, one extraction scaled for each corner
 source flow/cut_resistance.tcl
 restore_cut_resistance
@@ -52,3 +37,29 @@ foreach {corner name} $view_corners {
     close $file
 }
 file delete $extracted
+
+# The port budgets refer to the register nearest the tree's mean arrival,
+# which is chosen again with these parasitics, as the route and ECO stages
+# choose it.
+foreach corner [dict keys $corner_libs] {
+    foreach mode $modes {
+        read_spef -corner ${mode}_$corner $views/${top}_[dict get $view_corners $corner].spef
+    }
+}
+read_constraints
+
+# Constraints of each mode, written flat with the port budgets taken from the
+# routed tree. The writer names the slow library in set_driving_cell, which
+# stops read_sdc at any other corner, so the name is dropped.
+foreach mode $modes {
+    set sdc $views/${top}_$mode.sdc
+    write_sdc -mode $mode -digits 4 $sdc
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
+    set file [open $sdc w]
+    puts -nonewline $file $text
+    close $file
+}
+
