@@ -117,8 +117,9 @@ in the specification, and each row names the test or run that covers it.
      - Skew and insertion script on the first clock tree (runs, first
        placement): 146 ps and 1.86 ns at the slow corner after global
        route, 170 ps and 1.87 ns after detailed routing (runs, first
-       route). On the current layout the ECO stage's clock trim takes the
-       routed tree from 160 to 138 ps at 1.84 ns (runs, second route).
+       route). On the current layout, extracted with the LEF's via
+       resistance as sign-off extracts it, the ECO stage's clock trim takes
+       the routed tree from 199 to 141 ps at 1.95 ns (runs, second route).
 
 Second review
 -------------

@@ -837,11 +837,12 @@ with its latest arrival, and stops ``make cts`` when either is exceeded.
 ``make groute`` and ``make route`` report the same figures on the routes'
 parasitics without stopping.
 
-The builder balances the branches behind clock gates against the free ones
-only coarsely. After detailed routing a few leaf clusters of ungated flops in
-the deflation array (the pending norms and the reciprocal square root) arrive
-up to 160 ps before the latest sinks, which sit behind the working matrices'
-gates. ``make eco`` therefore trims the routed tree. Every core_clk leaf net
+The builder balances the tree on its estimates, which count no via
+resistance, and the branches behind clock gates against the free ones only
+coarsely. Extracted after detailed routing, with the LEF's 20 ohms a via, the
+tree spreads over 199 ps, from leaf clusters near the east edge and in the
+deflation array at 1.75 ns to the ring's capture registers and the SRAM
+clock pins at 1.95 ns. ``make eco`` therefore trims the routed tree. Every core_clk leaf net
 whose sinks all arrive more than 140 ps before the latest sink gets a copy of
 its own driver at the centre of its sinks, which delays it by about 0.1 ns.
 The changed nets are routed again and the stage checks timing as the route
@@ -851,13 +852,15 @@ stage does.
 core_clk at the slow corner       tree stage          after global route  after detailed      after the trim
                                                                           route               (``make eco``)
 ================================  ==================  ==================  ==================  ==================
-insertion, latest sink            1.821 ns            1.918 ns            1.844 ns            1.844 ns
-skew over all 9,112 sinks         97 ps               178 ps              160 ps              138 ps
-SRAM clock pins                   1.724 to 1.780 ns   1.741 to 1.905 ns   1.718 to 1.806 ns   1.718 to 1.806 ns
+insertion, latest sink            1.821 ns            1.918 ns            1.952 ns            1.952 ns
+skew over all 9,112 sinks         97 ps               178 ps              199 ps              141 ps
+SRAM clock pins                   1.724 to 1.780 ns   1.741 to 1.905 ns   1.800 to 1.947 ns   1.813 to 1.947 ns
 ================================  ==================  ==================  ==================  ==================
 
-The trim buffered 4 leaf nets. The final netlist has 1,618 clock buffers on
-both trees.
+The first two columns are read on the estimates, the last two on the
+extraction. The trim buffered 193 leaf nets, which cost 30 ps
+of hold at the fast corner. The final netlist has 1,807 clock buffers on both
+trees.
 
 ring_clk runs from its south pin up the street to its 165 sinks at the north
 end (the ring node, the ring side of the crossings and the ring reset
@@ -882,9 +885,16 @@ the fast one. Where setup has under 0.05 ns or hold under 0.08 ns, one repair
 round on those parasitics is routed again. Hold into the SRAMs' data pins
 binds. On the first route it came to -0.004 ns at the fast corner, and about
 670 hold buffers took it to +0.105 ns. On the current engine the fresh
-route read -0.018 ns of hold at the fast corner, and one repair round of
-about 750 cells took it to +0.119 ns, with setup at +0.120 ns. The clock
-trim and the antenna repair after it changed neither.
+route read +0.031 ns of setup and +0.020 ns of hold, and one repair round of
+about 1,360 cells took them to +0.073 ns and +0.110 ns. The clock trim then
+took hold to +0.080 ns.
+
+Every extraction of the flow takes the via resistance of the technology LEF
+(20 ohms for Via1 to Via4). The platform's RC script sets those vias at
+2 ohms for its estimates, and the database keeps that value, so the first
+routes were extracted with it. Sign-off extracts with the LEF's values, and
+on the same layout it read the clock tree 70 ps later on average and its
+skew 44 ps wider than we did.
 
 Our router's antenna check leaves out part of the Metal2 that sign-off
 counts on nets into the SRAMs' pins. On the current layout it found no
@@ -924,8 +934,8 @@ The cell area is the one measured when the engine with its per-layer
 arithmetic was first placed, in the earlier outline of 2,698.08 x 1,685.88 um
 (52.3 % there). The height is set by the ring column, whose channels take up
 what the rows add. Placed again in this outline, the engine has 93,289 cells
-of 1,337,440 um2, which is 49.9 %. The clock trees and the repairs after them
-add about 3,800 cells, to 50.9 % in the final layout.
+of 1,337,440 um2, which is 49.9 %. The clock trees, the repairs and the ECO
+add about 4,600 cells, to 51.1 % in the final layout.
 
 Revision B
 ~~~~~~~~~~
@@ -1018,8 +1028,12 @@ so it has no obstruction.
 The netlist, the constraints and the parasitics come from one session. The
 parasitics are one extraction with the capacitance scaled as sign-off reads
 it: 1.12 at the slow corner, 1.0 at the typical one and 0.88 at the fast one.
-The constraints are the route stage's own, with the port budgets counted from
-the routed trees, and they need none of our scripts. They keep the sg13g2_buf_4
+The constraints are the ECO stage's own, with the port budgets counted from
+the routed trees, and they need none of our scripts. Each budget refers to
+the register nearest its tree's mean arrival, and both the ECO stage and
+the views choose that register on the extracted parasitics, so the two time
+alike. Chosen before extraction in one session and after it in the other,
+they had differed by 27 ps in shift mode. They keep the sg13g2_buf_4
 drivers on the inputs but name no library, so they read at any corner.
 
 Each timing view is written in a session of its own with only its corner's
@@ -1034,9 +1048,9 @@ slew of 0 it is:
 ======  ===================  ===================
 corner  core_clk             ring_clk
 ======  ===================  ===================
-slow    1.553 to 1.685 ns    0.788 to 0.802 ns
-typ     0.983 to 1.076 ns    0.510 to 0.519 ns
-fast    0.651 to 0.728 ns    0.350 to 0.357 ns
+slow    1.654 to 1.789 ns    0.849 to 0.865 ns
+typ     1.064 to 1.192 ns    0.566 to 0.583 ns
+fast    0.715 to 0.846 ns    0.405 to 0.421 ns
 ======  ===================  ===================
 
 ``flow/check_views.py`` reads each view as a user of the block would, in
@@ -1051,7 +1065,7 @@ vias on the straps of both supplies. Each Liberty file must carry the voltage
 and temperature of its name, and the files must differ. The block is then
 instanced in a wrapper, and its clock-to-output at 20 fF with a propagated
 clock must fall from the slow corner to the fast one. The netlist with each
-corner's SPEF and each mode's SDC must time within 10 ps of the route stage,
+corner's SPEF and each mode's SDC must time within 10 ps of the ECO stage,
 with parasitics on every driver that has a load. The GDS must have the single
 top cell ``nve`` with the abstract's outline and a label on each of the 291
 pins. On the layout of this revision it gave:
@@ -1059,28 +1073,28 @@ pins. On the layout of this revision it gave:
 =================================  ========  ========  ========
 clock-to-output at 20 fF (ns)      slow      typ       fast
 =================================  ========  ========  ========
-core_clk to m_axis_tvalid, late    2.621     1.623     1.056
-core_clk to m_axis_tvalid, early   2.547     1.569     1.028
-ring_clk to ring_out_valid, late   1.497     0.941     0.624
-ring_clk to ring_out_valid, early  1.467     0.919     0.613
+core_clk to m_axis_tvalid, late    2.810     1.769     1.176
+core_clk to m_axis_tvalid, early   2.736     1.714     1.148
+ring_clk to ring_out_valid, late   1.559     1.004     0.687
+ring_clk to ring_out_valid, early  1.529     0.981     0.676
 =================================  ========  ========  ========
 
 =====  ======  =============================  =============================
-mode   corner  setup, views (route stage)     hold, views (route stage)
+mode   corner  setup, views (ECO stage)       hold, views (ECO stage)
 =====  ======  =============================  =============================
-func   slow    +0.121 ns (+0.120 ns)          +0.330 ns (+0.330 ns)
-func   typ     +2.064 ns                      +0.215 ns
-func   fast    +2.671 ns (+2.671 ns)          +0.119 ns (+0.119 ns)
-shift  slow    +1.913 ns (+1.912 ns)          +0.330 ns (+0.330 ns)
-shift  typ     +3.872 ns                      +0.215 ns
-shift  fast    +4.941 ns (+4.940 ns)          +0.119 ns (+0.119 ns)
+func   slow    +0.073 ns (+0.073 ns)          +0.280 ns (+0.279 ns)
+func   typ     +2.057 ns                      +0.166 ns
+func   fast    +2.647 ns (+2.647 ns)          +0.080 ns (+0.080 ns)
+shift  slow    +1.773 ns (+1.772 ns)          +0.280 ns (+0.279 ns)
+shift  typ     +3.705 ns                      +0.166 ns
+shift  fast    +4.767 ns (+4.767 ns)          +0.080 ns (+0.080 ns)
 =====  ======  =============================  =============================
 
-The route stage times no typical corner, so those rows have nothing to
+The ECO stage times no typical corner, so those rows have nothing to
 compare with. Every driver with a load has parasitics.
 
 The trial top routed every pin without a violation and put 1,036 VDD and
-1,044 VSS via shapes on the straps. Its router also found 102 of the trial's nets
+1,044 VSS via shapes on the straps. Its router also found 103 of the trial's nets
 over the antenna ratio, so the pins' gate areas are read, and a top will need
 diodes on such nets. With the obstructions cut back to the pins alone, the
 trial found one wire touching an obstruction at ``s_axis_tuser[0]``.

@@ -28,6 +28,9 @@ ECO, clock trim               2a0e5b2  ECO           +0.120  0    +0.119        
 third whole sign-off          2a0e5b2  sign-off      +0.122  0    +0.105             0    1.387 mm2
 ECO, trim and antennas        c7d7e1a  ECO           +0.120  0    +0.119             0    1.387 mm2
 fourth whole sign-off         37a4dbe  sign-off      +0.122  0    +0.105             0    1.387 mm2
+route, LEF via resistance     5d0074e  route         +0.073  0    +0.110             0    1.391 mm2
+ECO, trim of 193 nets         5d0074e  ECO           +0.073  0    +0.080             0    1.394 mm2
+fifth whole sign-off          5d0074e  sign-off      +0.154  0    +0.080             0    1.394 mm2
 ============================  =======  ============  ======  ===  ======  =========  ===  ============
 
 Route rows read the flow's own check on extracted parasitics, and

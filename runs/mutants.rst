@@ -42,3 +42,7 @@ The per-layer arithmetic (runs, second route) changed the RTL of the Gram
 array, the factor unit and the deflation array. The fourth whole sign-off
 run at commit 37a4dbe drew the same six survivors, with 27 of 30 and 17 of
 20 caught, 100 % of lines and 99.1 % of branches covered.
+The fifth run at commit 5d0074e, on the layout extracted with the LEF's via
+resistance, caught 27 of 30 and 18 of 20. Its proof set the Gram array's
+valid mutant aside as equivalent, and the other five survivors are those
+above.

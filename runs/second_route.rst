@@ -25,7 +25,9 @@ Clock skew
 ----------
 
 After detailed routing core_clk's skew over the flops and SRAM clock pins
-was 160 ps against the plan's 150 ps. The earliest sinks were four leaf
+was 160 ps against the plan's 150 ps, read with the platform's via
+resistance (see "Via resistance in our extraction" below for the reading
+that holds). The earliest sinks were four leaf
 clusters of ungated flops in the deflation array (the pending norms and the
 reciprocal square root, 1.684 to 1.701 ns), the latest the working matrices
 behind their clock gates (1.844 ns). Only 2 leaf nets with 16 sinks lay
@@ -69,8 +71,8 @@ Before and after
 ----------------
 
 Setup is at the slow corner and hold at the fast one in mode func, in ns.
-Route and ECO rows are our own reading on spread parasitics, sign-off rows
-the sign-off's.
+Route and ECO rows are our own reading on spread parasitics, here still with
+the platform's via resistance, and sign-off rows the sign-off's.
 
 =========================================  =======  =======  ======  =========  ===========
 point                                      setup    hold     cells   skew (ps)  violations
@@ -95,7 +97,7 @@ outline (81,459 cells against 74,227, 74.6 mW against 70.1 mW). Its slack
 was +0.122 ns of setup and +0.105 ns of hold, IR drop passed at the 444 VDD
 and 396 VSS feed points, and drc and lvs passed. The fourth run, on the
 layout with the antenna repair and with ``--record``, gave SIGNOFF PASS
-(``second_route/signoff.txt``). The project's own checks in ``make signoff``
+(``second_route/signoff_fourth.txt``). The project's own checks in ``make signoff``
 passed with it: floorplan and scan targets, the scan shift through all nine
 chains of the final netlist and the four-state check.
 
@@ -117,11 +119,73 @@ everything else               passed, or N/A (frozen, rebuilt, levels,
                               faults, and record while it was written)
 ============================  ==========================================
 
-Sign-off's clock skew figure (173 ps over the registers) differs from our
-script's 138 ps over flops and SRAM clock pins, which the plan's target
-names. Our reading of the same database gives 138 ps from the latest
-arrivals and 125 ps from the earliest ones. Sign-off's help does not say how
-its figure is formed, and we did not find out what makes the difference.
+Via resistance in our extraction
+--------------------------------
+
+Sign-off's clock skew figure in the fourth run was 173 ps, against our
+script's 138 ps on the same layout. Our script, run on the parasitics that
+sign-off extracted, read 182 ps, with arrivals 70 ps later on average, so
+the difference lay in the extraction, not in the measure. Sign-off sets
+Via1 to Via4 at the technology LEF's 20 ohms before it extracts. The
+platform's RC script, which our flow reads for its estimates, sets them at
+2 ohms, and the database kept that value for every extraction after routing.
+The flow now takes the cut layers' resistance from the LEF before each
+extraction (``flow/cut_resistance.tcl``). The fourth run's SIGNOFF PASS
+therefore stood on a clock skew that our own check had read too low.
+
+Read with the LEF's vias, the fresh route had +0.031 ns of setup and
++0.020 ns of hold, and one repair round (about 1,360 cells) took them to
++0.073 ns and +0.110 ns. The tree spread over 199 ps. The trim then buffered
+193 leaf nets, many of them the output port registers at the east edge and
+leaf clusters in the deflation array, and reached 141 ps with hold at
++0.080 ns.
+
+=========================================  =======  =======  ======  =========  ===========
+point (LEF via resistance)                 setup    hold     cells   skew (ps)  violations
+=========================================  =======  =======  ======  =========  ===========
+route, before repair                       +0.031   +0.020   96,336
+route, repaired                            +0.073   +0.110   97,694  199        0
+ECO, trim of 193 nets and antennas         +0.073   +0.080   97,892  141        0
+sign-off, fifth whole run                  +0.154   +0.080   97,892  141        0
+=========================================  =======  =======  ======  =========  ===========
+
+The fifth whole run, at commit 5d0074e with ``--record``, gave SIGNOFF PASS
+(``second_route/signoff.txt``), and ``make signoff``'s own checks passed
+with it. Sign-off's skew figure is now 141 ps, as our script reads, and its
+hold +0.080 ns equals ours. Setup reads +0.154 ns there against our
++0.073 ns.
+
+============================  ==========================================
+check                         fifth run
+============================  ==========================================
+slack                         setup +0.154 ns (func, slow), hold +0.080 ns
+                              (func and shift, fast)
+drc, lvs                      0 markers, 0 opens and shorts
+routing, antenna              0 violations, 0 nets over a ratio
+power                         75.8 mW on the workload run, 19.4 mW of it
+                              in the clock trees
+ir                            0.06 % (0.74 mV) on VDD, 0.04 % on VSS
+mutants, coverage             27 of 30 and 18 of 20 (the Gram array's
+                              valid mutant is now proved equivalent),
+                              100 % of lines and 99.1 % of branches
+clocks                        passed; skew figure 141 ps, latency 1.78 ns
+everything else               passed, or N/A (frozen, rebuilt, levels,
+                              faults, and record while it was written)
+============================  ==========================================
+
+Hand-off views
+--------------
+
+``make views`` on this layout first failed its own check. The views timed
+shift mode at the slow corner 65 ps away from the ECO stage's report, and two
+other rows by 15 ps. Each port budget refers to the register nearest its
+tree's mean arrival. The ECO stage had chosen that register before the trim,
+and the views' session chose it on the trimmed tree before any extraction.
+The ECO stage now reads the constraints again after the trim, and both the
+stage reports and the views choose the register once the extracted
+parasitics are loaded. The views then timed within 1 ps of the stage and
+the check passed. The layout did not change: ``final.def`` and ``final.v``
+have the same checksums as those that the fifth run signed off.
 
 Open or unchecked
 -----------------

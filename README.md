@@ -37,10 +37,10 @@ macros at 50 % give a core of 4.75 mm2, which is 2,758 x 1,724 um at 1.6:1.
 |---|---|---|---|
 | tone interval (workload run) | at most 96 cycles | 81 cycles at LANES = 1 | bench, `make ci` |
 | cells, planned size | about 32,000 (customer estimate) | 81,472 after synthesis | [second_route](runs/second_route.rst) |
-| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.122 ns at sign-off, extracted parasitics | [second_route](runs/second_route.rst) |
-| hold | met at slow and fast | +0.105 ns at sign-off (fast) | [second_route](runs/second_route.rst) |
-| utilization, revision A | 50 % | 49.9 % after placement, 50.9 % in the final layout | [second_route](runs/second_route.rst) |
-| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 138 ps, 1.84 ns after the ECO's trim (160 ps before it) | [second_route](runs/second_route.rst) |
+| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.154 ns at sign-off, extracted parasitics | [second_route](runs/second_route.rst) |
+| hold | met at slow and fast | +0.080 ns at sign-off (fast) | [second_route](runs/second_route.rst) |
+| utilization, revision A | 50 % | 49.9 % after placement, 51.1 % in the final layout | [second_route](runs/second_route.rst) |
+| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 141 ps, 1.95 ns after the ECO's trim (199 ps before it); sign-off's figure 141 ps | [second_route](runs/second_route.rst) |
 | utilization, revision B | 56 % | open | |
 | channel input delay | 2.9 ns | met at sign-off, counted from the tree's mean arrival | [second_route](runs/second_route.rst) |
 | vector output delay | 3.2 ns | met at sign-off, counted from the tree's mean arrival | [second_route](runs/second_route.rst) |
@@ -49,7 +49,7 @@ macros at 50 % give a core of 4.75 mm2, which is 2,758 x 1,724 um at 1.6:1.
 | signal layers | Metal1 to Metal5 | held by the flow and by `make check-targets` | |
 | vector error, layers up to 60 dB apart | 99th percentile below -40 dB (specification) | -51.3 dB (model test) | `python3 model/test_model.py` |
 | line and branch coverage | 90 % | 100 % lines, 99.1 % branches | `make ci` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | [mutants](runs/mutants.rst) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | [mutants](runs/mutants.rst) |
 
 Known weaknesses, found by the benches, the checks or by reasoning, and not
 yet fixed:
@@ -69,11 +69,11 @@ yet fixed:
   cycle and no timing.
 - Our router's antenna check counts less Metal2 than sign-off's on nets into
   the SRAMs, so the ECO repairs with a 55 % margin on every net.
-- Sign-off's own clock skew figure reads 173 ps over the registers, against
-  138 ps by our script over flops and SRAM clock pins, and the difference is
-  not explained ([second_route](runs/second_route.rst)).
+- The clock tree is balanced on estimates that count no via resistance, so
+  after routing it spreads to about 200 ps and the ECO buffers about 190
+  leaf nets to bring it within 150 ps, at a cost of 30 ps of hold.
 
-Figures come from commit 37a4dbe and the runs recorded in [runs/](runs/README.rst).
+Figures come from commit 5d0074e and the runs recorded in [runs/](runs/README.rst).
 
 ## Building and testing
 
