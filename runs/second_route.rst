@@ -192,9 +192,9 @@ Open or unchecked
 
 The stricter copy of the kit's antenna deck, which does not credit a driver
 that only a higher metal joins, ran for 43 minutes on the GDS of the fourth
-run, with the report written to an absolute path this time. It reported no
-marker in any of its categories. It is not part of sign-off, and we have not
-seen it fail on a bad input.
+run and for 35 on that of the fifth, with the report written to an absolute
+path this time. Both reported no marker in any of its 31 categories. It is
+not part of sign-off, and we have not seen it fail on a bad input.
 
 The zone densities and the placement trials in the specification's "Unit
 placement" were measured on the first outline and not again. IHP's extra
