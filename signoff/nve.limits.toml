@@ -81,3 +81,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_tone_interval_cycles"
 max = 96
+
+# Outline of revision A at 50 % utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4860000

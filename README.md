@@ -41,6 +41,7 @@ macros at 50 % give a core of 4.75 mm2, which is 2,758 x 1,724 um at 1.6:1.
 | hold | met at slow and fast | +0.080 ns at sign-off (fast) | [second_route](runs/second_route.rst) |
 | utilization, revision A | 50 % | 49.9 % after placement, 51.1 % in the final layout | [second_route](runs/second_route.rst) |
 | clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 141 ps, 1.95 ns after the ECO's trim (199 ps before it); sign-off's figure 141 ps | [second_route](runs/second_route.rst) |
+| die area, revision A | at most 4,860,000 um2 (outline fixed at RTL freeze) | 4,851,807 um2 (2,778.24 x 1,746.36 um) | [second_route](runs/second_route.rst) |
 | utilization, revision B | 56 % | open | |
 | channel input delay | 2.9 ns | met at sign-off, counted from the tree's mean arrival | [second_route](runs/second_route.rst) |
 | vector output delay | 3.2 ns | met at sign-off, counted from the tree's mean arrival | [second_route](runs/second_route.rst) |
