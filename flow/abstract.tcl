@@ -1,6 +1,7 @@
 # LEF abstract of the routed block
 
 source flow/settings/common.tcl
+source_revision_settings abstract
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set top $::env(DESIGN_TOP)

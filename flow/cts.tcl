@@ -2,6 +2,7 @@
 
 source flow/settings/common.tcl
 source flow/settings/cts.tcl
+source_revision_settings cts
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 

@@ -3,6 +3,7 @@
 source flow/settings/common.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
+source_revision_settings eco
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 

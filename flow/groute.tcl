@@ -2,6 +2,7 @@
 
 source flow/settings/common.tcl
 source flow/settings/groute.tcl
+source_revision_settings groute
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 

@@ -3,6 +3,7 @@
 source flow/settings/common.tcl
 source flow/settings/route.tcl
 source flow/settings/views.tcl
+source_revision_settings timing_model
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set top $::env(DESIGN_TOP)

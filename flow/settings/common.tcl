@@ -48,3 +48,16 @@ set pin_layer_north_south Metal4
 # Clock targets at the slow corner, over the flops and the SRAM clock pins
 set clock_skew_target 0.150
 set clock_insertion_target 2.2
+
+# Revision settings
+# A later revision runs the same stage scripts on its own database, and its
+# folder of settings (REVISION_SETTINGS) is read after each stage's own.
+proc source_revision_settings {stage} {
+    if {![info exists ::env(REVISION_SETTINGS)]} {
+        return
+    }
+    set file $::env(REVISION_SETTINGS)/$stage.tcl
+    if {[file exists $file]} {
+        uplevel #0 [list source $file]
+    }
+}
