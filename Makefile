@@ -27,6 +27,9 @@ CLOCK_PORTS = $(call design_field,[clock["port"] for clock in d["clocks"]])
 RTL_INCLUDED = $(wildcard $(addsuffix /*,$(RTL_INCLUDES)))
 
 SETTINGS = flow/settings/common.tcl
+settings_value = $(shell echo 'source $(SETTINGS); puts [join $(1)]' | tclsh)
+PLATFORM_DIR = $(call settings_value,$$platform)
+MACRO_MASTERS = $(call settings_value,$$macro_masters)
 SDC_FILES = $(wildcard flow/sdc/*.sdc) /opt/signoff/sdc.tcl
 TIMING_SCRIPTS = flow/timing_setup.tcl flow/checks.tcl $(SETTINGS) $(SDC_FILES)
 
@@ -41,11 +44,20 @@ endef
 
 STAGE_ENV = DESIGN_TOP=$(DESIGN_TOP) RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORTS_DIR) THREADS=$(THREADS)
 
+# SRAM abstracts with the gate area of every input on its own layer, which
+# synthesis, the stages and sign-off read in place of the kit's
+export MACRO_LEF_DIR = $(BUILD_DIR)/lef
+MACRO_LEFS = $(foreach master,$(MACRO_MASTERS),$(MACRO_LEF_DIR)/$(master).lef)
+
+$(MACRO_LEF_DIR)/%.lef: $(PLATFORM_DIR)/lef/%.lef flow/macro_antenna_lef.py
+	@mkdir -p $(@D)
+	python3 flow/macro_antenna_lef.py $< $@
+
 # Synthesis
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDED) tools/synth.tcl $(SETTINGS) $(SDC_FILES)
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(RTL_INCLUDED) tools/synth.tcl $(SETTINGS) $(SDC_FILES) $(MACRO_LEFS)
 SYNTH_ENV = $(STAGE_ENV) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" RTL_PARAMETERS="$(if $(LANES),LANES=$(LANES))"
 
-$(STAMP_DIR)/synth.sha: FORCE
+$(STAMP_DIR)/synth.sha: $(MACRO_LEFS) FORCE
 	$(call stamp,$(SYNTH_ENV) $(SYNTHESIZE),$(SYNTH_INPUTS))
 
 $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.sha
@@ -55,9 +67,9 @@ synth: $(BUILD_DIR)/synth.v
 
 # Floorplan, scan flops and power grid
 FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
-    flow/settings/floorplan.tcl $(TIMING_SCRIPTS)
+    flow/settings/floorplan.tcl $(MACRO_LEFS) $(TIMING_SCRIPTS)
 
-$(STAMP_DIR)/floorplan.sha: $(BUILD_DIR)/synth.v FORCE
+$(STAMP_DIR)/floorplan.sha: $(BUILD_DIR)/synth.v $(MACRO_LEFS) FORCE
 	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/floorplan.tcl,$(FLOORPLAN_INPUTS))
 
 $(BUILD_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sha
@@ -148,13 +160,10 @@ $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.odb flow/picture.tcl
 eco: $(BUILD_DIR)/final.odb $(BUILD_DIR)/route.png
 
 # GDS, merged by KLayout from the routed DEF and the kit's layouts
-settings_value = $(shell echo 'source $(SETTINGS); puts [join $(1)]' | tclsh)
-PLATFORM_DIR = $(call settings_value,$$platform)
-MACRO_MASTERS = $(call settings_value,$$macro_masters)
 GDS_PYTHON = $(or $(PYTHON_EXE),python3)
 GDS_OPTIONS = --top $(DESIGN_TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
     --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-    $(foreach master,$(MACRO_MASTERS),--lef $(PLATFORM_DIR)/lef/$(master).lef) \
+    $(addprefix --lef ,$(MACRO_LEFS)) \
     --cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach master,$(MACRO_MASTERS),--cells $(PLATFORM_DIR)/gds/$(master).gds)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py

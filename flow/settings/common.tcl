@@ -7,8 +7,14 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set ring_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set store_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_masters [list $ring_master $store_master]
-set macro_lefs [lmap master $macro_masters { string cat $platform/lef/$master.lef }]
 set wire_rc_script $platform/setRC.tcl
+
+# SRAM abstracts
+# The kit's LEF gives the gate area of A_ADDR[2], A_ADDR[3] and their BIST
+# twins on Metal3 alone, so our router's check charges them no Metal2, while
+# sign-off's check does. Every stage and sign-off read copies written by
+# flow/macro_antenna_lef.py into the build folder, which state it on Metal2 too.
+set macro_lefs [lmap master $macro_masters { file join $::env(MACRO_LEF_DIR) $master.lef }]
 
 # Corners, slow first
 set corners {slow fast}
