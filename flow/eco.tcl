@@ -88,13 +88,9 @@ if {[llength $early]} {
 }
 
 # Antenna repair with bridges and diodes on the detailed routes
-# Our router's check leaves out part of the Metal2 that sign-off counts on
-# nets into the SRAMs' pins (0 violations here against a ratio of 241 on
-# A_ADDR[2] of factor store macro 2 there), so the repair keeps a wide margin
-# below the allowed ratios on every net.
 remove_fillers
 global_route -start_incremental
-repair_antennas $antenna_diode -ratio_margin $eco_antenna_margin
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

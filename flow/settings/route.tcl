@@ -1,6 +1,11 @@
 # Detailed route
 
 # Antennas
+# The margin below the allowed ratios, in percent, holds for the repair on the
+# global routes and for the ECO's on the detailed routes. On a routed block
+# our check reads at least sign-off's ratio on every pin above 30 % of the
+# limit, and sign-off read at most 6.3 % of the limit more than ours anywhere
+# (low ratios on Metal1 beside a driver), so 10 % covers the difference.
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
