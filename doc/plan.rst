@@ -896,13 +896,20 @@ routes were extracted with it. Sign-off extracts with the LEF's values, and
 on the same layout it read the clock tree 70 ps later on average and its
 skew 44 ps wider than we did.
 
-Our router's antenna check leaves out part of the Metal2 that sign-off
-counts on nets into the SRAMs' pins. On the current layout it found no
-violation, where sign-off read a ratio of 241 (200 allowed) on A_ADDR[2] of
-factor store macros 2 and 3, and 147 by our check. ``make eco`` therefore
-repairs antennas on the detailed routes with a margin of 55 %, so that every
-net stays under about 90 by our check. That took 1,019 bridges on 974 nets
-and 5 diodes, with no change in slack.
+The SRAM's LEF gives the gate area of A_ADDR[2], A_ADDR[3] and their BIST
+twins on Metal3 only, as the gate joins those pins inside the macro through
+Metal3. Our router's antenna check follows that and charges them no Metal2,
+while sign-off's check applies the gate area on every layer. On one route
+sign-off read a ratio of 241 (200 allowed) on A_ADDR[2] of factor store
+macro 2, 110 of it on Metal2, where our check read 141. The flow therefore
+reads copies of the SRAM LEFs, written into the build folder by
+``flow/macro_antenna_lef.py``, that state those gate areas on Metal2 as
+well, and sign-off reads the same copies. Our check then reads 302 on that
+pin, because it also counts the pin's own metal inside the macro. Both
+antenna repairs, on the global routes and in ``make eco`` on the detailed
+routes, keep 10 % below the allowed ratios. On that route the ECO's repair
+took 75 bridges on 74 nets, where a 55 % margin on the kit's LEF had taken
+1,014 bridges on 969 nets and 5 diodes.
 
 The chip's TopMetal2 straps run every 150 um for each net, VDD's from 75 um
 above the die's south edge and VSS's halfway between, across the block's

@@ -68,8 +68,11 @@ yet fixed:
   that an idle input hides (the input's configuration-valid and slot-sync
   flags) does not reach an output there. The scan shift check has no capture
   cycle and no timing.
-- Our router's antenna check counts less Metal2 than sign-off's on nets into
-  the SRAMs, so the ECO repairs with a 55 % margin on every net.
+- The flow reads copies of the SRAM LEFs that give A_ADDR[2], A_ADDR[3] and
+  their BIST twins a gate on Metal2 as well as Metal3, as sign-off's antenna
+  check counts them. Our check also counts those pins' own metal inside the
+  macro, so it reads them 53 to 72 above sign-off and repairs their nets
+  earlier than needed.
 - The clock tree is balanced on estimates that count no via resistance, so
   after routing it spreads to about 200 ps and the ECO buffers about 190
   leaf nets to bring it within 150 ps, at a cost of 30 ps of hold.
