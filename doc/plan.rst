@@ -904,7 +904,7 @@ sign-off read a ratio of 241 (200 allowed) on A_ADDR[2] of factor store
 macro 2, 110 of it on Metal2, where our check read 141. The flow therefore
 reads copies of the SRAM LEFs, written into the build folder by
 ``flow/macro_antenna_lef.py``, that state those gate areas on Metal2 as
-well, and sign-off reads the same copies. Our check then reads 302 on that
+well. Sign-off reads the kit's own LEF. Our check then reads 302 on that
 pin, because it also counts the pin's own metal inside the macro. Both
 antenna repairs, on the global routes and in ``make eco`` on the detailed
 routes, keep 10 % below the allowed ratios. On that route the ECO's repair

@@ -108,16 +108,11 @@ sdc = ["flow/sdc/func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
 
-# The SRAMs' LEF is the flow's copy, which states the gate area of A_ADDR[2],
-# A_ADDR[3] and their BIST twins on Metal2 as well as Metal3
-# (flow/macro_antenna_lef.py, made by make synth)
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-lef = "build/nve/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-lef = "build/nve/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

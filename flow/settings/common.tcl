@@ -12,8 +12,9 @@ set wire_rc_script $platform/setRC.tcl
 # SRAM abstracts
 # The kit's LEF gives the gate area of A_ADDR[2], A_ADDR[3] and their BIST
 # twins on Metal3 alone, so our router's check charges them no Metal2, while
-# sign-off's check does. Every stage and sign-off read copies written by
-# flow/macro_antenna_lef.py into the build folder, which state it on Metal2 too.
+# sign-off's check, which applies a gate area to every layer, does. Every
+# stage reads copies written by flow/macro_antenna_lef.py into the build
+# folder, which state it on Metal2 too. Sign-off reads the kit's own LEF.
 set macro_lefs [lmap master $macro_masters { file join $::env(MACRO_LEF_DIR) $master.lef }]
 
 # Corners, slow first
