@@ -1,4 +1,4 @@
-# Via resistance for extraction, from the technology LEF
+# Via resistance of the technology LEF, for the estimates and extraction
 # The platform's RC script sets Via1 to Via4 at 2 ohms for its estimates, and
 # the database keeps that value, while the LEF and sign-off's extraction take
 # 20. Extracted with 2, the routed clock tree read 70 ps early on average and

@@ -25,5 +25,13 @@ foreach mode $modes {
 }
 set_mode [lindex $modes 0]
 
+# Wire values for the estimates
+# The platform's RC script sets Via1 to Via4 at 2 ohms and the clock's wires
+# at a mean over every layer. The estimates that the tree, its repairs and the
+# global route's repairs use take the technology LEF's 20 ohms a via, as
+# extraction does, and the clock's own layers.
 source $wire_rc_script
+source flow/cut_resistance.tcl
+restore_cut_resistance
+set_wire_rc -clock -layers [split $clock_trunk_layers -]
 set_dont_use $dont_use_cells
