@@ -612,24 +612,31 @@ repeats continuously, so each register value crosses whole. A copy reaches the
 core within about twelve ring cycles of a write. Status counters cross back
 the same way.
 
+Each sender loads its bundle before it raises the request. The ring side
+loads the configuration bundle from a load register of its own one ring cycle
+ahead, so a configuration handshake takes seven ring cycles. The core side
+loads the status bundle three core cycles ahead, for the reason given under
+"Core reset alone" below.
+
 We measured the crossings in the unit benches, with both clocks at their real
 periods and a random phase between them (40 seeds). A write reaches the core
-copy at most 301 ns, or 7.5 ring cycles, after the ring_clk edge that takes
+copy at most 341 ns, or 8.5 ring cycles, after the ring_clk edge that takes
 byte 3 of its frame. The worst case adds up as one ring cycle to write the
-register, six for the handshake under way to finish and the next one to load
-the bundle, and three core cycles for the request to pass its synchronizer
-and be captured (7 x 40 + 3 x 7.142 = 301.4 ns). After a ring reset the core
-lets the first handshake pass and captures the second, which is why the
-reset values arrive later than an ordinary write.
+register, seven for the handshake under way to finish and the next one to
+load the bundle, and three core cycles for the request to pass its
+synchronizer and be captured (8 x 40 + 3 x 7.142 = 341.4 ns). After a ring
+reset the core lets the first handshake pass and captures the second, which
+is why the reset values arrive later than an ordinary write.
 
 =============================================  ============
 figure                                         measured
 =============================================  ============
-copy in the core after byte 3 of a write       94 to 301 ns
-copy in the core after a ring register change  54 to 261 ns
-status mirror age, at any ring_clk edge        up to 418 ns
-first copy after core_rst_n is released        up to 264 ns
-reset values after ring_rst_n is released      up to 381 ns
+copy in the core after byte 3 of a write       95 to 341 ns
+copy in the core after a ring register change  54 to 301 ns
+status mirror age, at any ring_clk edge        up to 413 ns
+outside a core reset
+first copy after core_rst_n is released        up to 307 ns
+reset values after ring_rst_n is released      up to 461 ns
 =============================================  ============
 
 The copy in the core is applied at tone and slot boundaries:
@@ -682,7 +689,8 @@ ring_clk     40 ns      ``nve_ring_node`` and the ring side of the crossings
 
 ring_clk is asynchronous to core_clk. Each reset is active low, asserted
 asynchronously and released through a two-stage synchronizer in its own
-domain.
+domain, and clears that domain only. Both clocks must run while either reset
+is low, since each domain sees the other's reset as a synchronized level.
 
 Core reset alone
    Every tone in flight is flushed, the slot pointers and counters are
@@ -692,17 +700,64 @@ Core reset alone
    first beat of a start-of-slot tone), so tone indices stay right. The
    detector shares core_rst_n, so a truncated packet is discarded there.
 
+   The core reset does not touch either handshake, and the ring side goes on
+   as before. The counters are cleared at once, so a status bundle loaded at
+   the core_clk edge where the reset asserts can hold a mix of old and
+   cleared counts. Such a bundle is never delivered. The core side also takes
+   the core reset as a level through a two-flop synchronizer, loads the
+   status bundle three core_clk cycles before it raises the request, and
+   raises it only if that level was inactive at each of those three edges.
+   A reset that asserts at the load is seen by the third edge at the latest,
+   so the bundle is dropped and loaded again after the reset. While the level
+   is active no status request is raised, so the mirror keeps the counts from
+   before the reset, and the cleared counts reach it with the first handshake
+   after the reset ends. A bundle that was
+   already handed over when the reset asserted is delivered as it was, with
+   the counts from before the reset.
+
 Ring reset alone
-   The ring registers return to their reset values (enable 0). The ring reset
-   is also synchronized into the core domain, where it clears the core's
-   enable copy at once and blocks capture of the bundle until the reset has
-   ended and a full handshake has completed after it. The synchronizer
-   asserts asynchronously, so the block takes effect in the same cycle as the
-   reset. The bundle's holding registers on the ring side have no reset and
-   load only between handshakes, and the ring reset clears only the request,
-   so a capture that the reset meets still sees a stable, whole bundle. A tone already on the
-   input is completed, tones already accepted keep their slot's values and
-   leave, and no new tone is accepted until enable is written again.
+   The ring registers return to their reset values (enable 0) and the ring
+   ends of both handshakes are cleared at once. The core never uses the ring
+   reset as an asynchronous clear. It samples the ring domain's reset,
+   ``ring_rst_n`` after its synchronizer, through a two-flop synchronizer on
+   core_clk, and acts on that level at core_clk edges. While the level is
+   low, the core holds its enable copy at 0, blocks capture of the
+   configuration bundle and clears its ends of both handshakes. The ring
+   domain's reset stays low for at least one ring cycle after the pin rises,
+   so a short pulse on ring_rst_n is still seen by the core, provided that
+   core_clk runs.
+
+   ==================================================  ========================
+   event                                               core_clk edge or time
+   ==================================================  ========================
+   level seen in the core                              2nd or 3rd edge after
+                                                       ring_rst_n falls
+   last possible capture of a handshake under way      2nd or 3rd edge
+   cfg_enable low                                      3rd or 4th edge
+   s_axis_tready low at every tone boundary            from the 4th or 5th edge
+   level released in the core                          2 or 3 edges after the
+                                                       2nd ring_clk edge after
+                                                       ring_rst_n rises
+   first handshake (let through uncaptured)            starts at the 4th
+                                                       ring_clk edge after
+                                                       ring_rst_n rises
+   capture resumes (second handshake)                  7 ring cycles later,
+                                                       reset values in the
+                                                       core copy up to 461 ns
+                                                       after ring_rst_n rises
+   ==================================================  ========================
+
+   Until the level is seen, the core may still capture a handshake that was
+   under way when the reset asserted. That bundle is whole and holds the
+   values from before the reset, because the ring side loads the bundle only
+   from its load register, which the reset can only clear, so the bundle
+   does not change until the first handshake after the reset. A capture in
+   those cycles may set the enable copy again, and the level clears it at the
+   edges given above. A tone whose first beat is accepted before s_axis_tready
+   goes low is completed, tones already accepted keep their slot's values and
+   leave, and no new tone is accepted until enable is written again. A write
+   of CONTROL sent as soon as the node takes frames again lands in the second
+   handshake's bundle.
 
 Scan shift
    core_clk runs at 40 ns on the same pin. ``scan_mode`` bypasses the reset
