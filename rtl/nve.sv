@@ -33,7 +33,6 @@ module nve #(
   // Resets
   logic core_reset_n;
   logic ring_reset_n;
-  logic ring_reset_in_core_n;
 
   // Configuration and events
   logic        cfg_valid;
@@ -109,6 +108,8 @@ module nve #(
   assign scan_out = 9'd0;
 
   // Reset synchronizers
+  // Each reset clears its own domain only. The core takes the ring reset as
+  // a synchronized level, inside u_config_sync.
   nve_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
@@ -121,13 +122,6 @@ module nve #(
     .rst_n_in  (ring_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (ring_reset_n)
-  );
-
-  nve_reset_sync u_ring_reset_core_sync (
-    .clk       (core_clk),
-    .rst_n_in  (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (ring_reset_in_core_n)
   );
 
   // Register ring
@@ -161,7 +155,6 @@ module nve #(
     .mirror_slot_errors  (mirror_slot_errors),
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
-    .ring_reset_core     (~ring_reset_in_core_n),
     .cfg_valid           (cfg_valid),
     .cfg_enable          (cfg_enable),
     .cfg_s2              (cfg_s2),

@@ -2,11 +2,12 @@
 // status counters
 //
 // Each direction is a four-phase handshake that runs all the time. The sender
-// loads its bundle register whenever a handshake starts and holds it until
-// the next one, and the receiver takes the whole bundle on the synchronized
-// rise of the request. Both ends of both handshakes are reset by the ring
-// reset only, so a core reset never disturbs them, and a ring reset clears
-// both ends at once.
+// loads its bundle register before it raises the request and holds it until
+// the next handshake, and the receiver takes the whole bundle on the
+// synchronized rise of the request. The ring end of each handshake is reset
+// by the ring reset. The core end sees the ring reset only as a level
+// synchronized to clk and is cleared from it at clk edges, and the core
+// reset does not touch it.
 module nve_config_sync (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
@@ -21,7 +22,6 @@ module nve_config_sync (
 
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        ring_reset_core,
   output logic        cfg_valid,
   output logic        cfg_enable,
   output logic [15:0] cfg_s2,
@@ -39,8 +39,9 @@ module nve_config_sync (
   localparam int StatusWidth = 66;
 
   logic                   ring_rst_n_core;
-  logic                   enable_rst_n;
+  logic                   rst_n_synced;
 
+  logic                   config_load;
   logic                   config_request;
   logic                   config_acknowledge_ring;
   logic [ConfigWidth-1:0] config_bundle;
@@ -56,28 +57,51 @@ module nve_config_sync (
   logic [2:0]             floor_increment;
   logic [16:0]            floor_sum;
 
+  logic                   status_idle;
+  logic [1:0]             status_wait;
   logic                   status_request;
   logic                   status_acknowledge_core;
   logic [StatusWidth-1:0] status_bundle;
   logic                   status_request_ring;
   logic                   status_acknowledge;
 
-  assign ring_rst_n_core = ~ring_reset_core;
-  assign enable_rst_n = rst_n & ring_rst_n_core;
+  // Resets as levels in the core
+  // Neither synchronizer has a reset of its own, so no reset edge reaches a
+  // core register that keeps running. Both inputs are already bypassed to
+  // their pins in scan mode.
+  nve_sync #(.WIDTH(1)) u_ring_reset_level (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_rst_n_core)
+  );
+
+  nve_sync #(.WIDTH(1)) u_core_reset_level (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (rst_n_synced)
+  );
 
   // Configuration, ring side
+  // The bundle loads from a register of its own, one cycle before the
+  // request rises. A ring reset can only clear that register, so the bundle
+  // stays put while the core has not yet seen the reset and may still
+  // capture.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      config_load <= 1'b0;
       config_request <= 1'b0;
     end else begin
-      config_request <= ~config_acknowledge_ring;
+      config_load <= ~config_request & ~config_acknowledge_ring & ~config_load;
+      config_request <= config_load | (config_request & ~config_acknowledge_ring);
     end
   end
 
   // The bundle registers have no reset. A reset would change them under a
   // request that the other side may already be acting on.
   always_ff @(posedge ring_clk) begin
-    if (!config_request && !config_acknowledge_ring) begin
+    if (config_load) begin
       config_bundle <= {cfg_enable_ring, cfg_s2_ring, cfg_tps_ring};
     end
   end
@@ -90,16 +114,18 @@ module nve_config_sync (
   );
 
   // Configuration, core side
+  // The request is low throughout a ring reset, so its synchronizer empties
+  // without a reset.
   nve_sync #(.WIDTH(1)) u_config_request_sync (
     .clk   (clk),
-    .rst_n (ring_rst_n_core),
+    .rst_n (1'b1),
     .d     (config_request),
     .q     (config_request_core)
   );
 
   // After a ring reset the first handshake is let through uncaptured, and
   // capture resumes with the one after it.
-  always_ff @(posedge clk or negedge ring_rst_n_core) begin
+  always_ff @(posedge clk) begin
     if (!ring_rst_n_core) begin
       config_acknowledge <= 1'b0;
       config_blocked <= 1'b1;
@@ -111,7 +137,7 @@ module nve_config_sync (
     end
   end
 
-  assign config_capture = config_request_core & ~config_acknowledge & ~config_blocked;
+  assign config_capture = config_request_core & ~config_acknowledge & ~config_blocked & ring_rst_n_core;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,11 +151,11 @@ module nve_config_sync (
     end
   end
 
-  // Cleared by either reset
-  // The ring reset clears it without waiting for core_clk, so its fall is
-  // asynchronous to the registers in nve_axis_in that sample it.
-  always_ff @(posedge clk or negedge enable_rst_n) begin
-    if (!enable_rst_n) begin
+  // Cleared by either reset, by the ring reset at a clk edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_enable <= 1'b0;
+    end else if (!ring_rst_n_core) begin
       cfg_enable <= 1'b0;
     end else if (config_capture) begin
       cfg_enable <= config_bundle[26];
@@ -161,26 +187,38 @@ module nve_config_sync (
   end
 
   // Status, core side
-  always_ff @(posedge clk or negedge ring_rst_n_core) begin
+  // The core reset clears the counters at once, so a bundle loaded at the
+  // edge where it asserts can hold a mix of old and cleared counts. The
+  // bundle is therefore loaded three cycles before the request rises, and the
+  // request rises only if the synchronized core reset stayed inactive through
+  // them. It is active by then whenever the reset asserted at the load, and
+  // the bundle is loaded again once the reset has ended.
+  assign status_idle = ~status_request & ~status_acknowledge_core;
+
+  always_ff @(posedge clk) begin
     if (!ring_rst_n_core) begin
       status_request <= 1'b0;
+      status_wait <= 2'd0;
+    end else if (status_idle && rst_n_synced) begin
+      status_request <= status_wait == 2'd3;
+      status_wait <= status_wait + 2'd1;
     end else begin
-      status_request <= ~status_acknowledge_core;
+      status_request <= status_request & ~status_acknowledge_core;
+      status_wait <= 2'd0;
     end
   end
 
-  // A core reset that asserts right at a load can leave a mix of old and
-  // cleared counts in that one bundle. The next handshake carries the
-  // cleared counts.
   always_ff @(posedge clk) begin
-    if (!status_request && !status_acknowledge_core) begin
+    if (status_idle && status_wait == 2'd0) begin
       status_bundle <= {in_sync, cfg_enable, tone_count, frame_errors, pivot_floors, slot_errors};
     end
   end
 
+  // The acknowledge is low throughout a ring reset, so its synchronizer
+  // empties without a reset.
   nve_sync #(.WIDTH(1)) u_status_acknowledge_sync (
     .clk   (clk),
-    .rst_n (ring_rst_n_core),
+    .rst_n (1'b1),
     .d     (status_acknowledge),
     .q     (status_acknowledge_core)
   );
@@ -214,13 +252,20 @@ module nve_config_sync (
   end
 
   // Bundle loads only between handshakes
-  // No disable iff, because the rule holds through a ring reset as well.
-  assert property (@(posedge ring_clk) config_request || config_acknowledge_ring |=> $stable(config_bundle));
+  // Disabled in the ring reset, which holds the load register at zero, so
+  // the bundle cannot load in it. A simulator that starts the register at
+  // one clears it only at the first ring_clk edge in reset.
+  assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+                   config_request || config_acknowledge_ring |=> $stable(config_bundle));
 
   // Bundle steady while the core may capture it
-  // Disabled by the core reset only. The ring reset clears the core side
-  // itself, and disabling on it would hide a core side that misses it.
+  // Disabled by the core reset only, for the unknown state at power-up. The
+  // core sees a ring reset two or three cycles late and may capture until
+  // then, so the check stays on through a ring reset.
   assert property (@(posedge clk) disable iff (!rst_n)
                    config_request_core && !config_blocked |-> $stable(config_bundle));
+
+  // Status bundle loads only between handshakes
+  assert property (@(posedge clk) status_request || status_acknowledge_core |=> $stable(status_bundle));
 
 endmodule
