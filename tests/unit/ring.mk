@@ -15,7 +15,7 @@ all: lint node sync crossing
 
 lint:
 	$(VERILATOR) --lint-only -Wall $(RTL)/nve_ring_node.sv
-	$(VERILATOR) --lint-only -Wall --top-module nve_config_sync $(RTL)/nve_config_sync.sv $(RTL)/nve_sync.sv
+	$(VERILATOR) --lint-only -Wall --top-module nve_config_sync $(UNIT)/nve_lint.vlt $(RTL)/nve_config_sync.sv $(RTL)/nve_sync.sv
 
 $(BUILD)/node/Vtb_nve_ring_node: $(UNIT)/tb_nve_ring_node.sv $(RTL)/nve_ring_node.sv $(RTL)/nve_reset_sync.sv
 	mkdir -p $(BUILD)/node

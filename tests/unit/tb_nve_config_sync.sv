@@ -15,7 +15,6 @@ module tb_nve_config_sync;
   logic        ring_rst_n;
   logic        rst_n;
   logic        ring_rst_n_core;
-  logic        ring_reset_core;
 
   logic        cfg_enable_ring = 1'b0;
   logic [15:0] cfg_s2_ring = '0;
@@ -52,16 +51,10 @@ module tb_nve_config_sync;
     .rst_n_out (rst_n)
   );
 
-  nve_reset_sync u_ring_reset_core_sync (
-    .clk       (clk),
-    .rst_n_in  (ring_rst_pin_n),
-    .scan_mode (1'b0),
-    .rst_n_out (ring_rst_n_core)
-  );
-
-  assign ring_reset_core = ~ring_rst_n_core;
-
   nve_config_sync dut (.*);
+
+  // The ring reset as the core sees it
+  assign ring_rst_n_core = dut.ring_rst_n_core;
 
   // Clocks with a random phase between them
   realtime ring_phase;
@@ -270,16 +263,26 @@ module tb_nve_config_sync;
     end
   end
 
-  // Core copy: whole, recent, enable cleared by a ring reset, and no capture
-  // before a full handshake has run after a ring reset
+  // Core copy: whole, recent, enable cleared by a ring reset within four
+  // core edges, and no capture before a full handshake has run after a ring
+  // reset, except of the handshake under way until the core sees the reset
   logic [26:0] copy_last = '0;
   logic        copy_last_valid = 1'b0;
   logic        ring_reset_last = 1'b0;
-  logic        enable_cleared = 1'b0;
   int          requests_since_ring_reset = 0;
   int          enable_clears = 0;
   int          captures = 0;
+  int          late_captures = 0;
   logic        config_request_last = 1'b0;
+
+  // Core edges since ring_rst_n last fell, and the edges at which the core
+  // saw it and cleared the enable copy
+  int          ring_fall_edges = 1000;
+  logic        ring_reset_unseen = 1'b0;
+  logic        enable_watch = 1'b0;
+  int          level_edge_min = 1000;
+  int          level_edge_max = 0;
+  int          enable_edge_max = 0;
 
   // Sampled on core edges, so the count is up to date at the capture
   always @(posedge clk) begin
@@ -291,59 +294,162 @@ module tb_nve_config_sync;
 
   always @(negedge ring_rst_pin_n) begin
     requests_since_ring_reset = 0;
+    ring_fall_edges = 0;
+    ring_reset_unseen = core_armed;
+    enable_watch = cfg_enable;
     if (cfg_enable) begin
       enable_clears++;
     end
-    #0.001;
-    if (core_armed) begin
-      check(!cfg_enable, "enable copy not cleared at once by the ring reset");
-    end
-    enable_cleared = 1'b1;
   end
 
+  // Values read at a core edge are those after the edge before it
   always @(posedge clk) begin
     logic [26:0] copy;
     copy = {cfg_enable, cfg_s2, cfg_tps};
+    if (ring_fall_edges < 1000) begin
+      ring_fall_edges++;
+    end
     if (core_armed) begin
       if (!rst_n) begin
         check(!cfg_valid, "cfg_valid high in core reset");
       end
-      if (!ring_rst_n_core && cfg_enable) begin
-        fail("enable copy high during ring reset");
+      if (ring_reset_unseen && !ring_rst_n_core) begin
+        ring_reset_unseen = 1'b0;
+        level_edge_min = ring_fall_edges - 1 < level_edge_min ? ring_fall_edges - 1 : level_edge_min;
+        level_edge_max = ring_fall_edges - 1 > level_edge_max ? ring_fall_edges - 1 : level_edge_max;
+      end
+      if (ring_fall_edges == 4) begin
+        check(!ring_rst_n_core, "ring reset not seen in the core by the third core edge");
+      end
+      if (enable_watch && !cfg_enable) begin
+        enable_watch = 1'b0;
+        enable_edge_max = ring_fall_edges - 1 > enable_edge_max ? ring_fall_edges - 1 : enable_edge_max;
+      end
+      if (ring_fall_edges == 5) begin
+        check(!cfg_enable, "enable copy still high at the fourth core edge after the ring reset");
+      end
+      if (!ring_rst_n_core && ring_reset_last && cfg_enable) begin
+        fail("enable copy high while the core sees the ring reset");
       end
       if (!ring_rst_n_core && ring_reset_last && copy_last_valid && copy[25:0] != copy_last[25:0]) begin
-        fail("s2 or tps copy changed during ring reset");
+        fail("s2 or tps copy changed while the core sees the ring reset");
       end
-      // A capture and a ring reset clear can fall between the same two edges
+      // The core clears enable at the first edge at which it sees the reset,
+      // and captures nothing at that edge
       if (cfg_valid && (!copy_last_valid || copy != copy_last)) begin
-        if (copy_last_valid && enable_cleared && !copy[26] && copy[25:0] == copy_last[25:0]) begin
+        if (copy_last_valid && ring_reset_last && !copy[26] && copy[25:0] == copy_last[25:0]) begin
           checks++;
-        end else if (enable_cleared && !copy[26]) begin
-          check(config_recent(copy, ConfigWindow) || config_recent({1'b1, copy[25:0]}, ConfigWindow),
-                $sformatf("copy %h was not live in the last 16 ring cycles", copy));
         end else begin
           check(config_recent(copy, ConfigWindow), $sformatf("copy %h was not live in the last 16 ring cycles", copy));
         end
       end
       if (dut.config_capture && rst_n) begin
         captures++;
-        check(requests_since_ring_reset >= 2, "capture before a full handshake after the ring reset");
+        if (ring_reset_unseen) begin
+          late_captures++;
+          check(ring_fall_edges <= 3, "capture more than three core edges after the ring reset");
+        end else begin
+          check(requests_since_ring_reset >= 2, "capture before a full handshake after the ring reset");
+        end
       end
     end
     copy_last = copy;
     copy_last_valid = cfg_valid && core_armed;
     ring_reset_last = !ring_rst_n_core;
-    enable_cleared = 1'b0;
     core_armed = core_armed || (!rst_n && !ring_rst_n_core);
   end
 
+  // Core registers change only at core_clk edges, and those that the core
+  // reset clears also where it asserts. A ring reset that reached one of
+  // them without a core edge would show here.
+  realtime core_edge_time = -1.0;
+  realtime core_reset_fall_time = -1.0;
+  int      edge_changes = 0;
+
+  always @(posedge clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_fall_time = $realtime;
+  end
+
+  task automatic at_core_edge(string name, logic core_reset_clears);
+    if (core_armed) begin
+      if ($realtime == core_edge_time || (core_reset_clears && $realtime == core_reset_fall_time)) begin
+        edge_changes++;
+      end else begin
+        fail($sformatf("%s changed away from a core_clk edge", name));
+      end
+    end
+  endtask
+
+  always @(cfg_enable) at_core_edge("enable copy", 1'b1);
+  always @(cfg_valid or cfg_s2 or cfg_tps) at_core_edge("configuration copy", 1'b1);
+  always @(dut.config_request_core or dut.config_acknowledge or dut.config_blocked) begin
+    at_core_edge("configuration handshake, core side", 1'b0);
+  end
+  always @(dut.status_request or dut.status_wait or dut.status_acknowledge_core or dut.status_bundle) begin
+    at_core_edge("status handshake, core side", 1'b0);
+  end
+  always @(dut.ring_rst_n_core or dut.rst_n_synced) at_core_edge("reset level", 1'b0);
+
+  // A status bundle loaded in the core cycle in which the core reset
+  // asserted, up to and including the load edge, is never delivered
+  realtime core_edge_before = -1.0;
+  realtime load_edge = -1.0;
+  realtime load_edge_before = -1.0;
+  logic    load_pending = 1'b0;
+  logic    load_tainted = 1'b0;
+  logic    status_request_last = 1'b0;
+  int      tainted_loads = 0;
+  int      deliveries = 0;
+
+  always @(posedge clk) begin
+    if (load_pending) begin
+      load_pending = 1'b0;
+      load_tainted = core_reset_fall_time > load_edge_before && core_reset_fall_time <= load_edge;
+      if (load_tainted) begin
+        tainted_loads++;
+      end
+    end
+    if (dut.status_request && !status_request_last && core_armed) begin
+      deliveries++;
+      check(!load_tainted, "status bundle loaded where the core reset asserted was delivered");
+    end
+    status_request_last = dut.status_request;
+    if (dut.status_idle && dut.status_wait == 2'd0) begin
+      load_pending = 1'b1;
+      load_edge = $realtime;
+      load_edge_before = core_edge_before;
+    end
+    core_edge_before = $realtime;
+  end
+
   // Status mirror: whole and at most twelve ring cycles old; cleared by a
-  // ring reset until its next capture
+  // ring reset until its next capture. A core reset holds the status
+  // request, so during it and for 16 ring cycles after it the mirror may
+  // keep counts from before it.
   logic    mirror_fresh = 1'b0;
   realtime mirror_oldest = 0.0;
+  realtime core_reset_pin_fall = -1.0e9;
+  realtime core_reset_pin_rise = -1.0e9;
+  realtime core_reset_mirror_max = 0.0;
+  logic    core_reset_mirror_open = 1'b0;
+  realtime bundle_load_time = -1.0;
 
   always @(negedge ring_rst_pin_n) begin
     mirror_fresh = 1'b0;
+  end
+
+  always @(negedge core_rst_pin_n) begin
+    core_reset_pin_fall = $realtime;
+    core_reset_mirror_open = 1'b0;
+  end
+
+  always @(posedge core_rst_pin_n) begin
+    core_reset_pin_rise = $realtime;
+    core_reset_mirror_open = 1'b1;
   end
 
   always @(posedge ring_clk) begin
@@ -356,6 +462,10 @@ module tb_nve_config_sync;
       if (!ring_rst_n) begin
         check(mirror == '0, "mirror not cleared by the ring reset");
       end
+    end else if (!core_rst_pin_n || core_reset_pin_rise < core_reset_pin_fall ||
+                 $realtime - core_reset_pin_rise < 16 * RingPeriod) begin
+      age = status_age(mirror, $realtime - core_reset_pin_fall + MirrorAge);
+      check(age >= 0.0, $sformatf("mirror %h not current in the core since 12 ring cycles before the core reset", mirror));
     end else begin
       age = status_age(mirror, MirrorAge);
       if (age < 0.0) begin
@@ -369,6 +479,20 @@ module tb_nve_config_sync;
     end
     if (ring_rst_n && dut.status_request_ring && !dut.status_acknowledge) begin
       mirror_fresh = 1'b1;
+      // First bundle loaded after a core reset ended
+      if (core_reset_mirror_open && bundle_load_time > core_reset_pin_rise) begin
+        core_reset_mirror_open = 1'b0;
+        if ($realtime - core_reset_pin_rise > core_reset_mirror_max) begin
+          core_reset_mirror_max = $realtime - core_reset_pin_rise;
+        end
+      end
+    end
+  end
+
+  // Time of the latest status bundle load
+  always @(posedge clk) begin
+    if (dut.status_idle && dut.status_wait == 2'd0) begin
+      bundle_load_time = $realtime;
     end
   end
 
@@ -448,7 +572,8 @@ module tb_nve_config_sync;
     end
   endtask
 
-  // Reset at a chosen delay after one of the handshake edges
+  // Reset at a chosen delay after one of the handshake edges, or in the core
+  // cycle that ends with a status bundle load
   function automatic logic handshake_signal(int choice);
     case (choice)
       0: return dut.config_request;
@@ -460,8 +585,28 @@ module tb_nve_config_sync;
     endcase
   endfunction
 
+  task automatic align_status_load();
+    for (int n = 0; n < 2000; n++) begin
+      @(posedge clk);
+      #0.001;
+      if (dut.status_idle && dut.status_wait == 2'd0 && dut.rst_n_synced) begin
+        break;
+      end
+    end
+    // The load is at the next edge. Assert there, or up to a cycle before.
+    if ($urandom_range(0, 2) == 0) begin
+      @(posedge clk);
+    end else begin
+      #($urandom_range(0, 7141) / 1000.0);
+    end
+  endtask
+
   task automatic align(int choice);
     logic last;
+    if (choice == 6) begin
+      align_status_load();
+      return;
+    end
     last = handshake_signal(choice);
     for (int n = 0; n < 2000; n++) begin
       @(posedge clk);
@@ -506,7 +651,7 @@ module tb_nve_config_sync;
     realtime release_time;
     int      request_edges;
     live_moving = 1'b1;
-    align(trial % 6);
+    align(trial % 7);
     core_rst_pin_n = 1'b0;
     request_edges = requests_since_ring_reset;
     #($urandom_range(1000, 400000) / 1000.0);
@@ -567,8 +712,8 @@ module tb_nve_config_sync;
       ring_reset_trial(trial);
     end
 
-    // Core reset alone, the same way
-    for (int trial = 0; trial < 240; trial++) begin
+    // Core reset alone, the same way and at status bundle loads
+    for (int trial = 0; trial < 280; trial++) begin
       core_reset_trial(trial);
     end
 
@@ -609,7 +754,14 @@ module tb_nve_config_sync;
     $display("oldest status mirror seen: %0.1f ns", mirror_oldest);
     $display("reset values in the core after a ring reset ends: at most %0.1f ns", ring_reset_copy_max);
     $display("cfg_valid after a core reset ends: at most %0.1f ns", core_reset_valid_max);
-    $display("enable clears seen: %0d, captures: %0d", enable_clears, captures);
+    $display("cleared counts in the mirror after a core reset ends: at most %0.1f ns", core_reset_mirror_max);
+    $display("ring reset seen in the core at core edge %0d to %0d after ring_rst_n falls, enable copy low by edge %0d",
+             level_edge_min, level_edge_max, enable_edge_max);
+    $display("enable clears seen: %0d, captures: %0d, of them before the core saw the ring reset: %0d",
+             enable_clears, captures, late_captures);
+    $display("status bundles loaded where the core reset asserted: %0d, none of %0d deliveries", tainted_loads, deliveries);
+    $display("core register changes, all at core edges or at a core reset: %0d", edge_changes);
+    check(tainted_loads > 0 && late_captures > 0 && enable_clears > 0, "a reset case was never reached");
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
       $fatal(1, "nve_config_sync failed");

@@ -301,14 +301,19 @@ module tb_nve_top #(
     wait_tones(tones_before + 6);
 
     // Ring reset alone: tones already taken leave with their values, no
-    // tone goes in until enable is written again
+    // tone goes in until enable is written again. The core sees the reset at
+    // a core edge, and from the fifth edge after it the input takes no first
+    // beat.
     for (int n = 0; n < 8; n++) begin
       send_tone(workload[n], n == 0, n);
     end
     tones_before = received_tones;
     @(negedge ring_clk);
+    check(s_axis_tready, "ready at a tone boundary before the ring reset");
     ring_rst_n = 1'b0;
-    repeat (3) @(negedge core_clk);
+    repeat (5) @(posedge core_clk);
+    @(negedge core_clk);
+    check(!s_axis_tready, "ready at a tone boundary five core edges into a ring reset");
     s_axis_tvalid = 1'b1;
     s_axis_tdata = workload[30].beat[0];
     s_axis_tuser = 1'b1;

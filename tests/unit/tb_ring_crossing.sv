@@ -13,7 +13,6 @@ module tb_ring_crossing;
   logic        core_rst_pin_n = 1'b1;
   logic        ring_rst_n;
   logic        rst_n;
-  logic        ring_rst_n_core;
 
   logic [7:0]  ring_in_data = '0;
   logic        ring_in_valid = 1'b0;
@@ -55,13 +54,6 @@ module tb_ring_crossing;
     .rst_n_out (rst_n)
   );
 
-  nve_reset_sync u_ring_reset_core_sync (
-    .clk       (clk),
-    .rst_n_in  (ring_rst_pin_n),
-    .scan_mode (1'b0),
-    .rst_n_out (ring_rst_n_core)
-  );
-
   nve_ring_node u_ring_node (
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_rst_n),
@@ -92,7 +84,6 @@ module tb_ring_crossing;
     .mirror_slot_errors  (mirror_slot_errors),
     .clk                 (clk),
     .rst_n               (rst_n),
-    .ring_reset_core     (~ring_rst_n_core),
     .cfg_valid           (cfg_valid),
     .cfg_enable          (cfg_enable),
     .cfg_s2              (cfg_s2),
@@ -357,7 +348,8 @@ module tb_ring_crossing;
       check(cfg_valid && cfg_enable && cfg_s2 == 16'h1234 && cfg_tps == 10'h123, "no copy after the core reset");
     end
 
-    // Ring reset alone clears the registers, then the copy
+    // Ring reset alone clears the registers, then the copy. The core sees
+    // it at a core edge, and its enable copy is low by the fourth.
     for (int n = 0; n < 40; n++) begin
       s2_written = 16'($urandom);
       tps_written = 16'($urandom_range(0, 1023));
@@ -368,8 +360,9 @@ module tb_ring_crossing;
       check(cfg_enable && cfg_s2 == s2_written && cfg_tps == tps_written[9:0], "copy before the ring reset");
       #($urandom_range(0, 300000) / 1000.0);
       ring_rst_pin_n = 1'b0;
+      repeat (4) @(posedge clk);
       #0.001;
-      check(!cfg_enable, "enable copy not cleared at once");
+      check(!cfg_enable, "enable copy still high at the fourth core edge after the ring reset");
       check(cfg_s2 == s2_written && cfg_tps == tps_written[9:0], "s2 or tps copy lost in the ring reset");
       #($urandom_range(1000, 300000) / 1000.0);
       @(negedge ring_clk);
