@@ -628,16 +628,16 @@ synchronizer and be captured (8 x 40 + 3 x 7.142 = 341.4 ns). After a ring
 reset the core lets the first handshake pass and captures the second, which
 is why the reset values arrive later than an ordinary write.
 
-=============================================  ============
-figure                                         measured
-=============================================  ============
-copy in the core after byte 3 of a write       95 to 341 ns
-copy in the core after a ring register change  54 to 301 ns
-status mirror age, at any ring_clk edge        up to 413 ns
-outside a core reset
-first copy after core_rst_n is released        up to 307 ns
-reset values after ring_rst_n is released      up to 461 ns
-=============================================  ============
+==========================================================  ============
+figure                                                      measured
+==========================================================  ============
+copy in the core after byte 3 of a write                    94 to 341 ns
+copy in the core after a ring register change               54 to 301 ns
+status mirror age, at any ring_clk edge outside core reset  up to 413 ns
+first copy after core_rst_n is released                     up to 307 ns
+cleared counts in the mirror after core_rst_n is released   up to 403 ns
+reset values after ring_rst_n is released                   up to 461 ns
+==========================================================  ============
 
 The copy in the core is applied at tone and slot boundaries:
 
@@ -711,7 +711,8 @@ Core reset alone
    so the bundle is dropped and loaded again after the reset. While the level
    is active no status request is raised, so the mirror keeps the counts from
    before the reset, and the cleared counts reach it with the first handshake
-   after the reset ends. A bundle that was
+   after the reset ends (up to 403 ns after core_rst_n rises, table above).
+   A bundle that was
    already handed over when the reset asserted is delivered as it was, with
    the counts from before the reset.
 
@@ -734,7 +735,9 @@ Ring reset alone
                                                        ring_rst_n falls
    last possible capture of a handshake under way      2nd or 3rd edge
    cfg_enable low                                      3rd or 4th edge
-   s_axis_tready low at every tone boundary            from the 4th or 5th edge
+   last possible first beat of a tone                  4th or 5th edge
+   s_axis_tready low at every tone boundary            after the 4th or 5th
+                                                       edge
    level released in the core                          2 or 3 edges after the
                                                        2nd ring_clk edge after
                                                        ring_rst_n rises
@@ -757,7 +760,10 @@ Ring reset alone
    goes low is completed, tones already accepted keep their slot's values and
    leave, and no new tone is accepted until enable is written again. A write
    of CONTROL sent as soon as the node takes frames again lands in the second
-   handshake's bundle.
+   handshake's bundle. The later edge in each row of the table applies when
+   the synchronizer's first flop misses the fall. The unit benches, which
+   have no metastability, saw every ring reset at the second edge and the
+   enable copy low after the third.
 
 Scan shift
    core_clk runs at 40 ns on the same pin. ``scan_mode`` bypasses the reset
