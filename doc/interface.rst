@@ -37,6 +37,11 @@ scan_in             in   9                 chain inputs, 0 to 7 on core_clk, 8 o
 scan_out            out  9                 chain outputs
 ==================  ===  =====  =========  ============================================
 
+Each reset is asserted asynchronously, released through a synchronizer in its
+own clock domain and clears that domain only. The core sees ring_rst_n as a
+level sampled on core_clk, and the status crossing sees core_rst_n the same
+way, so both clocks must run while either reset is low.
+
 Parameter ``LANES`` (1 to 3, default 1) sets the number of complex lanes in
 the deflation array. It changes the tone interval only, never the results.
 
@@ -57,7 +62,9 @@ slots. s_axis_tready is low while:
 * core_rst_n is low, or the core has not yet received its first
   configuration copy after a core reset;
 * the next beat would be beat 0 of a tone and enable (as copied into the core)
-  is low;
+  is low. A ring reset clears the copy at a core_clk edge, so a first beat can
+  still be taken up to the fourth or fifth core_clk edge after ring_rst_n
+  falls, and none after it;
 * the next beat would be beat 0 of a tone and all 256 ring slots are in use.
 
 While resynchronizing, s_axis_tready is high and beats are discarded up to a
@@ -152,8 +159,12 @@ Registers 8 to 15 are unused. Writes to TONES_PER_SLOT bits 15:10 are
 ignored. The status registers 3 to 7 are counted in the core domain and read
 through a mirror in the ring domain that is refreshed by each status
 handshake, so a read returns a value at most about twelve ring cycles old.
-A core reset clears the counters (the mirror follows at the next handshake); a
-ring reset clears the mirror until the next handshake.
+A core reset clears the counters at once. The mirror keeps the counts from
+before the reset while it lasts and takes the cleared counts with the first
+status handshake after it, up to 403 ns after core_rst_n rises. A status
+bundle loaded at the core_clk edge where the core reset asserts is never
+delivered, so a read never returns a mix of old and cleared counts. A ring
+reset clears the mirror until the next handshake.
 
 Example
 ~~~~~~~
@@ -204,8 +215,17 @@ start mark after fewer than                 a new slot starts at tone index 0,
 TONES_PER_SLOT tones                        and SLOT_ERRORS counts one
 a tone past TONES_PER_SLOT without the      the tone is processed with the next
 start mark                                  index, and SLOT_ERRORS counts one
-ring_rst_n asserted while the core          the core takes the whole bundle or
-captures the configuration bundle           none, and enable is cleared at once
+ring_rst_n asserted while the core          the core takes the whole bundle from
+captures the configuration bundle           before the reset or none, and its
+                                            enable copy is low by the fourth
+                                            core_clk edge
+ring_rst_n asserted at a tone boundary      a first beat may still be taken up
+                                            to the fourth or fifth core_clk
+                                            edge, and that tone is completed
+core_rst_n asserted while the status        the bundle is not delivered, and
+bundle is loaded                            the mirror keeps the old counts
+                                            until the first handshake after
+                                            the reset
 core_rst_n asserted during a transfer       the transfer is lost; tready and
                                             tvalid go low at once (the reset is
                                             asynchronous)
