@@ -196,8 +196,51 @@ specification had already settled them, and their tests pass.
      - high
      - Already handled. The bundle registers have no reset and load only
        between handshakes, and the ring reset reaches the core's capture
-       block asynchronously.
+       block asynchronously. That block is now synchronous (L1).
      - Two assertions in ``nve_config_sync`` on the bundle's stability,
        active in every run; both ring_reset runs sweep a ring reset across
        two handshakes in steps of three quarters of a core cycle and check
        the input stall, STATUS and the next slot's outputs.
+
+Later findings
+--------------
+
+Cases found after the reviews, by the benches, the checks or by reasoning on
+the design, each with its fix and the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A ring reset that falls inside a core_clk setup or hold window clears
+       the enable copy at an arbitrary point of the cycle, because the core's
+       synchronizer asserts it at once. s_axis_tready can go metastable, and
+       the input's write stage can see the old enable in some registers and
+       the new one in others. The core ends of both handshakes are cleared
+       the same way and feed the capture of s2 and tones per slot. A core
+       reset at a status bundle load can send one bundle with a mix of old
+       and cleared counts to the mirror.
+     - high
+     - Fixed. The core samples the ring domain's reset through a two-flop
+       synchronizer with no reset and clears its enable copy, blocks capture
+       and clears its handshake ends at core_clk edges. The ring side loads
+       the configuration bundle from a load register a cycle before the
+       request, so the bundle stays whole while the core has not yet seen
+       the reset. The status side loads its bundle three core cycles before
+       the request and raises it only while a synchronized core reset stays
+       inactive, so a bundle loaded where the core reset asserts is never
+       delivered.
+     - Unit bench of ``nve_config_sync``: every core register of the
+       crossings changes only at a core_clk edge, the reset is seen by the
+       third edge and the enable copy is low by the fourth, and no status
+       bundle loaded in the cycle in which the core reset asserts is
+       delivered, with core resets aimed at the loads. The top unit bench
+       checks s_axis_tready at a tone boundary five core edges into a ring
+       reset. The ring_reset runs of the testbench sweep ring resets in phase
+       across the handshakes.
