@@ -130,26 +130,31 @@ reason = "the view's max_capacitance on A_DOUT is 6.4e-14 in a pF library, a uni
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_sync.config_request", "u_config_sync.config_acknowledge", "u_config_sync.status_request", "u_config_sync.status_acknowledge"]
-reason = "request and acknowledge of the two four-phase handshakes, each into its own nve_sync"
+reason = "request and acknowledge of the two four-phase handshakes, each into its own nve_sync; the two in the core have no reset, since the ring reset holds their inputs low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.stage"]
+reason = "the ring domain's synchronized reset, taken into the core as a level by u_config_sync.u_ring_reset_level (nve_sync with no reset), from which the core clears its enable copy and its handshake ends at core_clk edges"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.config_bundle"]
-reason = "configuration bundle, held from request to acknowledge and captured on the synchronized request"
+reason = "configuration bundle, loaded by its own load register a ring cycle before the request rises and held to the next handshake; captured on the synchronized request while the synchronized ring reset is inactive"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.status_bundle"]
-reason = "status bundle, held from request to acknowledge and captured on the synchronized request"
+reason = "status bundle, loaded three core cycles before the request rises and held to the next handshake; captured on the synchronized request"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through nve_reset_sync in each domain that they reset"
+reason = "asynchronous reset pins, each released through nve_reset_sync in its own domain only; the core samples the ring domain's synchronized reset as a level"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "scan_mode passes the reset pins straight to the flops, so the tester drives them as data"
+reason = "scan_mode passes the reset pins straight to the flops, so the tester drives them as data, and the core's level synchronizers sample them"
