@@ -706,15 +706,15 @@ Core reset alone
    cleared counts. Such a bundle is never delivered. The core side also takes
    the core reset as a level through a two-flop synchronizer, loads the
    status bundle three core_clk cycles before it raises the request, and
-   raises it only if that level was inactive at each of those three edges.
+   raises it only if that level was inactive at the load and at every edge
+   since.
    A reset that asserts at the load is seen by the third edge at the latest,
    so the bundle is dropped and loaded again after the reset. While the level
    is active no status request is raised, so the mirror keeps the counts from
    before the reset, and the cleared counts reach it with the first handshake
    after the reset ends (up to 403 ns after core_rst_n rises, table above).
-   A bundle that was
-   already handed over when the reset asserted is delivered as it was, with
-   the counts from before the reset.
+   A bundle that was already handed over when the reset asserted is delivered
+   as it was, with the counts from before the reset.
 
 Ring reset alone
    The ring registers return to their reset values (enable 0) and the ring
@@ -771,6 +771,8 @@ Scan shift
    gates on; ``scan_en`` selects the scan path of every flop and disables the
    SRAMs (A_MEN low). Full scan uses sg13g2_sdfrbpq flops in nine chains,
    eight on core_clk and one on ring_clk.
+   The two level synchronizers in ``nve_config_sync`` have no reset of their
+   own, so they need no bypass, and in this mode they sample the reset pins.
 
 Clock gates (sg13g2_slgcp_1 behind ``nve_clock_gate``) sit on the Gram array,
 the factor unit, each deflation lane and the working-matrix loads. A gate's
