@@ -232,7 +232,8 @@ scan-shift:
 	python3 tests/scan/scan_shift.py $(SCAN_NETLIST) --files $(SCAN_DIR)/files.f --log $(SCAN_DIR)/simulation.log \
 	    --simulate '$(call SIMULATE_NETLIST,scan_shift_tb,$(SCAN_DIR)/files.f)' 2>&1 | tee $(SCAN_DIR)/scan_shift.log
 
-# Four-state run of the RTL from reset, idle, looking for X on the outputs
+# Four-state runs of the RTL from reset, idle and then in traffic with unknown
+# data between beats, looking for X on the outputs
 XCHECK_DIR = build/xcheck
 
 .PHONY: xcheck
