@@ -47,6 +47,9 @@ module nve_tb_ring_master
   int cut_frames_checked = 0;
   int release_edge = 0;
   int last_start_edge = 0;
+  realtime reset_time = 0.0;
+  realtime release_time = 0.0;
+  realtime last_end_time = 0.0;
   int resets = 0;
   bit busy = 1'b0;
 
@@ -60,7 +63,7 @@ module nve_tb_ring_master
     ring_rst_n = 1'b1;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
-    #1 ring_rst_n = 1'b0;
+    #1 ring_rst_n <= 1'b0;
   end
 
   // Counted on the falling edge, so that every reader at a rising edge sees
@@ -198,9 +201,13 @@ module nve_tb_ring_master
     ring_in_data <= random_word() % 256;
   endtask
 
+  // The reset pin is driven with nonblocking assignments. Written blocking
+  // from a process that resumes after a delay, Verilator let the design see
+  // it only at the next ring_clk edge.
   task automatic assert_reset();
-    ring_rst_n = 1'b0;
-    ring_in_valid = 1'b0;
+    ring_rst_n <= 1'b0;
+    reset_time = $realtime;
+    ring_in_valid <= 1'b0;
     resets++;
     reset_model();
   endtask
@@ -214,7 +221,8 @@ module nve_tb_ring_master
       ring_in_valid <= 1'b1;
       ring_in_data <= request.bytes[7:0];
       @(negedge ring_clk);
-      ring_rst_n = 1'b1;
+      ring_rst_n <= 1'b1;
+      release_time = $realtime;
       for (int i = 1; i < request.length; i++) begin
         step();
         ring_in_data <= request.bytes[8*i +: 8];
@@ -225,18 +233,23 @@ module nve_tb_ring_master
     end else begin
       last_busy_edge = edge_count + 2;
       @(negedge ring_clk);
-      ring_rst_n = 1'b1;
+      ring_rst_n <= 1'b1;
+      release_time = $realtime;
     end
   endtask
 
   // A ring reset at the caller's own time rather than the sender's. The
   // caller must see the sender idle first, because nothing here waits for
   // a frame to end.
-  task automatic reset_now(int cycles);
+  task automatic reset_now(int cycles, bit frame_at_release = 1'b0, logic [63:0] bytes = '0);
+    request_t request = '0;
+    request.frame_at_release = frame_at_release;
+    request.bytes = bytes;
+    request.length = frame_at_release ? 4 : 0;
     busy = 1'b1;
     assert_reset();
     repeat (cycles) @(posedge ring_clk);
-    release_reset(request_t'(0));
+    release_reset(request);
     busy = 1'b0;
   endtask
 
@@ -269,6 +282,7 @@ module nve_tb_ring_master
       end
       step();
     end
+    last_end_time = $realtime - 1.0;
     drive_idle();
   endtask
 
@@ -276,8 +290,9 @@ module nve_tb_ring_master
     request_t request;
     forever begin
       step();
+      // reset_now drives the port itself while it runs
       if (requests.size() == 0) begin
-        drive_idle();
+        if (!busy) drive_idle();
         continue;
       end
       busy = 1'b1;
