@@ -1211,6 +1211,40 @@ module nve_tb;
 
   endclass
 
+  // Output timing
+  // With no delays in the design, every core output moves in the time step
+  // of a core_clk rising edge, and only the core reset may move one between
+  // edges. A core register cleared straight from ring_rst_n would show here
+  // as a change at the ring reset's own time. The ring outputs likewise move
+  // only at a ring_clk edge or the ring reset.
+  realtime core_edge_time = -1.0;
+  realtime core_reset_time = -1.0;
+  realtime ring_edge_time = -1.0;
+  realtime ring_reset_time = -1.0;
+  bit      outputs_reset = 1'b0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+  always @(posedge ring_clk) ring_edge_time = $realtime;
+  always @(negedge ring_rst_n) ring_reset_time = $realtime;
+
+  always @(negedge core_rst_n) begin
+    core_reset_time = $realtime;
+    outputs_reset = 1'b1;
+  end
+
+  always @(s_axis_tready or m_axis_tvalid or m_axis_tlast or m_axis_tuser or m_axis_tdata) begin
+    if (outputs_reset && $realtime != core_edge_time && $realtime != core_reset_time) begin
+      Bench::fail($sformatf("core output moved %.3f ns after a core_clk edge (tready %b, tvalid %b, ring_rst_n %b)",
+                            $realtime - core_edge_time, s_axis_tready, m_axis_tvalid, ring_rst_n));
+    end
+  end
+
+  always @(ring_out_valid or ring_out_data) begin
+    if (outputs_reset && $realtime != ring_edge_time && $realtime != ring_reset_time) begin
+      Bench::fail($sformatf("ring output moved %.3f ns after a ring_clk edge", $realtime - ring_edge_time));
+    end
+  end
+
   // Watchdog
   initial begin : watchdog
     Bench::core_cycles(10);
