@@ -124,6 +124,8 @@ module nve_tb;
   bit       random_user = 1'b0;
   bit       policies_on = 1'b0;
   bit       sink_locked = 1'b0;
+  int       enable_write = 0;
+  realtime  second_handshake_time = -1.0;
   int       errors = 0;
   int       checks = 0;
 
@@ -713,11 +715,187 @@ module nve_tb;
       check_config_registers();
 
       capture_sweep(ids, values);
+      phase_sweep(ids, values);
+      first_cycle_core(ids, values);
+    endtask
+
+    // Ring resets at twelve phases of core_clk, from just after a rising edge
+    // to just before the next, each in a stream of tones. Every other reset
+    // ends with a write of enable in the first ring cycle, which the node
+    // must ignore. The others get the enable write at the earliest, so that
+    // it falls in the first handshake after the reset.
+    static task phase_sweep(int ids[$], logic [15:0] values[$]);
+      int found[$];
+      int next = 0;
+      int mid_tone = 0;
+      source.gap_percent = 0;
+      sink.ready_percent = 100;
+      sink.stall_percent = 0;
+      for (int k = 0; k < 12; k++) begin
+        real         phase = k == 0 ? 0.01 : k == 11 ? period_ns - 0.01 : period_ns * k / 11.0;
+        logic [15:0] s2 = values[k % 2];
+        bit          frame_first = k % 2 == 0;
+        int          accepted = scoreboard.tones_accepted;
+        int          fall = 0;
+        int          beat_at_clear = 0;
+        realtime     rise_time = -1.0;
+        realtime     byte_3_time;
+        realtime     lowest;
+        realtime     highest;
+
+        // Tones flowing
+        members(ids, s2, found);
+        configure(s2, 12);
+        set_enable(1'b1);
+        for (int i = 0; i < 12; i++) queue_tone(found[next++ % found.size()], i == 0);
+        while (scoreboard.tones_accepted < accepted + 2) @(posedge core_clk);
+        do @(negedge core_clk); while (scoreboard.beat != k % 4);
+        if (!s_axis_tready || ring.busy) fail_now("bench: the input was not taking tones when the ring reset was due");
+
+        // Ring reset at the phase, and enable written again once it has ended
+        @(posedge core_clk);
+        #(phase);
+        enable_write = 0;
+        second_handshake_time = -1.0;
+        fork
+          begin
+            ring.reset_now(random_range(1, 4), frame_first, ring.frame_bytes(1'b1, 3'd0, CONTROL, 16'h0001));
+            scoreboard.enable_low = 1'b0;
+            enable_write = ring.post(1'b1, 3'd0, CONTROL, 16'h0001);
+          end
+          begin
+            @(posedge ring_rst_n);
+            repeat (SECOND_HANDSHAKE_EDGE) @(posedge ring_clk);
+            second_handshake_time = $realtime;
+          end
+        join_none
+
+        // tready after each edge: still high before the enable copy can
+        // clear, and low at every tone boundary once it must have
+        for (int edge_number = 1; edge_number <= RING_RESET_READY_LOW + 8; edge_number++) begin
+          @(posedge core_clk);
+          @(negedge core_clk);
+          if (!s_axis_tready && fall == 0) fall = edge_number;
+          if (edge_number == RING_RESET_READY_HIGH + 1) beat_at_clear = scoreboard.beat;
+          checks++;
+          if (edge_number <= RING_RESET_READY_HIGH && !s_axis_tready) begin
+            fail($sformatf("ring reset %.3f ns after a core_clk edge: s_axis_tready low after edge %0d, expected high through edge %0d",
+                           phase, edge_number, RING_RESET_READY_HIGH));
+          end
+          if (edge_number >= RING_RESET_READY_LOW && scoreboard.beat == 0 && s_axis_tready) begin
+            fail($sformatf("ring reset %.3f ns after a core_clk edge: s_axis_tready high at a tone boundary after edge %0d",
+                           phase, edge_number));
+          end
+        end
+        if (beat_at_clear != 0) mid_tone++;
+
+        // The tone under way completes, and the next one waits at its first beat
+        core_cycles(20);
+        checks++;
+        if (scoreboard.beat != 0 || !s_axis_tvalid || s_axis_tready) begin
+          fail($sformatf("ring reset %.3f ns after a core_clk edge: input at beat %0d, tvalid %b, tready %b after it",
+                         phase, scoreboard.beat, s_axis_tvalid, s_axis_tready));
+        end
+        fork
+          begin
+            while (!s_axis_tready) @(negedge core_clk);
+            rise_time = core_edge_time;
+          end
+        join_none
+        wait (enable_write != 0);
+        ring.wait_done(enable_write);
+        byte_3_time = ring.last_end_time;
+        while (rise_time < 0.0 && $realtime - byte_3_time < 1000.0) @(posedge core_clk);
+
+        // A write reaches the core copy 2 to 8 ring cycles and 2 to 3 core
+        // cycles after byte 3, and tready rises one core cycle later.
+        lowest = 2 * 40.0 + 3 * period_ns;
+        highest = 8 * 40.0 + 4 * period_ns;
+        checks++;
+        if (rise_time < 0.0 || rise_time - byte_3_time < lowest - 0.01 || rise_time - byte_3_time > highest + 0.01) begin
+          fail($sformatf("ring reset %.3f ns after a core_clk edge: s_axis_tready rose %.1f ns after byte 3 of the enable write, expected %.1f to %.1f ns",
+                         phase, rise_time - byte_3_time, lowest, highest));
+        end
+
+        // A write in the first handshake goes with the second. Its request
+        // passes two synchronizer flops and is captured at the third core
+        // edge, or the fourth where the synchronizer takes a cycle more.
+        if (!frame_first) begin
+          checks++;
+          if (ring.last_start_edge != ring.release_edge + 3) begin
+            fail($sformatf("bench: the enable write began %0d ring cycles after the release, not 3",
+                           ring.last_start_edge - ring.release_edge));
+          end
+          lowest = 3 * period_ns;
+          highest = 5 * period_ns;
+          checks++;
+          if (rise_time - second_handshake_time <= lowest || rise_time - second_handshake_time > highest + 0.01) begin
+            fail($sformatf("ring reset %.3f ns after a core_clk edge: s_axis_tready rose %.1f ns after ring_clk edge %0d of the release, expected %.1f to %.1f ns",
+                           phase, rise_time - second_handshake_time, SECOND_HANDSHAKE_EDGE, lowest, highest));
+          end
+        end
+        $display("ring reset %.3f ns after a core_clk edge: tready low from edge %0d, input at beat %0d at the clear, enable back %.1f ns after byte 3 and %.1f ns after ring_clk edge %0d of the release",
+                 phase, fall, beat_at_clear, rise_time - byte_3_time, rise_time - second_handshake_time, SECOND_HANDSHAKE_EDGE);
+        settle();
+        wait_sent();
+      end
+      drain();
+      check_counters();
+      check_config_registers();
+      $display("%0d ring resets across the core_clk period, %0d with a tone under way at the clear", 12, mid_tone);
+      checks++;
+      if (mid_tone == 0 || mid_tone == 12) fail($sformatf("bench: %0d of 12 ring resets met a tone under way", mid_tone));
+    endtask
+
+    // A core reset with a beat on the port. The beat offered at the first
+    // edge after the release must wait for the configuration copy, and is
+    // then discarded by the resynchronization. The next slot must carry the
+    // noise variance written during the reset.
+    static task first_cycle_core(int ids[$], logic [15:0] values[$]);
+      int      found[$];
+      int      taken;
+      int      discarded;
+      int      first = 0;
+      realtime released;
+      members(ids, values[1], found);
+      source.gap_percent = 0;
+      configure(values[0], 4);
+      set_enable(1'b1);
+      source.hold = 1'b1;
+      assert_core_reset();
+
+      source.push(random_beat(), 1'b0, 1'b0);
+      ring.write_register(NOISE_VAR, values[1]);
+      plan_slot(found, 4, 4);
+      run_plan();
+      source.hold = 1'b0;
+      core_cycles(3);
+      checks++;
+      if (!s_axis_tvalid) fail("bench: no beat waiting at the end of the core reset");
+
+      taken = source.accepted;
+      discarded = scoreboard.discarded;
+      release_core_reset();
+      released = $realtime;
+      for (int edge_number = 1; edge_number <= 100 && first == 0; edge_number++) begin
+        @(posedge core_clk);
+        @(negedge core_clk);
+        if (source.accepted != taken) first = edge_number;
+      end
+      checks++;
+      if (first < 2 || core_edge_time - released > FIRST_COPY_NS + 2 * period_ns) begin
+        fail($sformatf("first beat after the core reset taken at edge %0d, %.1f ns after the release", first,
+                       core_edge_time - released));
+      end
+      drain();
+      checks++;
+      if (scoreboard.discarded != discarded + 1) fail("the beat offered after the core reset was not discarded");
+      check_counters();
     endtask
 
     // Ring resets swept across the configuration handshake
     // After a release the handshake runs on a fixed ring_clk schedule, one
-    // every 6 ring cycles (240 ns) at core periods under 13 ns, so the time
+    // every 7 ring cycles (280 ns) at core periods under 13 ns, so the time
     // of the next reset after the release sets the phase it meets. Each step
     // resets 66 ring cycles after the last release, once the configuration
     // written since is back in the core, plus an offset that grows by 3/4 of
@@ -725,7 +903,7 @@ module nve_tb;
     static task capture_sweep(int ids[$], logic [15:0] values[$]);
       int      found[$];
       int      next = 0;
-      int      steps = int'($ceil(480.0 / (period_ns * 0.75)));
+      int      steps = int'($ceil(560.0 / (period_ns * 0.75)));
       realtime released;
       realtime reset_at;
       realtime lead;

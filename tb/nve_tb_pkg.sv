@@ -23,6 +23,19 @@ package nve_tb_pkg;
 
   localparam int RING_SLOTS = 256;
 
+  // Ring reset at the input, in core_clk rising edges after ring_rst_n falls.
+  // The enable copy clears at the 3rd or 4th, so s_axis_tready is still high
+  // after the 3rd and low at every tone boundary from the 5th.
+  localparam int RING_RESET_READY_HIGH = 3;
+  localparam int RING_RESET_READY_LOW = 5;
+
+  // After ring_rst_n rises, the first handshake starts at the 4th ring_clk
+  // rising edge and the second, which the core captures, at the 11th
+  localparam int SECOND_HANDSHAKE_EDGE = 11;
+
+  // Configuration copy in the core after core_rst_n is released, at most
+  localparam real FIRST_COPY_NS = 307.0;
+
   // Random numbers
   // The bench keeps its own generator so that a run repeats whatever seed
   // the simulator gives $urandom.

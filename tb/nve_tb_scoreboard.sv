@@ -102,10 +102,10 @@ module nve_tb_scoreboard
     since_release = 0;
   end
 
-  // Ring reset clears the enable copy; a few core cycles are allowed for
-  // its synchronizer and the registered tready.
+  // Ring reset clears the enable copy. A tone may still start at the last
+  // edge before s_axis_tready must be low at a tone boundary.
   always @(negedge ring_rst_n) begin
-    reset_grace = 5;
+    reset_grace = RING_RESET_READY_LOW + 1;
   end
 
   // Input
