@@ -46,3 +46,14 @@ The fifth run at commit 5d0074e, on the layout extracted with the LEF's via
 resistance, caught 27 of 30 and 18 of 20. Its proof set the Gram array's
 valid mutant aside as equivalent, and the other five survivors are those
 above.
+
+For the ring reset taken into the core as a synchronized level, one targeted
+mutant was planted by hand in a scratch copy of that RTL. It clears the
+core's enable copy again from an asynchronous reset that includes the ring
+reset, as the design did before. Both ring_reset runs fail on it in the sweep
+of ring resets over the core_clk period, at all twelve phases, with
+"s_axis_tready low after edge 1, expected high through edge 3". The check of
+output timing in every run does not fire on it, because s_axis_tready still
+comes from a register and moves only at core_clk edges. The earlier parts of
+the ring_reset runs passed with the same mutant. The sign-off mutation check
+was not run again for this.
