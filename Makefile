@@ -200,6 +200,20 @@ check-targets:
 	python3 flow/check_targets.py $(BUILD_DIR)/place.def --utilization $(UTILIZATION) \
 	    --utilization-window $(UTILIZATION_WINDOW) 2>&1 | tee build/checks/targets.log
 
+# Pins of revision B against revision A, from each revision's final DEF and
+# LEF abstract. The target builds neither revision and reads the files as they
+# are, so a missing one fails the comparison.
+PIN_COMPARE_A_DEF = build/nve/final.def
+PIN_COMPARE_A_LEF = build/nve/views/nve.lef
+PIN_COMPARE_B_DEF = build/nve_revb/final.def
+PIN_COMPARE_B_LEF = build/nve_revb/views/nve.lef
+
+.PHONY: pin-compare
+pin-compare:
+	@mkdir -p build/checks
+	python3 flow/pin_compare.py --a $(PIN_COMPARE_A_DEF) $(PIN_COMPARE_A_LEF) \
+	    --b $(PIN_COMPARE_B_DEF) $(PIN_COMPARE_B_LEF) 2>&1 | tee build/checks/pin_compare.log
+
 # Whole sign-off from a clean checkout: the flow to GDS, every check of the
 # sign-off configuration, and the project's own checks. All of them run
 # whatever the verdict, and the target fails if any of them did.
