@@ -26,6 +26,10 @@ set macro_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG
 set_dont_touch [get_nets -of_objects $macro_outputs]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Each port keeps its own buffer through the repairs. Setup repair once
+# moved half the load of core_rst_n from its buffer back onto the port.
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 repair_tie_fanout -separation 2.0
 repair_design -slew_margin $slew_margin
 global_connect
