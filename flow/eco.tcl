@@ -65,7 +65,10 @@ if {[llength $early]} {
         set dbu [$block getDbUnitsPerMicron]
         set location [list [expr {$x / $sinks / $dbu}] [expr {$y / $sinks / $dbu}]]
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-        set buffer [insert_buffer -net [get_nets $net] -buffer_cell [get_property $driver ref_name] \
+        # An inverting leaf driver is copied as the buffer of its strength
+        set master [get_property $driver ref_name]
+        regsub {^sg13g2_inv_} $master sg13g2_buf_ master
+        set buffer [insert_buffer -net [get_nets $net] -buffer_cell $master \
             -location $location -buffer_name clock_trim -net_name clock_trim]
         puts [format "eco: %s at %.1f %.1f um, at the head of %s" [get_full_name $buffer] {*}$location $net]
     }
