@@ -940,14 +940,163 @@ add about 4,600 cells, to 51.1 % in the final layout.
 Revision B
 ~~~~~~~~~~
 
-Revision B freezes the scan-inserted netlist and moves the east edge west
-until utilization is 56 %, with the height and every macro kept. At the area
-measured after placement, its core is 2,370,140 / 0.56 / 1,723.68 =
-2,455.4 um wide, so the east edge moves 302.7 um west. The factor column ends
-at 1,784.48 um and leaves 671 um of east zone. The 303 um that revision B
-removes lie inside the pin-free eighth (347.3 um), so every north and south
-pin stays within its outline. The floorplan script checks the macros against
-an edge 302 um west of revision A's.
+The MIMO detector east of the engine grew when 256-QAM uplink was added. That
+feature awaits the customer's approval, so both revisions are delivered, and
+revision B gives the detector room. Its netlist is revision A's scan-inserted netlist
+as placement writes it (``build/nve/place.v``), frozen. Only buffers, cell
+sizes and hold cells may change, every register keeps its name and the nine
+scan chains keep their order. The equivalence check proves revision B's
+netlist against the frozen one. The macros may move. The east edge moves west
+until utilization is 56 %, the height stays, and the west, north and south
+pins keep their places and layers. Revision A stays as it is, and revision B
+is built from its placed database by scripts and settings of its own.
+
+Revision B's outline follows from the area measured on revision A's placement
+(``reports/place_summary.txt`` of the current flow). Utilization counts as for
+revision A.
+
+=================================================  ===========================
+quantity                                           value
+=================================================  ===========================
+standard cells at placement (93,289 cells)         1,337,440 um2
+macros, 8 x 70,850 + 5 x 93,180                    1,032,702 um2
+cells and macros                                   2,370,141 um2
+core at 56 %, 2,370,141 / 0.56                     4,232,395 um2
+core height, kept                                  456 x 3.78 = 1,723.68 um
+width, 4,232,395 / 1,723.68                        2,455.44 um, 5,115.5 sites
+width in whole sites                               5,115 x 0.48 = 2,455.20 um
+utilization                                        56.01 %
+core, lower left to upper right                    (10.08, 11.34) to
+                                                   (2,465.28, 1,735.02) um
+die                                                2,475.36 x 1,746.36 um
+die area                                           4,322,870 um2
+aspect ratio                                       1.417
+taken from the east                                631 sites, 302.88 um
+=================================================  ===========================
+
+The width is rounded down to a whole site, because 5,116 sites would leave
+utilization at 55.99 %. The die keeps revision A's margins of 10.08 um across
+and 11.34 um along. Revision B's own repairs add cells to the measured area,
+so its placement reads a little above 56 %. ``make revb-check-targets``
+accepts 56 +- 2 % and an aspect ratio of 1.417 +- 0.05, and sign-off holds
+the die to at most 4,322,870 um2.
+
+Zones and macros
+^^^^^^^^^^^^^^^^
+
+Every macro keeps revision A's place and orientation, and so do the ring
+channels (185.86 um), the factor store channels (373.26 um), the 10 um gaps,
+the 20 um halos and the 0.3 um Metal1 keep-out. The 704 capture registers
+that the current flow fixes at the SRAM pins are fixed there again by the same
+rule. Only the east zone changes.
+
+=============  ================  ===========================================
+zone           x (um)            change from revision A
+=============  ================  ===========================================
+input strip    0 to 120          none
+ring column    120 to 716        none
+centre street  716 to 1,000      none
+factor column  1,000 to 1,784    none
+east zone      1,784 to 2,455    670.72 um wide, 302.88 um (31 %) narrower
+=============  ================  ===========================================
+
+The table below gives the standard cells that revision A's placement puts in
+each zone (by cell centre), the area of the rows there, and the density that
+revision B can expect when every zone keeps its cells. Revision B's east zone
+loses 302.88 x 1,723.68 = 522,068 um2 of rows, which held no macro.
+
+=============  ============  ============  ==========  ============  ==========
+zone           cells (um2)   rows, A       density, A  rows, B       density, B
+                             (um2)                     (um2)
+=============  ============  ============  ==========  ============  ==========
+input strip    25,832        183,523       14.1 %      183,523       14.1 %
+ring column    160,896       337,932       47.6 %      337,932       47.6 %
+centre street  180,553       450,565       40.1 %      450,565       40.1 %
+factor column  367,465       776,918       47.3 %      776,918       47.3 %
+east zone      602,695       1,663,274     36.2 %      1,141,206     52.8 %
+all rows       1,337,440     3,412,211     39.2 %      2,890,143     46.3 %
+=============  ============  ============  ==========  ============  ==========
+
+In revision A's placement, 160,877 um2 of the east zone's cells (10,052 cells)
+stand east of revision B's edge. The zone is filled fairly evenly, with
+51,000 to 73,000 um2 of cells in each full 100 um of its width. The deflation
+array already reaches west of the east zone. Of its 4,649 registers, 3,115
+stand in the east zone, 718 in the factor column's channels and 815 in the
+centre street. In revision B the
+placer is expected to push more of the lanes and the crossbar into the factor
+channels. If the factor column and the east zone share their cells evenly,
+both come to 50.6 %.
+
+We keep the factor column where it stands. Moving it 50 um west would even
+out the street (49.6 %) and the east zone (49.1 %), but it would narrow the
+only north-south street between the columns from 243.5 um between the halos
+to 193.5 um. That street carries the ring pins' nets, the clock and scan
+pins, the Gram array and the ring's read data on its way east. Of the 51
+gcell edges over capacity in the congestion report of revision A's first
+global route, 17 lie in the street and 8 within 35 um east of the factor
+column. Narrower ring channels gain nothing in x, and no other place for a
+macro shortens the east zone's work. Placement keeps revision A's target
+density of 55 %, which stays above the 52.8 % of the densest zone.
+
+Pins
+^^^^
+
+Pin positions below are the centres of the pin shapes on revision A's placed
+database, measured from the die's lower left corner.
+
+==============================  =====  =====  ======  =================================
+ports                           count  edge   layer   revision B
+==============================  =====  =====  ======  =================================
+``s_axis_*``                    100    west   Metal3  unchanged, y = 581.28 to 1,501.08
+``ring_in_*``, ``ring_out_*``   18     north  Metal4  unchanged, x = 935.04 to 1,008.48
+clocks, resets, scan            24     south  Metal4  unchanged, x = 727.68 to 1,008.48
+``m_axis_*``                    147    east   Metal3  x = 2,475.00 (from 2,777.88),
+                                                      y = 484.68 to 1,219.68 unchanged
+==============================  =====  =====  ======  =================================
+
+The east pins move 302.88 um west with the edge. Each keeps its layer, its
+shape and its y, and so its order and its distance from the southeast corner.
+The eastmost eighth of revision B's north and south edges is 309.42 um of the
+die's 2,475.36 um and starts at x = 2,165.94 um. The eastmost north or south
+pin shape ends at x = 1,008.58 um (``ring_in_data[0]`` and ``ring_clk``), so
+every pin stands 1,157 um clear of it. The floorplan script checks each of
+these rules against revision A's placed database and stops on any miss.
+
+Power grid
+^^^^^^^^^^
+
+The grid has revision A's layers, widths and pitches over the new core. The
+TopMetal1 straps keep their x, since the core's west edge is unchanged, and
+only those east of the new edge are dropped.
+
+=====  ==========================  ==========================  ==============
+net    straps, revision A          straps, revision B          feed points, B
+=====  ==========================  ==========================  ==============
+VDD    37, x = 28.98 to 2,750.58   33, x = 28.98 to 2,448.18   33 x 12 = 396
+VSS    36, x = 66.78 to 2,712.78   32, x = 66.78 to 2,410.38   32 x 11 = 352
+=====  ==========================  ==========================  ==============
+
+Strap positions are their centres in um. The chip's TopMetal2 straps keep
+their rows (VDD at 75 + 150k um, VSS at 150 + 150k um), so each TopMetal1
+strap keeps its 12 or 11 feed points, and revision B's sign-off configuration
+lists 396 on VDD and 352 on VSS, down from 444 and 396.
+
+Clock trees
+^^^^^^^^^^^
+
+Revision A's placed database holds no clock tree, so revision B builds both
+trees anew with revision A's settings: clusters of at most 8 sinks, 100 ps
+for the builder, and the same targets of 150 ps of skew and 2.2 ns of
+insertion at the slow corner. The sinks are the same (9,099 flops and 13 SRAM
+clock pins on core_clk, 165 flops on ring_clk), and the core_clk pin stays at
+x = 870.24 um on the south edge. The farthest sink position, the core's
+northeast corner, comes 302.88 um closer, from 3,632.9 um of Manhattan
+distance to 3,330.1 um, and the northwest corner stays at 2,595.2 um. The
+tree's longest branch is therefore expected a little shorter. In revision A
+the leaves near the east edge and in the deflation array arrived early
+(1.75 ns against 1.95 ns after detailed routing), and in revision B those
+leaves are denser and nearer the pin. The ECO stage trims the routed tree as
+in revision A.
 
 Unit placement
 ~~~~~~~~~~~~~~
