@@ -1,19 +1,10 @@
 # Sign-off of revision A of the nulling-vector engine
-include = "signoff/nve.limits.toml"
-design = "design.json"
-
-# The decks take the better part of an hour on this die, so the tools get
-# twice their usual time before a check counts as hung.
-patience = 2
+include = "signoff/nve.common.toml"
 
 [files]
 synth = "build/nve/synth.v"
 def = "build/nve/final.def"
 gds = "build/nve/final.gds"
-
-# A release leaves IHP's extra rules out above 10,000 cells, and so do we
-[decks]
-extra_rules = false
 
 # Supply feed points
 # The chip's TopMetal2 straps cross the block's TopMetal1 straps. Each net has
@@ -99,57 +90,3 @@ sources.VSS = [
     ["TopMetal1", 2637.18, 150.0], ["TopMetal1", 2637.18, 300.0], ["TopMetal1", 2637.18, 450.0], ["TopMetal1", 2637.18, 600.0], ["TopMetal1", 2637.18, 750.0], ["TopMetal1", 2637.18, 900.0], ["TopMetal1", 2637.18, 1050.0], ["TopMetal1", 2637.18, 1200.0], ["TopMetal1", 2637.18, 1350.0], ["TopMetal1", 2637.18, 1500.0], ["TopMetal1", 2637.18, 1650.0],
     ["TopMetal1", 2712.78, 150.0], ["TopMetal1", 2712.78, 300.0], ["TopMetal1", 2712.78, 450.0], ["TopMetal1", 2712.78, 600.0], ["TopMetal1", 2712.78, 750.0], ["TopMetal1", 2712.78, 900.0], ["TopMetal1", 2712.78, 1050.0], ["TopMetal1", 2712.78, 1200.0], ["TopMetal1", 2712.78, 1350.0], ["TopMetal1", 2712.78, 1500.0], ["TopMetal1", 2712.78, 1650.0],
 ]
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
-
-# The SRAM Liberty states A_DOUT's capacitance limit in farads inside a
-# picofarad library, so no wire meets it; the SDC holds these pins to 64 fF.
-[[timing.macro_pin]]
-name = ["u_channel_ring.g_macro*.sram.macro/A_DOUT*", "u_factor_store.g_macro*.sram.macro/A_DOUT*"]
-reason = "the view's max_capacitance on A_DOUT is 6.4e-14 in a pF library, a unit slip; held to the SDC's 64 fF"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_sync.config_request", "u_config_sync.config_acknowledge", "u_config_sync.status_request", "u_config_sync.status_acknowledge"]
-reason = "request and acknowledge of the two four-phase handshakes, each into its own nve_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.config_bundle"]
-reason = "configuration bundle, held from request to acknowledge and captured on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.status_bundle"]
-reason = "status bundle, held from request to acknowledge and captured on the synchronized request"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, released through nve_reset_sync in each domain that they reset"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode passes the reset pins straight to the flops, so the tester drives them as data"
