@@ -181,11 +181,11 @@ def check_outline(design, sites, masters, cells, args):
         fail("outline", f"the die is a polygon of {len(die)} points, not a rectangle")
     width = (max(x for x, _ in die) - min(x for x, _ in die)) / dbu
     height = (max(y for _, y in die) - min(y for _, y in die)) / dbu
-    show("outline", f"die {width:.2f} x {height:.2f} um, {width / height:.3f}:1 against {ASPECT} +- {ASPECT_TOLERANCE}")
+    show("outline", f"die {width:.2f} x {height:.2f} um, {width / height:.3f}:1 against {args.aspect} +- {ASPECT_TOLERANCE}")
     if width <= height:
         fail("outline", "the long side runs north-south")
-    if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
-        fail("outline", f"aspect {width / height:.3f}:1 is outside {ASPECT} +- {ASPECT_TOLERANCE}")
+    if abs(width / height - args.aspect) > ASPECT_TOLERANCE:
+        fail("outline", f"aspect {width / height:.3f}:1 is outside {args.aspect} +- {ASPECT_TOLERANCE}")
 
     # The core is the extent of the rows
     boxes = []
@@ -540,11 +540,17 @@ def main():
     parser.add_argument("--utilization", type=float, required=True, help="target utilization in percent")
     parser.add_argument("--utilization-window", type=float, required=True,
                         help="allowed distance from the target in percentage points")
+    parser.add_argument("--aspect", type=float, default=ASPECT, help="target width over height of the die")
     parser.add_argument("--flow", default="flow", help="folder of the flow's scripts and settings")
+    parser.add_argument("--settings", help="folder of a revision's own settings, read after the flow's")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref"))
     args = parser.parse_args()
 
     settings = read_settings(os.path.join(args.flow, "settings"))
+    if args.settings:
+        if not os.path.isdir(args.settings):
+            stop(f"{args.settings} is missing")
+        settings |= read_settings(args.settings)
     lefs = [os.path.join(args.kit, "sg13g2_stdcell", "lef", name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef")]
     lefs += [os.path.join(args.kit, "sg13g2_sram", "lef", setting(settings, name) + ".lef") for name in MACRO_COUNTS]
     for path in lefs + [args.def_file, os.path.join(args.flow, "pdn.tcl")]:
