@@ -291,3 +291,5 @@ $(VIEWS_WORK)/check.log: $(VIEW_FILES) $(VIEW_CHECK_SCRIPTS)
 
 .PHONY: views
 views: $(VIEWS_WORK)/check.log
+
+include flow/revb/revb.mk
