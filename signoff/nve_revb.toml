@@ -9,7 +9,8 @@ gds = "build/nve_revb/final.gds"
 # Revision B is laid out from revision A's scan-inserted netlist as placement
 # wrote it. Only buffers, cell sizes and hold cells may change, so registers
 # keep their names and the scan chains their order, and every pin keeps its
-# edge and its place in the order along it.
+# edge and its place in the order along it. The start is the placed DEF
+# rather than place.v, since a netlist shows no pin order.
 [frozen]
 start = "build/nve/place.def"
 keep = ["logic", "pin_order"]

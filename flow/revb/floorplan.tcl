@@ -109,7 +109,8 @@ foreach inst [$block getInsts] {
 
 # Rows and halos
 # The rows are cut while no standard cell is placed, since cut_rows leaves a
-# row whole if it holds one.
+# row whole if it holds one. The Metal1 keep-out round each macro is drawn by
+# the route stage, as in revision A.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 dict for {name place} $capture_places {
@@ -120,6 +121,13 @@ dict for {name place} $capture_places {
     $inst setPlacementStatus FIRM
 }
 puts "floorplan: [dict size $capture_places] capture registers fixed again at the SRAM pins"
+
+# Input strip
+# At 56 % the placer fills the input strip beside the back-to-back ring
+# macros, which the north-south routes between the west pins and the ring
+# channels need. A partial blockage keeps it as light as in revision A.
+create_blockage -max_density $input_strip_density \
+    -region [list $core_x0 $core_y0 [expr {$core_x0 + $ring_column_x}] $core_y1]
 
 # East pins
 # Each east pin moves west with the edge and keeps its layer, size and y, so

@@ -5,6 +5,9 @@
 # database fill this share of the core. Height, margins and macros stay.
 set utilization_target 0.56
 
+# Highest cell density in the input strip, in percent
+set input_strip_density 20
+
 # Revision A's settings check macros against an edge this far west of its
 # own. Revision B's edge is its core's.
 set revision_b_east_shift 0.0
