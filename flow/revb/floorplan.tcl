@@ -72,15 +72,12 @@ proc capture_register {net} {
         if {[[$load getMTerm] getName] eq "D"} {
             return [$inst getName]
         }
-        if {[[$inst getMaster] getName] in $::buffer_masters} {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             return [capture_register [[$inst findITerm X] getNet]]
         }
     }
     return ""
 }
-set buffer_masters [lmap master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
-    expr {[string match sg13g2_buf_* [$master getName]] ? [$master getName] : [continue]}
-}]
 set captures {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -124,8 +121,9 @@ puts "floorplan: [dict size $capture_places] capture registers fixed again at th
 
 # Input strip
 # At 56 % the placer fills the input strip beside the back-to-back ring
-# macros, which the north-south routes between the west pins and the ring
-# channels need. A partial blockage keeps it as light as in revision A.
+# macros, where the north-south routes between the west pins and the ring
+# channels pass. The placer keeps out of a partial blockage almost as it does
+# of a full one, and leaves the strip empty.
 create_blockage -max_density $input_strip_density \
     -region [list $core_x0 $core_y0 [expr {$core_x0 + $ring_column_x}] $core_y1]
 

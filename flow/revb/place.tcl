@@ -15,9 +15,9 @@ source flow/timing_setup.tcl
 set_routing_layers -signal $signal_layers
 
 # Frozen netlist
-# Revision B may only buffer, size and add hold cells. No step swaps pins,
-# rebuilds logic or copies gates and registers, and the setting is kept in
-# the database for the stages that follow.
+# Revision B may only buffer, size and add hold cells. keep_logic stops pin
+# swaps and rebuilt logic, and the database keeps it for the later stages.
+# Setup repair here also makes no copies of gates, which keep_logic allows.
 set_opt_config -keep_logic 1 -copy_registers off
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_remap}
 
@@ -27,8 +27,8 @@ set repair_options {-skip_pin_swap -skip_gate_cloning -skip_remap}
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Electrical repair
-# Nothing may stand between an SRAM output and its capture register. The
-# port buffers came with the netlist.
+# The SRAM outputs' nets stay as the frozen netlist has them, and the port
+# buffers came with it.
 set macro_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "direction == output"]
 set_dont_touch [get_nets -of_objects $macro_outputs]
 estimate_parasitics -placement
