@@ -13,6 +13,14 @@ set block [ord::get_db_block]
 source flow/timing_setup.tcl
 set_routing_layers -signal $signal_layers
 
+# SRAM outputs
+# Nothing may stand between an SRAM output and its capture register, and no
+# cell could meet the 6.4e-14 pF limit that the SRAM's Liberty gives there.
+# The nets are kept from the timing-driven placement too, which buffers nets
+# as it goes and had put a buffer on 700 of the 704.
+set macro_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "direction == output"]
+set_dont_touch [get_nets -of_objects $macro_outputs]
+
 # Scan chains, in the order of a first placement by wire length
 global_placement -density $place_density
 source flow/scan_stitch.tcl
@@ -20,10 +28,6 @@ source flow/scan_stitch.tcl
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 
 # Port buffers and electrical repair
-# Nothing may stand between an SRAM output and its capture register, and no
-# cell could meet the 6.4e-14 pF limit that the SRAM's Liberty gives there.
-set macro_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "direction == output"]
-set_dont_touch [get_nets -of_objects $macro_outputs]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
