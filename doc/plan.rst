@@ -1044,7 +1044,7 @@ the Gram array and the sequencer, and its first global route left 1,742
 tracks over capacity, 1,169 of them in the strip beside the back-to-back ring
 macros, where the north-south routes between the west pins and the ring
 channels pass. Revision B's floorplan therefore puts a partial placement
-blockage of 20 % over the whole input strip. The placer then leaves the strip
+blockage of 15 % over the whole input strip. The placer then leaves the strip
 empty, and the input interface stands at the west ends of the ring channels.
 A partial blockage of 42 % over the centre street emptied the street as well
 (6.8 %), which pulled the Gram array apart and failed setup by 6.7 ns, so the
@@ -1057,8 +1057,9 @@ The table compares revision A's current flow with revision B's trials, each
 placed, given its clock trees and globally routed by the same stage scripts.
 Overflow counts the tracks over the reduced capacity, after the first route
 and after the repair. Skew and setup are read at the slow corner after the
-global route. The trials show that one placement of the same settings can
-differ from another by a factor of two in overflow.
+global route. The same settings give the same placement bit for bit, but
+blockages of 15, 20 and 25 % gave overflows a factor of two apart, so small
+changes of setting move these figures far.
 
 =====================================  ======  ===============  =======  ========
 placement                              strip   overflow         skew     setup
@@ -1066,41 +1067,47 @@ placement                              strip   overflow         skew     setup
 revision A                             14.1 %  82, 70           178 ps   +0.148 ns
 B, revision A's settings               37.4 %  1,742, 1,475     301 ps   +0.363 ns
 B, target density 62 %                 29.3 %  331, 253         339 ps   +0.332 ns
-B, strip blockage of 15 %              0 %     174, 125         219 ps   +0.274 ns
+B, strip blockage of 15 % (the flow)   0 %     174, 125         219 ps   +0.274 ns
+B, strip blockage of 20 %              0 %     244, 239         312 ps   +0.256 ns
 B, strip blockage of 25 %              0 %     170, 146         238 ps   +0.517 ns
-B, strip blockage, density 60 %        0 %     216, 207         170 ps   +0.343 ns
-B, strip blockage of 20 % (the flow)   0 %     244, 239         312 ps   +0.256 ns
+B, strip 15 %, density 60 %            0 %     216, 207         170 ps   +0.343 ns
 =====================================  ======  ===============  =======  ========
 
-Revision B's flow, as ``make revb-groute`` builds it, gives the figures below.
-Hold is met with the stages' margin of 0.1 ns at every step.
+We keep the blockage of 15 %, which gave the least overflow and the
+narrowest tree of the three blockages. Revision B's flow, as
+``make revb-groute`` builds it, gives the figures below. Setup is read in the
+functional mode at the slow corner and hold at the fast corner, both after
+the stage's repair, whose hold margin is 0.1 ns.
 
 ==========================  =============  =============  =============
 figure                      placement      clock trees    global route
 ==========================  =============  =============  =============
-standard cells              94,199         96,509         97,180
-utilization                 56.1 %         57.0 %         57.1 %
-setup, slow corner          +0.432 ns      +0.373 ns      +0.256 ns
-hold, fast corner           (no tree)      +0.101 ns      +0.100 ns
-core_clk skew, slow         (no tree)      103 ps         312 ps
-core_clk insertion, slow    (no tree)      1.595 ns       1.886 ns
+standard cells              93,967         96,433         97,204
+utilization                 56.0 %         57.1 %         57.3 %
+setup                       -0.093 ns      +0.289 ns      +0.274 ns
+hold                        (no tree)      +0.100 ns      +0.100 ns
+core_clk skew, slow         (no tree)      105 ps         219 ps
+core_clk insertion, slow    (no tree)      1.774 ns       1.967 ns
 ==========================  =============  =============  =============
 
-The worst setup paths run from the deflation lane's products to the matrix
-diagonal (``u_deflate.g_lane[0].u_lane.product`` to
-``u_deflate.g_context[*].matrix_diag``), inside the deflation array that lost
-a third of its zone. The zone densities at placement are 0 % in the input
-strip, 54.8 % in the ring column, 49.0 % in the centre street, 50.9 % in the
-factor column and 47.4 % in the east zone. Of the 239 tracks left over
-capacity, 202 lie in the centre street, 153 of them at y = 500 to 600 um,
-where the street runs between ring macro 2 and factor store macro 1, and 25
+Placement leaves one path of the Gram array 93 ps short
+(``u_gram.count[0]`` to ``u_gram.product_ir[22]``), which the repair behind
+the clock tree closes. After the global route the worst setup path runs
+inside the deflation array (``u_deflate.done_context`` to
+``u_deflate.shape_amount[4]``), and the least setup slack of the shift mode,
++0.194 ns, is the recovery of ``core_rst_n`` at the Gram array's counters.
+The zone densities at placement are 0 % in the input strip, 54.0 % in the
+ring column, 48.8 % in the centre street, 51.1 % in the factor column and
+47.3 % in the east zone. Of the 125 tracks left over capacity, 91 lie in the
+centre street, mostly at y = 500 to 600 um, where the street runs between
+ring macro 2 and factor store macro 1, and at y = 700 to 750 um. Another 28
 lie at the factor column's east end. Revision A's overflow stood in the same
-places, but revision B has three times as much.
+places, but revision B has almost twice as much.
 
-After the global route the tree is late in the southwest, under the ring
-column (up to 1.82 ns), and early in the east zone (1.55 to 1.67 ns). The
-tree stage still meets its targets (103 ps), and the ECO stage's trim of early
-leaves is what brings the routed tree back under 150 ps, as in revision A.
+After the global route the tree's sinks are spread over the whole die from
+1.75 to 1.93 ns, with no region early or late as a whole. The tree stage
+meets its targets, and the ECO stage's trim of early leaves is what brings
+the routed tree back under 150 ps, as in revision A.
 
 Pins
 ^^^^

@@ -6,7 +6,7 @@
 set utilization_target 0.56
 
 # Highest cell density in the input strip, in percent
-set input_strip_density 20
+set input_strip_density 15
 
 # Revision A's settings check macros against an edge this far west of its
 # own. Revision B's edge is its core's.
