@@ -244,3 +244,42 @@ the design, each with its fix and the test that covers it.
        checks s_axis_tready at a tone boundary five core edges into a ring
        reset. The ring_reset runs of the testbench sweep ring resets in phase
        across the handshakes.
+   * - L2
+     - Our router's antenna check and sign-off's read the SRAM pins
+       A_ADDR[2], A_ADDR[3] and their BIST twins differently. The kit's LEF
+       gives their gate area on Metal3 alone, so our check charged no Metal2
+       to them, and sign-off read a ratio of 241 (200 allowed) on a net that
+       our check passed at 141.
+     - medium
+     - Fixed. The flow reads copies of the SRAM LEFs that give those pins
+       the same gate area on Metal2, so our check reads the nets at or above
+       sign-off's ratio. The blanket 55 % repair margin gave way to 10 %.
+     - Sign-off's antenna check on every whole run; our check in the route
+       and ECO stages (runs, third route).
+   * - L3
+     - The tree builder balances on straight wires. After global and
+       detailed routing the tree spreads by 80 to 150 ps over its own skew,
+       the latest leaves being those in the ring channels, which the clock
+       reaches round the macro strips.
+     - medium
+     - Partly fixed. The estimates of every stage take the LEF's via
+       resistance and the clock's own layers. The tree meets 150 ps only
+       after the ECO's trim of early leaf nets, which stays. Open.
+     - ``flow/clock_report.tcl`` after each stage, stopping ``make cts`` and
+       ``make eco``; sign-off's skew at the port registers.
+   * - L4
+     - The four-state check drove idle inputs to known values, so an unknown
+       behind a valid that is low never reached an output.
+     - low
+     - Fixed. A second four-state run leaves the stream and ring data
+       unknown whenever their valid is low, in traffic.
+     - ``make xcheck``, both runs. A register without reset on a path to
+       m_axis_tvalid fails them. One on the input's slot-sync flags does not
+       (the unknown clears at the first clock edge in reset).
+   * - L5
+     - Setup repair at placement put a flop of the core reset synchronizer
+       back on the core_rst_n port net beside its buffer, which sign-off's
+       electrical check fails.
+     - low
+     - Fixed. Port nets are kept from every repair.
+     - Sign-off's electrical check (port buffers) on every whole run.

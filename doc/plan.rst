@@ -820,8 +820,8 @@ Both SRAMs have every signal pin on the bottom edge of their LEF, on Metal2.
 A macro placed R0 therefore has its pins facing south and one placed MX has
 them facing north. The lower macro of each pair is mirrored, so that both
 macros of a pair face the channel between them. Their read data is caught by
-a register at the pin in the first rows past the halo (688 capture
-registers, fixed by the floorplan script), because the SRAM's clock to A_DOUT
+a register at the pin in the first rows past the halo (704 capture
+registers, 8 x 48 + 5 x 64, fixed by the floorplan script), because the SRAM's clock to A_DOUT
 leaves only about a nanosecond of the period. Back-to-back macros stand 10 um
 apart with no row between them, and both columns end flush with the core's
 north and south edges.
@@ -882,7 +882,7 @@ the chip, whose straps cross the block's pins.
 Clock trees
 ~~~~~~~~~~~
 
-core_clk enters at its south pin and drives one tree over the 9,099 flops
+core_clk enters at its south pin and drives one tree over the 9,103 flops
 and the 13 SRAM clock pins. IHP's Liberty limits every output to a fanout of
 8, clock nets included, so no leaf cluster holds more than 8 sinks. The SRAM
 clock pins are balanced with the flops and get no planned advance, because
@@ -900,30 +900,36 @@ with its latest arrival, and stops ``make cts`` when either is exceeded.
 ``make groute`` and ``make route`` report the same figures on the routes'
 parasitics without stopping.
 
-The builder balances the tree on its estimates, which count no via
-resistance, and the branches behind clock gates against the free ones only
-coarsely. Extracted after detailed routing, with the LEF's 20 ohms a via, the
-tree spreads over 199 ps, from leaf clusters near the east edge and in the
-deflation array at 1.75 ns to the ring's capture registers and the SRAM
-clock pins at 1.95 ns. ``make eco`` therefore trims the routed tree. Every core_clk leaf net
-whose sinks all arrive more than 140 ps before the latest sink gets a copy of
-its own driver at the centre of its sinks, which delays it by about 0.1 ns.
-The changed nets are routed again and the stage checks timing as the route
-stage does.
+Every stage's estimates take the technology LEF's 20 ohms a via and the
+values of the clock's own layers, Metal4 and Metal5, in place of the
+platform script's 2 ohms and its mean over every layer. The builder still
+balances on straight wires, and the clock reaches the ring channels and the
+factor channels round the macro strips, since Metal4 is blocked over the
+SRAMs and their Metal5 straps cross them. Routed, the tree therefore spreads
+by 80 to 150 ps more than the builder's own skew, and the latest sinks are
+the ring's capture registers and the SRAM clock pins. Tighter limits for the
+builder, smaller leaf clusters and the builder's own repair on the global or
+the detailed routes did not keep it within 150 ps (runs, third route).
+``make eco`` therefore trims the routed tree. Every core_clk leaf net whose
+sinks all arrive more than 140 ps before the latest sink gets a copy of its
+own driver (or the buffer of the same strength, for an inverter) at the
+centre of its sinks, which delays it by about 0.1 ns. The changed nets are
+routed again and the stage checks timing as the route stage does.
 
 ================================  ==================  ==================  ==================  ==================
 core_clk at the slow corner       tree stage          after global route  after detailed      after the trim
                                                                           route               (``make eco``)
 ================================  ==================  ==================  ==================  ==================
-insertion, latest sink            1.821 ns            1.918 ns            1.952 ns            1.952 ns
-skew over all 9,112 sinks         97 ps               178 ps              199 ps              141 ps
-SRAM clock pins                   1.724 to 1.780 ns   1.741 to 1.905 ns   1.800 to 1.947 ns   1.813 to 1.947 ns
+insertion, latest sink            1.798 ns            1.930 ns            2.009 ns            2.009 ns
+skew over all 9,116 sinks         113 ps              232 ps              227 ps              142 ps
+SRAM clock pins                   1.685 to 1.742 ns   1.698 to 1.865 ns   1.783 to 1.944 ns   1.875 to 1.970 ns
+hold at the fast corner           +0.101 ns           +0.100 ns           +0.103 ns           +0.105 ns
 ================================  ==================  ==================  ==================  ==================
 
 The first two columns are read on the estimates, the last two on the
-extraction. The trim buffered 193 leaf nets, which cost 30 ps
-of hold at the fast corner. The final netlist has 1,807 clock buffers on both
-trees.
+extraction, all at commit e405767. The trim buffered 553 leaf nets. How many
+it takes depends on the placement more than on any setting: the same flow
+has needed 47 to 574 on other placements of this netlist.
 
 ring_clk runs from its south pin up the street to its 165 sinks at the north
 end (the ring node, the ring side of the crossings and the ring reset
@@ -1021,35 +1027,38 @@ until utilization is 56 %, the height stays, and the west, north and south
 pins keep their places and layers. Revision A stays as it is, and revision B
 is built from its placed database by scripts and settings of its own.
 
-Revision B's outline follows from the area measured on revision A's placement
-(``reports/place_summary.txt`` of the current flow). Utilization counts as for
-revision A.
+Revision B's outline follows from the area measured on revision A's
+placement, and ``flow/revb/floorplan.tcl`` derives it again from revision A's
+placed database each time it runs. Utilization counts as for revision A. The
+figures below are those of commit e405767.
 
 =================================================  ===========================
 quantity                                           value
 =================================================  ===========================
-standard cells at placement (93,289 cells)         1,337,440 um2
-macros, 8 x 70,850 + 5 x 93,180                    1,032,702 um2
-cells and macros                                   2,370,141 um2
-core at 56 %, 2,370,141 / 0.56                     4,232,395 um2
+standard cells at placement (92,567 cells)         1,332,758 um2
+macros (8 x 256x48 and 5 x 256x64, as placed)      1,032,702 um2
+cells and macros                                   2,365,460 um2
+core at 56 %, 2,365,460 / 0.56                     4,224,036 um2
 core height, kept                                  456 x 3.78 = 1,723.68 um
-width, 4,232,395 / 1,723.68                        2,455.44 um, 5,115.5 sites
-width in whole sites                               5,115 x 0.48 = 2,455.20 um
-utilization                                        56.01 %
+width, 4,224,036 / 1,723.68                        2,450.59 um, 5,105.4 sites
+width in whole sites                               5,105 x 0.48 = 2,450.40 um
+utilization                                        56.004 %
 core, lower left to upper right                    (10.08, 11.34) to
-                                                   (2,465.28, 1,735.02) um
-die                                                2,475.36 x 1,746.36 um
-die area                                           4,322,870 um2
-aspect ratio                                       1.417
-taken from the east                                631 sites, 302.88 um
+                                                   (2,460.48, 1,735.02) um
+die                                                2,470.56 x 1,746.36 um
+die area                                           4,314,487 um2
+aspect ratio                                       1.422
+taken from the east                                641 sites, 307.68 um
 =================================================  ===========================
 
-The width is rounded down to a whole site, because 5,116 sites would leave
-utilization at 55.99 %. The die keeps revision A's margins of 10.08 um across
+The width is rounded down to a whole site, because one site more would leave
+utilization below 56 %. The die keeps revision A's margins of 10.08 um across
 and 11.34 um along. Revision B's own repairs add cells to the measured area,
-so its placement reads a little above 56 %. ``make revb-check-targets``
-accepts 56 +- 2 % and an aspect ratio of 1.417 +- 0.05, and sign-off holds
-the die to at most 4,322,870 um2.
+so its placement reads a little above 56 % (56.1 %). ``make
+revb-check-targets`` accepts 56 +- 0.5 % and an aspect ratio of
+1.417 +- 0.05, the floorplan script stops unless the core is the narrowest
+in whole sites that reaches 56 %, and sign-off holds the die to at most
+4,314,488 um2.
 
 Zones and macros
 ^^^^^^^^^^^^^^^^
@@ -1067,13 +1076,16 @@ input strip    0 to 120          none
 ring column    120 to 716        none
 centre street  716 to 1,000      none
 factor column  1,000 to 1,784    none
-east zone      1,784 to 2,455    670.72 um wide, 302.88 um (31 %) narrower
+east zone      1,784 to 2,450    665.92 um wide, 307.68 um (32 %) narrower
 =============  ================  ===========================================
 
 The table below gives the standard cells that revision A's placement puts in
 each zone (by cell centre), the area of the rows there, and the density that
-revision B can expect when every zone keeps its cells. Revision B's east zone
-loses 302.88 x 1,723.68 = 522,068 um2 of rows, which held no macro.
+revision B can expect when every zone keeps its cells. It was measured on the
+placement of commit 8706de0, before the last RTL change, for an edge
+302.88 um west, and the present edge (307.68 um) changes it by under a
+point. That cut takes 302.88 x 1,723.68 = 522,068 um2 of rows from the east
+zone, which held no macro.
 
 =============  ============  ============  ==========  ============  ==========
 zone           cells (um2)   rows, A       density, A  rows, B       density, B
@@ -1127,9 +1139,10 @@ The table compares revision A's current flow with revision B's trials, each
 placed, given its clock trees and globally routed by the same stage scripts.
 Overflow counts the tracks over the reduced capacity, after the first route
 and after the repair. Skew and setup are read at the slow corner after the
-global route. The same settings give the same placement bit for bit, but
-blockages of 15, 20 and 25 % gave overflows a factor of two apart, so small
-changes of setting move these figures far.
+global route. The trials ran on the netlist of commit 8706de0. The same
+settings give the same placement bit for bit, but blockages of 15, 20 and
+25 % gave overflows a factor of two apart, so small changes of setting move
+these figures far.
 
 =====================================  ======  ===============  =======  ========
 placement                              strip   overflow         skew     setup
@@ -1144,64 +1157,57 @@ B, strip 15 %, density 60 %            0 %     216, 207         170 ps   +0.343 
 =====================================  ======  ===============  =======  ========
 
 We keep the blockage of 15 %, which gave the least overflow and the
-narrowest tree of the three blockages. Revision B's flow, as
-``make revb-groute`` builds it, gives the figures below. Setup is read in the
-functional mode at the slow corner and hold at the fast corner, both after
-the stage's repair, whose hold margin is 0.1 ns.
+narrowest tree of the three blockages. On the frozen netlist of commit
+e405767, revision B's flow (``make revb-eco``) gives the figures below.
+Setup is read in the functional mode at the slow corner and hold at the fast
+corner, the route and ECO columns on extracted parasitics.
 
-==========================  =============  =============  =============
-figure                      placement      clock trees    global route
-==========================  =============  =============  =============
-standard cells              93,967         96,433         97,204
-utilization                 56.0 %         57.1 %         57.3 %
-setup                       -0.093 ns      +0.289 ns      +0.274 ns
-hold                        (no tree)      +0.100 ns      +0.100 ns
-core_clk skew, slow         (no tree)      105 ps         219 ps
-core_clk insertion, slow    (no tree)      1.774 ns       1.967 ns
-==========================  =============  =============  =============
+==========================  ===========  ===========  ============  ===========  ===========
+figure                      placement    clock trees  global route  detailed     ECO
+                                                                    route
+==========================  ===========  ===========  ============  ===========  ===========
+utilization                 56.1 %
+setup                       +0.673 ns    +0.513 ns    +0.612 ns     +0.123 ns    +0.067 ns
+hold                        (no tree)    +0.100 ns    +0.097 ns     +0.100 ns    +0.087 ns
+core_clk skew, slow         (no tree)    87 ps        246 ps        218 ps       142 ps
+core_clk insertion, slow    (no tree)    1.743 ns     1.952 ns      1.982 ns     1.982 ns
+overflow, tracks                                      640, 631
+router violations                                                   0            0
+==========================  ===========  ===========  ============  ===========  ===========
 
-Placement leaves one path of the Gram array 93 ps short
-(``u_gram.count[0]`` to ``u_gram.product_ir[22]``), which the repair behind
-the clock tree closes. After the global route the worst setup path runs
-inside the deflation array (``u_deflate.done_context`` to
-``u_deflate.shape_amount[4]``), and the least setup slack of the shift mode,
-+0.194 ns, is the recovery of ``core_rst_n`` at the Gram array's counters.
-The zone densities at placement are 0 % in the input strip, 54.0 % in the
-ring column, 48.8 % in the centre street, 51.1 % in the factor column and
-47.3 % in the east zone. Of the 125 tracks left over capacity, 91 lie in the
-centre street, mostly at y = 500 to 600 um, where the street runs between
-ring macro 2 and factor store macro 1, and at y = 700 to 750 um. Another 28
-lie at the factor column's east end. Revision A's overflow stood in the same
-places, but revision B has almost twice as much.
-
-After the global route the tree's sinks are spread over the whole die from
-1.75 to 1.93 ns, with no region early or late as a whole. The tree stage
-meets its targets, and the ECO stage's trim of early leaves is what brings
-the routed tree back under 150 ps, as in revision A.
+The global route leaves 631 tracks over the reduced capacity, 30 % of each
+layer being held back, nearly all of them in the centre street (x = 800 to
+1,000 um, y = 600 to 1,400 um) and at the factor column's east end. The
+detailed route finished with no violation. The ECO's trim buffered 776 leaf
+nets. The worst setup path of both revisions runs from the deflation array's
+mode register into a working matrix, the select and swap that the
+requirements name as a risk: +0.067 ns in revision B against +0.079 ns in
+revision A, by our reading.
 
 Pins
 ^^^^
 
-Pin positions below are the centres of the pin shapes on revision A's placed
-database, measured from the die's lower left corner.
+Pin positions below are the centres of the pin shapes in the final DEF of
+each revision, measured from the die's lower left corner.
 
 ==============================  =====  =====  ======  =================================
 ports                           count  edge   layer   revision B
 ==============================  =====  =====  ======  =================================
-``s_axis_*``                    100    west   Metal3  unchanged, y = 581.28 to 1,501.08
+``s_axis_*``                    100    west   Metal3  unchanged, y = 589.68 to 1,450.68
 ``ring_in_*``, ``ring_out_*``   18     north  Metal4  unchanged, x = 935.04 to 1,008.48
 clocks, resets, scan            24     south  Metal4  unchanged, x = 727.68 to 1,008.48
-``m_axis_*``                    147    east   Metal3  x = 2,475.00 (from 2,777.88),
-                                                      y = 484.68 to 1,219.68 unchanged
+``m_axis_*``                    147    east   Metal3  x = 2,470.20 (from 2,777.88),
+                                                      y = 480.48 to 1,299.48 unchanged
 ==============================  =====  =====  ======  =================================
 
-The east pins move 302.88 um west with the edge. Each keeps its layer, its
+The east pins move 307.68 um west with the edge. Each keeps its layer, its
 shape and its y, and so its order and its distance from the southeast corner.
-The eastmost eighth of revision B's north and south edges is 309.42 um of the
-die's 2,475.36 um and starts at x = 2,165.94 um. The eastmost north or south
-pin shape ends at x = 1,008.58 um (``ring_in_data[0]`` and ``ring_clk``), so
-every pin stands 1,157 um clear of it. The floorplan script checks each of
-these rules against revision A's placed database and stops on any miss.
+The eastmost eighth of revision B's north and south edges is 308.82 um of the
+die's 2,470.56 um and starts at x = 2,161.74 um. The eastmost north or south
+pin shape ends at x = 1,008.58 um, so every pin stands 1,153 um clear of it.
+The floorplan script checks each of these rules against revision A's placed
+database and stops on any miss, and ``make pin-compare`` compares the final
+DEF and LEF abstract of both revisions pin by pin.
 
 Power grid
 ^^^^^^^^^^
@@ -1226,18 +1232,17 @@ Clock trees
 ^^^^^^^^^^^
 
 Revision A's placed database holds no clock tree, so revision B builds both
-trees anew with revision A's settings: clusters of at most 8 sinks, 100 ps
-for the builder, and the same targets of 150 ps of skew and 2.2 ns of
-insertion at the slow corner. The sinks are the same (9,099 flops and 13 SRAM
-clock pins on core_clk, 165 flops on ring_clk), and the core_clk pin stays at
-x = 870.24 um on the south edge. The farthest sink position, the core's
-northeast corner, comes 302.88 um closer, from 3,632.9 um of Manhattan
-distance to 3,330.1 um, and the northwest corner stays at 2,595.2 um. The
-tree's longest branch is therefore expected a little shorter. In revision A
-the leaves near the east edge and in the deflation array arrived early
-(1.75 ns against 1.95 ns after detailed routing), and in revision B those
-leaves are denser and nearer the pin. The ECO stage trims the routed tree as
-in revision A.
+trees anew with revision A's settings and estimates: clusters of at most 8
+sinks, 100 ps for the builder, the LEF's via resistance, and the same
+targets of 150 ps of skew and 2.2 ns of insertion at the slow corner. The
+sinks are the same (9,103 flops and 13 SRAM clock pins on core_clk, 166
+flops on ring_clk), and the core_clk pin stays at x = 870.24 um on the south
+edge. The farthest sink position, the core's northeast corner, comes
+307.68 um closer, while the latest sinks, the ring's capture registers and
+the SRAM clock pins, stay where they were. As in revision A, routing spreads
+the tree by more than the builder's own skew (87 ps at the tree stage,
+218 ps after detailed routing), and the ECO stage's trim brings it back to
+142 ps.
 
 Unit placement
 ~~~~~~~~~~~~~~
