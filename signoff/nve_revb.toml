@@ -16,10 +16,10 @@ start = "build/nve/place.def"
 keep = ["logic", "pin_order"]
 reason = "revision B moves the east edge west and is laid out again from revision A's netlist, which the customer froze"
 
-# Outline of revision B at 56 % utilization, 2,475.36 x 1,746.36 um
+# Outline of revision B at 56 % utilization, 2,470.56 x 1,746.36 um
 [[goal]]
 figure = "die_area_um2"
-max = 4322870
+max = 4314488
 
 # Supply feed points, where the chip's TopMetal2 straps cross the block's
 # TopMetal1 straps as in revision A. flow/power_sources.py prints them from the

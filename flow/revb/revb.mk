@@ -153,10 +153,11 @@ $(REVB_VIEWS_WORK)/check.log: $(REVB_VIEW_FILES) $(VIEW_CHECK_SCRIPTS)
 revb-views: $(REVB_VIEWS_WORK)/check.log
 
 # Floorplan and scan targets on the placed DEF. The outline is derived in the
-# specification: 56 % of the core at placement and a die of 2,475.36 x
-# 1,746.36 um. The window leaves room for the clock tree and repair cells.
+# specification at 56 % of the core on revision A's placed area, and the
+# floorplan script takes the narrowest core in whole sites that reaches it.
+# Revision B's own placement repair may add half a point, no more.
 REVB_UTILIZATION = 56
-REVB_UTILIZATION_WINDOW = 2
+REVB_UTILIZATION_WINDOW = 0.5
 REVB_ASPECT = 1.417
 
 revb-check-targets:
@@ -202,4 +203,5 @@ revb-signoff: revb-gds
 	$(MAKE) revb-equiv || echo revb-equiv >> $(REVB_SIGNOFF_MISSES)
 	$(MAKE) revb-scan-shift || echo revb-scan-shift >> $(REVB_SIGNOFF_MISSES)
 	$(MAKE) xcheck || echo xcheck >> $(REVB_SIGNOFF_MISSES)
+	$(MAKE) views revb-views pin-compare || echo pin-compare >> $(REVB_SIGNOFF_MISSES)
 	@if test -s $(REVB_SIGNOFF_MISSES); then echo "failed: $$(cat $(REVB_SIGNOFF_MISSES))"; exit 1; fi
