@@ -202,6 +202,71 @@ specification had already settled them, and their tests pass.
        two handshakes in steps of three quarters of a core cycle and check
        the input stall, STATUS and the next slot's outputs.
 
+Revision B floorplan
+--------------------
+
+The floorplan plan of revision B (specification, "Revision B") was read by a
+reviewer who had no part in it and got only the requirements and the
+specification. Five faults came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Every macro stays, and the select and swap of the deflation array is
+       left to free placement in a narrower east zone. A register in the
+       street and one in the east zone are at least 824 um apart, and two in
+       adjacent factor channels reach each other only round the macro strip.
+       The plan gave no figure for this path on the present netlist.
+     - high
+     - Measured before any detailed route of revision B and kept: the worst
+       setup path of both revisions runs from the mode register into a
+       working matrix, +0.067 ns in revision B against +0.079 ns in
+       revision A by our reading after the ECO. No group or fence was added,
+       since fences cost timing in revision A's trials.
+     - Revision B's placement, global route and ECO reports; sign-off's
+       slack on revision B.
+   * - B2
+     - ``make revb-check-targets`` accepted 56 +- 2 %, so a core 190 sites
+       wider would have passed in CI.
+     - medium
+     - The window is 0.5 %. The floorplan script stops unless the core is
+       the narrowest in whole sites that reaches 56 % on revision A's placed
+       area, and sign-off holds the die to the derived area.
+     - ``make revb-check-targets``; the floorplan script's checks; sign-off's
+       goal on die_area_um2 for revision B.
+   * - B3
+     - The east zone's cells are packed 46 % denser and the eastmost VSS
+       rails are fed from one side, with no IR figure for revision B.
+     - medium
+     - None needed in the plan: revision A's drop is 0.06 % of the supply,
+       so even twice that stays far within the specification's 3 %.
+     - Sign-off's IR check on revision B.
+   * - B4
+     - The plan argued that the tree gets shorter, but the latest sinks (ring
+       capture registers and SRAM clock pins) stay, while the early ones come
+       nearer the pin, so the spread can only widen, and the trim adds a
+       fixed 0.1 ns.
+     - low
+     - The plan now says so. The estimates carry the LEF's via resistance,
+       and the ECO's trim stays as the last step, with the clock targets
+       stopping the stage if it falls short.
+     - ``flow/clock_report.tcl`` after each stage of revision B (142 ps after
+       the ECO); sign-off's clock check.
+   * - B5
+     - The revision A text still said 688 capture registers, where the
+       per-layer arithmetic made it 704.
+     - low
+     - Corrected (8 x 48 + 5 x 64 = 704).
+     - The floorplan logs of both revisions report 704 capture registers
+       fixed at the SRAM pins (not checked against a count).
+
 Later findings
 --------------
 
