@@ -189,13 +189,15 @@ equiv: $(BUILD_DIR)/equiv/place.log
 
 # Continuous integration: model test, function checks, the flow through
 # placement, equivalence, the early sign-off on the placed DEF, and the
-# floorplan and scan targets
+# floorplan and scan targets, for revision A and then revision B
 ci:
 	python3 model/test_model.py
 	signoff run signoff/nve.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) place equiv
 	signoff run signoff/nve.toml --early $(BUILD_DIR)/place.def -j $(THREADS)
 	$(MAKE) check-targets
+	$(MAKE) revb-place revb-check-targets
+	signoff run signoff/nve_revb.toml --early build/nve_revb/place.def -j $(THREADS)
 
 # Floorplan and scan targets, checked on the placed DEF after make place.
 # Revision A aims at 50 % utilization, and the window leaves room for the
