@@ -225,11 +225,12 @@ specification. Five faults came back.
        adjacent factor channels reach each other only round the macro strip.
        The plan gave no figure for this path on the present netlist.
      - high
-     - Measured before any detailed route of revision B and kept: the worst
-       setup path of both revisions runs from the mode register into a
-       working matrix, +0.067 ns in revision B against +0.079 ns in
-       revision A by our reading after the ECO. No group or fence was added,
-       since fences cost timing in revision A's trials.
+     - Measured at placement and global route of revision B and kept. After
+       the ECO the select and swap, from the mode register into a working
+       matrix, keeps +0.234 ns in revision B against +0.079 ns in revision A
+       by our reading, and revision B's worst path (+0.103 ns) runs into a
+       lane's operand register. Sign-off reads +0.134 ns of setup. No group
+       or fence was added, since fences cost timing in revision A's trials.
      - Revision B's placement, global route and ECO reports; sign-off's
        slack on revision B.
    * - B2
@@ -258,7 +259,7 @@ specification. Five faults came back.
        and the ECO's trim stays as the last step, with the clock targets
        stopping the stage if it falls short.
      - ``flow/clock_report.tcl`` after each stage of revision B (142 ps after
-       the ECO); sign-off's clock check.
+       the ECO, 871 leaf nets trimmed); sign-off's clock check (145 ps).
    * - B5
      - The revision A text still said 688 capture registers, where the
        per-layer arithmetic made it 704.

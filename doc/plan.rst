@@ -1158,31 +1158,32 @@ B, strip 15 %, density 60 %            0 %     216, 207         170 ps   +0.343 
 
 We keep the blockage of 15 %, which gave the least overflow and the
 narrowest tree of the three blockages. On the frozen netlist of commit
-e405767, revision B's flow (``make revb-eco``) gives the figures below.
-Setup is read in the functional mode at the slow corner and hold at the fast
-corner, the route and ECO columns on extracted parasitics.
+e405767, revision B's flow (``make revb-eco``, commit 6d19e2e) gives the
+figures below. Setup is read in the functional mode at the slow corner and
+hold at the fast corner, the route and ECO columns on extracted parasitics.
 
 ==========================  ===========  ===========  ============  ===========  ===========
 figure                      placement    clock trees  global route  detailed     ECO
                                                                     route
 ==========================  ===========  ===========  ============  ===========  ===========
 utilization                 56.1 %
-setup                       +0.673 ns    +0.513 ns    +0.612 ns     +0.123 ns    +0.067 ns
-hold                        (no tree)    +0.100 ns    +0.097 ns     +0.100 ns    +0.087 ns
-core_clk skew, slow         (no tree)    87 ps        246 ps        218 ps       142 ps
-core_clk insertion, slow    (no tree)    1.743 ns     1.952 ns      1.982 ns     1.982 ns
-overflow, tracks                                      640, 631
+setup                       +0.310 ns    +0.407 ns    +0.573 ns     +0.105 ns    +0.103 ns
+hold                        (no tree)    +0.100 ns    +0.100 ns     +0.106 ns    +0.081 ns
+core_clk skew, slow         (no tree)    100 ps       235 ps        211 ps       142 ps
+core_clk insertion, slow    (no tree)    1.834 ns     2.035 ns      2.042 ns     2.043 ns
+overflow, tracks                                      503, 480
 router violations                                                   0            0
 ==========================  ===========  ===========  ============  ===========  ===========
 
-The global route leaves 631 tracks over the reduced capacity, 30 % of each
+The global route leaves 480 tracks over the reduced capacity, 30 % of each
 layer being held back, nearly all of them in the centre street (x = 800 to
-1,000 um, y = 600 to 1,400 um) and at the factor column's east end. The
-detailed route finished with no violation. The ECO's trim buffered 776 leaf
-nets. The worst setup path of both revisions runs from the deflation array's
-mode register into a working matrix, the select and swap that the
-requirements name as a risk: +0.067 ns in revision B against +0.079 ns in
-revision A, by our reading.
+1,000 um, y = 600 to 1,400 um) and at the factor column's east end. With a
+blockage of 20 % the same netlist left 631. The detailed route finished with
+no violation. The ECO's trim buffered 871 leaf nets. The worst setup path
+runs from ``u_deflate.phase[0]`` into a lane's operand register (+0.103 ns
+by our reading), and the select and swap that the requirements name as a
+risk, from the mode register into a working matrix, keeps +0.234 ns
+(+0.079 ns in revision A).
 
 Pins
 ^^^^
@@ -1240,8 +1241,8 @@ flops on ring_clk), and the core_clk pin stays at x = 870.24 um on the south
 edge. The farthest sink position, the core's northeast corner, comes
 307.68 um closer, while the latest sinks, the ring's capture registers and
 the SRAM clock pins, stay where they were. As in revision A, routing spreads
-the tree by more than the builder's own skew (87 ps at the tree stage,
-218 ps after detailed routing), and the ECO stage's trim brings it back to
+the tree by more than the builder's own skew (100 ps at the tree stage,
+211 ps after detailed routing), and the ECO stage's trim brings it back to
 142 ps.
 
 Unit placement

@@ -15,3 +15,19 @@ nve,setup_slack_ns,0.178507
 nve,synth_cells,81743
 nve,timed_endpoints,49393
 nve,wire_length_um,6.27114e+06
+nve_revb,bench_tone_interval_cycles,81
+nve_revb,bench_tone_latency_max_cycles,231
+nve_revb,bench_tone_latency_min_cycles,217
+nve_revb,cell_area_um2,1.40686e+06
+nve_revb,core_area_um2,4.22371e+06
+nve_revb,die_area_um2,4.31449e+06
+nve_revb,excepted_endpoints,1438
+nve_revb,exceptions,10
+nve_revb,hold_slack_ns,0.07879
+nve_revb,max_delays_ns,40.2828
+nve_revb,period_ns,7.142
+nve_revb,power_mw,78.7468
+nve_revb,setup_slack_ns,0.134125
+nve_revb,synth_cells,81743
+nve_revb,timed_endpoints,49393
+nve_revb,wire_length_um,6.29569e+06

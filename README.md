@@ -14,43 +14,54 @@ tones per slot and enable, and reads the status counters.
 ![Routed layout of revision A](runs/route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the design review is in
-[doc/design_review.rst](doc/design_review.rst).
+are in [doc/interface.rst](doc/interface.rst), the integration notes for
+both revisions in [doc/integration.rst](doc/integration.rst), and the design
+review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Revision A is routed, trimmed by an ECO on the routed database and streamed
-to GDS, and its latest whole sign-off run gave SIGNOFF PASS
-([second_route](runs/second_route.rst)). The project's own checks pass:
-floorplan and scan targets, the scan shift through all nine chains, the
-four-state check, and the clock tree's skew and insertion. `signoff/pending`
-lists no open item. The hand-off views are built by `make views`. Revision B
-is still to come.
+Revision A (the base outline, 50 %) and revision B (east edge moved in, 56 %)
+are both routed, trimmed by an ECO on the routed database and streamed to
+GDS, and each has had a whole sign-off run: SIGNOFF PASS for revision A
+(29 checks, commit e405767) and SIGNOFF PASS for revision B (30 checks, the
+frozen check among them, commit 627f130). The
+project's own checks pass on both: floorplan and scan targets, the scan
+shift through all nine chains, both four-state runs, and the clock tree's
+skew and insertion, and for revision B the equivalence with the frozen
+netlist and the pin comparison. The hand-off views of both are built and
+read back by `make views` and `make revb-views`. See
+[third_route](runs/third_route.rst) and [revision_b](runs/revision_b.rst).
 
-RTL freeze is declared at commit 6530247, the last commit that changed
-`rtl/`. It follows the per-layer Gram scale, which a second review of the
-plan called for (doc/design_review.rst, S1). The outline follows from the
-area measured after that change: 1.344 mm2 of placed cells and 1.033 mm2 of
-macros at 50 % give a core of 4.75 mm2, which is 2,758 x 1,724 um at 1.6:1.
+RTL freeze is declared at commit 8ccfccd, the last commit that changed
+`rtl/`: the core takes the ring reset as a synchronized level (design
+review, L1). Revision A's scan-inserted netlist as placement writes it at
+commit e405767 (`build/nve/place.def` and `place.v`) is the frozen netlist
+of revision B, which changes only buffers, cell sizes and hold cells. Its
+outline is derived from revision A's placed area: 1,332,758 um2 of cells and
+1,032,702 um2 of macros fill 56 % of a core 5,105 sites wide.
 
-| target | specification | measured | run |
+Release 1.0 is not declared yet: it waits for `make signoff` and `make
+revb-signoff` with `SIGNOFF_FLAGS=--release` from a fresh clone with an empty
+build folder.
+
+| target | specification | revision A | revision B |
 |---|---|---|---|
-| tone interval (workload run) | at most 96 cycles | 81 cycles at LANES = 1 | bench, `make ci` |
-| cells, planned size | about 32,000 (customer estimate) | 81,472 after synthesis | [second_route](runs/second_route.rst) |
-| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.154 ns at sign-off, extracted parasitics | [second_route](runs/second_route.rst) |
-| hold | met at slow and fast | +0.080 ns at sign-off (fast) | [second_route](runs/second_route.rst) |
-| utilization, revision A | 50 % | 49.9 % after placement, 51.1 % in the final layout | [second_route](runs/second_route.rst) |
-| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 141 ps, 1.95 ns after the ECO's trim (199 ps before it); sign-off's figure 141 ps | [second_route](runs/second_route.rst) |
-| die area, revision A | at most 4,860,000 um2 (outline fixed at RTL freeze) | 4,851,807 um2 (2,778.24 x 1,746.36 um) | [second_route](runs/second_route.rst) |
-| utilization, revision B | 56 % | open | |
-| channel input delay | 2.9 ns | met at sign-off, counted from the tree's mean arrival | [second_route](runs/second_route.rst) |
-| vector output delay | 3.2 ns | met at sign-off, counted from the tree's mean arrival | [second_route](runs/second_route.rst) |
-| ring input and output delay | 18 ns | met at sign-off, counted from the tree's mean arrival | [second_route](runs/second_route.rst) |
-| static IR drop | at most 3 % per rail | 0.06 % on VDD and 0.04 % on VSS at sign-off | [second_route](runs/second_route.rst) |
-| signal layers | Metal1 to Metal5 | held by the flow and by `make check-targets` | |
-| vector error, layers up to 60 dB apart | 99th percentile below -40 dB (specification) | -51.3 dB (model test) | `python3 model/test_model.py` |
-| line and branch coverage | 90 % | 100 % lines, 99.1 % branches | `make ci` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | [mutants](runs/mutants.rst) |
+| tone interval (workload run) | at most 96 cycles | 81 cycles at LANES = 1 (bench, `make ci`) | same RTL |
+| cells, planned size | about 32,000 (customer estimate) | 81,743 after synthesis | frozen netlist |
+| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.179 ns at sign-off (func), +1.021 ns (shift) | +0.134 ns at sign-off (func), +0.966 ns (shift) |
+| hold | met at slow and fast | +0.106 ns at sign-off (fast, both modes) | +0.079 ns at sign-off (fast, both modes) |
+| utilization | 50 % (A), 56 % (B) | 49.8 % placed, 51.0 % final (sign-off) | 56.1 % placed, 57.8 % final (sign-off) |
+| die area | at most 4,860,000 um2 (A), goal from the 56 % outline (B) | 4,851,807 um2 (2,778.24 x 1,746.36 um) | 4,314,487 um2 (2,470.56 x 1,746.36 um), goal 4,314,488 |
+| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 142 ps, 2.009 ns after the trim of 553 leaf nets (227 ps before); sign-off 141 ps | 142 ps, 2.043 ns after the trim of 871 leaf nets (211 ps before); sign-off 145 ps |
+| channel input, vector output, ring delays | 2.9, 3.2, 18 ns | met at sign-off, counted from the tree's mean arrival | met at sign-off |
+| static IR drop | at most 3 % per rail | 0.08 % at sign-off | 0.08 % at sign-off |
+| power, workload run | | 78.3 mW | 78.7 mW |
+| signal layers | Metal1 to Metal5 | held by the flow and `make check-targets` | held by the flow and `make revb-check-targets` |
+| pins against revision A | kept (east: order, layer, distance from the southeast corner) | | `make pin-compare`: PASS, 291 pins |
+| equivalence with the frozen netlist | proved | | EQUIVALENT (`make revb-equiv`), sign-off frozen check PASS (logic and pin order kept; 16,562 cells added, 9,993 removed, 3,181 resized, 81,401 moved) |
+| vector error, layers up to 60 dB apart | 99th percentile below -40 dB (specification) | -51.3 dB (model test) | same RTL |
+| line and branch coverage | 90 % | 100 % lines, 99.1 % branches | same RTL |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same RTL |
 
 Known weaknesses, found by the benches, the checks or by reasoning, and not
 yet fixed:
@@ -59,25 +70,33 @@ yet fixed:
   outputs, and an ill-conditioned channel at high SNR can lose several dB on
   one layer (8.4 dB on the worst of 1,000 typical channels), because the
   factor has one scale for the tone (doc/plan.rst, "Fixed-point loss").
-- A ring reset clears the core's enable copy asynchronously to the input
-  interface's flops, and a core reset at the moment a status bundle is loaded
-  can leave one mixed bundle until the next handshake. Neither is judged by
-  the crossing check. The bench's ring reset sweep covers handshakes in
-  steady state, not the blocked first handshake after a reset.
-- The four-state check (`make xcheck`) runs with idle inputs, so an unknown
-  that an idle input hides (the input's configuration-valid and slot-sync
-  flags) does not reach an output there. The scan shift check has no capture
-  cycle and no timing.
-- The flow reads copies of the SRAM LEFs that give A_ADDR[2], A_ADDR[3] and
-  their BIST twins a gate on Metal2 as well as Metal3, as sign-off's antenna
-  check counts them. Our check also counts those pins' own metal inside the
-  macro, so it reads them 53 to 72 above sign-off and repairs their nets
-  earlier than needed.
-- The clock tree is balanced on estimates that count no via resistance, so
-  after routing it spreads to about 200 ps and the ECO buffers about 190
-  leaf nets to bring it within 150 ps, at a cost of 30 ps of hold.
+- The tree builder balances on straight wires, and routing spreads the tree
+  by 80 to 150 ps more than its own skew, since the clock reaches the ring
+  and factor channels round the macro strips. Both revisions meet 150 ps only
+  after the ECO's trim, which buffered 553 (A) and 871 (B) leaf nets. Five
+  other attempts, listed in [third_route](runs/third_route.rst), missed.
+- Revision B's global route leaves 480 tracks over the reduced capacity in
+  the centre street and at the factor column's east end. The detailed route
+  finished clean, but small changes of placement move this figure by a
+  factor of two.
+- The status mirror keeps its pre-reset counts for up to 403 ns after a core
+  reset ends, and a status bundle already handed over when a core reset
+  asserts is delivered with the old counts (specification, "Core reset
+  alone"). Dropping the synchronized level from the configuration capture is
+  not caught by any bench, since zero-delay simulation never resolves the
+  two synchronizers differently.
+- The four-state check misses a register left without reset on the input's
+  slot-sync flags, because the unknown clears at the first clock edge in
+  reset. The scan shift check has no capture cycle and no timing.
+- Our router's antenna check also counts the SRAM pins' own metal, so it
+  reads those nets 53 to 72 above sign-off and repairs them earlier than
+  needed.
+- The stricter antenna deck was not run on these GDS files, and the pin
+  comparison does not compare pin shape sizes between revisions.
 
-Figures come from commit 5d0074e and the runs recorded in [runs/](runs/README.rst).
+Figures come from the runs recorded in [runs/](runs/README.rst): revision A
+at commit e405767, revision B laid out from its frozen netlist by the flow of
+commit 6d19e2e and signed off at commit 627f130.
 
 ## Building and testing
 
@@ -99,6 +118,12 @@ tools listed with their versions and steps in [tools/](tools/README.rst).
                        # its figures in runs/signoff.csv)
     make views         # hand-off views: LEF, Liberty per corner, netlist,
                        # SPEF, SDC and GDS under build/nve/views
+    make revb-eco revb-gds     # revision B from revision A's placed
+                               # database (make place first)
+    make revb-signoff  # revision B's whole sign-off and own checks, with
+                       # its equivalence and the pin comparison
+    make revb-views    # revision B's views under build/nve_revb/views
+    make pin-compare   # every pin of revision B against revision A
     python3 model/test_model.py   # the model against floating point
     tb/run.sh          # the testbench in Verilator, every run
 
@@ -114,8 +139,8 @@ is rebuilt when the content of its inputs changes.
 | model/ | the bit-accurate Python model, its test and the vector generator |
 | tests/cases/ | testbench vectors generated by the model |
 | tests/unit/ | unit benches of the RTL units |
-| flow/ | constraints by mode, floorplan, power grid, scan, placement and checks |
+| flow/ | constraints by mode, floorplan, power grid, scan, placement, routing, ECO and checks; revision B's own scripts in flow/revb/ |
 | tools/ | everything that names a tool: synthesis script, command lines, versions |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs and a record of each run that decided something |
