@@ -47,18 +47,23 @@ B global route                6d19e2e  global route  +0.573  0    +0.100  480 tr
 B detailed route              6d19e2e  route         +0.105  0    +0.106              0    1.379 mm2
 B ECO, trim of 871 nets       6d19e2e  ECO           +0.103  0    +0.081              0    1.388 mm2
 B first whole sign-off        627f130  sign-off      +0.134  0    +0.079              0    1.407 mm2
+release run (A)               a1a7098  sign-off      +0.179  0    +0.106              0    1.390 mm2
+release run (B), record       a1a7098  sign-off      +0.134  0    +0.079              0    1.407 mm2
 ============================  =======  ============  ======  ===  ======  ==========  ===  ============
 
 Route rows read the flow's own check on extracted parasitics, and
 sign-off rows the sign-off's, whose DRC column counts the decks' markers.
 
-Rows from "B placement" on are revision B's, laid out from the frozen
-netlist of commit e405767; the others are revision A's.
+Rows whose name begins with B are revision B's, laid out from the frozen
+netlist of commit e405767, and the release rows name their revision; the
+others are revision A's. The second release run of revision B is in
+``release.rst``.
 
 Records: ``first_synthesis.rst``, ``first_placement.rst``, ``mutants.rst``,
 ``first_route.rst`` (with excerpts in ``first_route/``), ``second_route.rst``
 (with excerpts in ``second_route/``), ``third_route.rst`` (with excerpts in
-``third_route/``), ``revision_b.rst`` (with excerpts in ``revision_b/``).
+``third_route/``), ``revision_b.rst`` (with excerpts in ``revision_b/``),
+``release.rst`` (the release runs' verdict lines).
 Pictures: ``place.png`` (placed layout), ``place_density.png`` (placed
 cell density) and ``route.png`` (routed layout) of revision A, and
 ``route_revb.png``, ``place_density_revb.png`` and

@@ -1,0 +1,111 @@
+Release 1.0
+===========
+
+The release runs were made in a fresh clone with an empty build folder, each
+with ``SIGNOFF_FLAGS=--release``. ``make signoff`` rebuilt revision A from the
+RTL to GDS and ran the whole sign-off with the release bars and the
+project's own checks. ``make revb-signoff`` built revision B from revision
+A's placed database and did the same, with the equivalence to the frozen
+netlist, both revisions' views and the pin comparison. The clone lay outside
+the project's usual folder, so the lock check had no locked copy to compare
+against there (N/A). It passes in the project's own checkout
+(``signoff lock``).
+
+Revision A, commit a1a7098
+--------------------------
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  bench        16 of 16 items passed, 45 s
+    PASS  structure    6 of 6 items passed, 127 s
+    PASS  placement    3 of 3 items passed, 131 s
+    PASS  coverage     3 of 3 items passed, 161 s
+    PASS  antenna      1 of 1 items passed, 246 s
+    PASS  grid         7 of 7 items passed, 308 s
+    PASS  crossings    10 of 10 items passed, 355 s
+    PASS  equiv        6 of 6 items passed, 377 s
+    PASS  parasitics   3 of 3 items passed, 529 s
+    PASS  electrical   19 of 19 items passed, 530 s
+    PASS  slack        39 of 39 items passed, 535 s
+    PASS  macros       11 of 11 items passed, 536 s
+    PASS  corners      12 of 12 items passed, 548 s
+    PASS  gatesim      24 of 24 items passed, 998 s
+    PASS  constrained  19 of 19 items passed, 1004 s
+    PASS  exceptions   3 of 3 items passed, 1005 s
+    PASS  clocks       16 of 16 items passed, 1005 s
+    PASS  sdc          21 of 21 items passed, 1016 s
+    PASS  power        4 of 4 items passed, 1256 s
+    PASS  rtl          7 of 7 items passed, 1703 s
+    PASS  ir           2 of 2 items passed, 1827 s
+    PASS  routing      6 of 6 items passed, 1903 s
+    PASS  lvs          11 of 11 items passed, 2062 s
+    PASS  mutants      2 of 2 items passed, 2076 s
+    PASS  drc          3 of 3 items passed, 2303 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nve: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The project's own checks (targets, scan shift, both four-state runs) passed.
+Every figure of the run equals that of the sixth whole sign-off (commit
+e405767), apart from the simulator's run time, so the README's figures for
+revision A stand.
+
+Revision B, commit a1a7098 (failed)
+-----------------------------------
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 25 s
+    PASS  bench        16 of 16 items passed, 37 s
+    PASS  placement    3 of 3 items passed, 97 s
+    PASS  structure    6 of 6 items passed, 105 s
+    PASS  grid         7 of 7 items passed, 179 s
+    PASS  antenna      1 of 1 items passed, 186 s
+    PASS  coverage     3 of 3 items passed, 249 s
+    PASS  crossings    10 of 10 items passed, 302 s
+    PASS  parasitics   3 of 3 items passed, 356 s
+    PASS  equiv        6 of 6 items passed, 357 s
+    PASS  electrical   19 of 19 items passed, 358 s
+    PASS  slack        39 of 39 items passed, 368 s
+    PASS  corners      12 of 12 items passed, 370 s
+    PASS  macros       11 of 11 items passed, 611 s
+    PASS  constrained  19 of 19 items passed, 675 s
+    PASS  exceptions   3 of 3 items passed, 675 s
+    PASS  clocks       16 of 16 items passed, 676 s
+    PASS  sdc          21 of 21 items passed, 677 s
+    PASS  frozen       2 of 2 items passed, 689 s
+    PASS  gatesim      24 of 24 items passed, 841 s
+    PASS  power        4 of 4 items passed, 871 s
+    PASS  routing      6 of 6 items passed, 1610 s
+    PASS  ir           2 of 2 items passed, 1745 s
+    PASS  rtl          7 of 7 items passed, 1778 s
+    PASS  mutants      2 of 2 items passed, 1832 s
+    PASS  drc          3 of 3 items passed, 1849 s
+    PASS  lvs          11 of 11 items passed, 1852 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for nve_revb: run once with --record, and commit it
+    SIGNOFF FAIL nve_revb (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+The record check needs revision B's recorded row, which was committed only
+after this clone was made (commit 4360f07). The other 29 checks passed, and
+so did the project's own checks, the views of both revisions and the pin
+comparison. Commits a1a7098 and 4360f07 differ only in documents and
+``runs/``, and the clone's databases kept their checksums when it was moved
+to 4360f07.
+
+Revision B, commit 4360f07
+--------------------------
+
+The second release run of revision B, from commit 4360f07 in the same
+clone, had not finished when this record was written.
