@@ -226,8 +226,9 @@ pin-compare:
 	    --b $(PIN_COMPARE_B_DEF) $(PIN_COMPARE_B_LEF) 2>&1 | tee build/checks/pin_compare.log
 
 # Whole sign-off from a clean checkout: the flow to GDS, every check of the
-# sign-off configuration, and the project's own checks. All of them run
-# whatever the verdict, and the target fails if any of them did.
+# sign-off configuration, and the project's own checks, for revision A and
+# then revision B. All of them run whatever the verdict, and the target
+# fails if any of them did.
 # The sign-off command stands on a line of its own, because make runs every
 # line that names $(MAKE) even under make -n.
 SIGNOFF_DIR = build/signoff/full
@@ -242,6 +243,7 @@ signoff: gds
 	$(MAKE) check-targets || echo check-targets >> $(SIGNOFF_MISSES)
 	$(MAKE) scan-shift || echo scan-shift >> $(SIGNOFF_MISSES)
 	$(MAKE) xcheck || echo xcheck >> $(SIGNOFF_MISSES)
+	$(MAKE) revb-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || echo revb-signoff >> $(SIGNOFF_MISSES)
 	@if test -s $(SIGNOFF_MISSES); then echo "failed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
 
 # Scan shift through all nine chains of a layout netlist. The default is the

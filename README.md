@@ -116,15 +116,16 @@ tools listed with their versions and steps in [tools/](tools/README.rst).
     make check-targets # floorplan and scan targets on the placed DEF
     make eco gds       # detailed route, the ECO on it (clock trim and
                        # antenna repair), final netlist and GDS
-    make signoff       # everything to GDS, the whole sign-off run and the
-                       # project's own checks (SIGNOFF_FLAGS=--record keeps
-                       # its figures in runs/signoff.csv)
+    make signoff       # both revisions to GDS, their whole sign-off runs
+                       # and the project's own checks (SIGNOFF_FLAGS=--record
+                       # keeps their figures in runs/signoff.csv)
     make views         # hand-off views: LEF, Liberty per corner, netlist,
                        # SPEF, SDC and GDS under build/nve/views
     make revb-eco revb-gds     # revision B from revision A's placed
                                # database (make place first)
-    make revb-signoff  # revision B's whole sign-off and own checks, with
-                       # its equivalence and the pin comparison
+    make revb-signoff  # revision B's part of make signoff: its whole
+                       # sign-off, own checks, equivalence and the pin
+                       # comparison
     make revb-views    # revision B's views under build/nve_revb/views
     make pin-compare   # every pin of revision B against revision A
     python3 model/test_model.py   # the model against floating point
