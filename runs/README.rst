@@ -49,6 +49,7 @@ B ECO, trim of 871 nets       6d19e2e  ECO           +0.103  0    +0.081        
 B first whole sign-off        627f130  sign-off      +0.134  0    +0.079              0    1.407 mm2
 release run (A)               a1a7098  sign-off      +0.179  0    +0.106              0    1.390 mm2
 release run (B), record       a1a7098  sign-off      +0.134  0    +0.079              0    1.407 mm2
+release run (B)               4360f07  sign-off      +0.134  0    +0.079              0    1.407 mm2
 ============================  =======  ============  ======  ===  ======  ==========  ===  ============
 
 Route rows read the flow's own check on extracted parasitics, and
@@ -56,8 +57,7 @@ sign-off rows the sign-off's, whose DRC column counts the decks' markers.
 
 Rows whose name begins with B are revision B's, laid out from the frozen
 netlist of commit e405767, and the release rows name their revision; the
-others are revision A's. The second release run of revision B is in
-``release.rst``.
+others are revision A's.
 
 Records: ``first_synthesis.rst``, ``first_placement.rst``, ``mutants.rst``,
 ``first_route.rst`` (with excerpts in ``first_route/``), ``second_route.rst``

@@ -107,5 +107,44 @@ to 4360f07.
 Revision B, commit 4360f07
 --------------------------
 
-The second release run of revision B, from commit 4360f07 in the same
-clone, had not finished when this record was written.
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  bench        16 of 16 items passed, 42 s
+    PASS  structure    6 of 6 items passed, 121 s
+    PASS  coverage     3 of 3 items passed, 148 s
+    PASS  antenna      1 of 1 items passed, 229 s
+    PASS  grid         7 of 7 items passed, 284 s
+    PASS  placement    3 of 3 items passed, 307 s
+    PASS  equiv        6 of 6 items passed, 416 s
+    PASS  crossings    10 of 10 items passed, 434 s
+    PASS  macros       11 of 11 items passed, 447 s
+    PASS  parasitics   3 of 3 items passed, 534 s
+    PASS  electrical   19 of 19 items passed, 534 s
+    PASS  slack        39 of 39 items passed, 581 s
+    PASS  corners      12 of 12 items passed, 596 s
+    PASS  exceptions   3 of 3 items passed, 941 s
+    PASS  clocks       16 of 16 items passed, 942 s
+    PASS  constrained  19 of 19 items passed, 943 s
+    PASS  sdc          21 of 21 items passed, 946 s
+    PASS  frozen       2 of 2 items passed, 959 s
+    PASS  gatesim      24 of 24 items passed, 1034 s
+    PASS  power        4 of 4 items passed, 1153 s
+    PASS  routing      6 of 6 items passed, 1784 s
+    PASS  rtl          7 of 7 items passed, 1878 s
+    PASS  ir           2 of 2 items passed, 1885 s
+    PASS  mutants      2 of 2 items passed, 1953 s
+    PASS  lvs          11 of 11 items passed, 1974 s
+    PASS  drc          3 of 3 items passed, 2310 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nve_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+    pin-compare: PASS, 291 pins
+
+The record check compared the run with revision B's recorded figures and
+passed, and the project's own checks, both revisions' views and the pin
+comparison passed with it.

@@ -40,12 +40,15 @@ of revision B, which changes only buffers, cell sizes and hold cells. Its
 outline is derived from revision A's placed area: 1,332,758 um2 of cells and
 1,032,702 um2 of macros fill 56 % of a core 5,105 sites wide.
 
-Release 1.0 is not declared yet. From a fresh clone with an empty build
-folder, `make signoff SIGNOFF_FLAGS=--release` at commit a1a7098 gave SIGNOFF
-PASS for revision A with the same figures as the table below. The first
-release run of revision B failed only on the record check, because the
-clone's commit held no recorded row for revision B yet, and its second run,
-at commit 4360f07, had not finished ([release](runs/release.rst)).
+Release runs from a fresh clone with an empty build folder and
+`SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for revision A (`make signoff`,
+commit a1a7098, 29 checks) and for revision B (`make revb-signoff`, commit
+4360f07, 30 checks), with the project's own checks, both revisions' views and
+the pin comparison passing and the same figures as the table below
+([release](runs/release.rst)). The two commits differ only in documents and
+`runs/`. Release 1.0 is not declared yet: it is to come from one
+`make signoff SIGNOFF_FLAGS=--release`, which now covers both revisions, at
+a single commit.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
