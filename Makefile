@@ -320,4 +320,13 @@ $(VIEWS_WORK)/check.log: $(VIEW_FILES) $(VIEW_CHECK_SCRIPTS)
 .PHONY: views
 views: $(VIEWS_WORK)/check.log
 
+# Antenna deck of the kit with diffusion counted layer by layer, on the GDS.
+# It takes about 50 minutes, so it stands outside make signoff.
+ANTENNA_THREADS = 4
+
+.PHONY: antenna-strict
+antenna-strict: $(BUILD_DIR)/final.gds flow/antenna_strict.py
+	python3 flow/antenna_strict.py $< --top $(DESIGN_TOP) --work $(BUILD_DIR)/antenna_strict \
+	    --threads $(ANTENNA_THREADS) 2>&1 | tee $(LOG_DIR)/antenna_strict.log
+
 include flow/revb/revb.mk

@@ -113,6 +113,11 @@ $(REVB_DIR)/final.gds: $(REVB_DIR)/final.odb flow/gds.py
 
 revb-gds: $(REVB_DIR)/final.gds
 
+.PHONY: revb-antenna-strict
+revb-antenna-strict: $(REVB_DIR)/final.gds flow/antenna_strict.py
+	python3 flow/antenna_strict.py $< --top $(DESIGN_TOP) --work $(REVB_DIR)/antenna_strict \
+	    --threads $(ANTENNA_THREADS) 2>&1 | tee $(REVB_LOGS)/antenna_strict.log
+
 # Hand-off views, as revision A's
 REVB_VIEWS_DIR = $(REVB_DIR)/views
 REVB_VIEWS_WORK = $(REVB_DIR)/views_work
