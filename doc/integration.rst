@@ -45,9 +45,9 @@ clocks, resets, scan (24)           south  Metal4  x = 727.68 to 1,008.48    unc
 The east pins of revision B keep their order, layer, shape and distance from
 the southeast corner. No pin stands in the eastmost eighth of the north or
 south edge of either revision. ``make pin-compare`` reads both revisions'
-final DEF and LEF abstract, prints one row per pin (side, layer, and the
+final DEF and LEF abstract, prints one row per pin (side, layer, the
 position along the edge, or for east pins the order and distance from the
-southeast corner) and ends with ``pin-compare: FAIL`` on any difference, on
+southeast corner, and the size of the pin shape) and ends with ``pin-compare: FAIL`` on any difference, on
 a pin present in one revision only, or on a file it cannot read. Both
 revisions must be routed and their views built first.
 

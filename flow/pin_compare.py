@@ -252,7 +252,9 @@ def place(pin, die):
     sides = [side for side in SIDES if gaps[side] == nearest]
     side = sides[0] if len(sides) == 1 and nearest >= 0 else "/".join(sides) if nearest >= 0 else "outside"
     along = y0 + y1 - 2 * die_y0 if side in ("west", "east") else x0 + x1 - 2 * die_x0
-    return {"side": side, "layer": pin.layer, "along": along, "gap": 2 * gaps.get(side, 0)}
+    sizes = sorted((layer, box[2] - box[0], box[3] - box[1]) for layer, box in pin.shapes)
+    return {"side": side, "layer": pin.layer, "along": along, "gap": 2 * gaps.get(side, 0),
+            "width": x1 - x0, "height": y1 - y0, "sizes": sizes}
 
 
 # East pins are ranked among those on the east edge in both revisions, so that
@@ -320,7 +322,8 @@ def describe(spot, units):
     if spot["side"] == "supply":
         return f"{spot['shapes']} shape{'s' if spot['shapes'] > 1 else ''}"
     axis = "y" if spot["side"] in ("west", "east") else "x"
-    text = f"{axis} {spot['along'] / 2 / units:.3f} edge {spot['gap'] / 2 / units:.3f}"
+    text = (f"{axis} {spot['along'] / 2 / units:.3f} edge {spot['gap'] / 2 / units:.3f} "
+            f"size {spot['width'] / units:.3f}x{spot['height'] / units:.3f}")
     return f"#{spot['order']} {text}" if "order" in spot else text
 
 
@@ -346,6 +349,8 @@ def differences(first, second, pin_first, pin_second):
             found.append("height")
         if first["gap"] != second["gap"]:
             found.append("edge distance")
+    if "sizes" in first and "sizes" in second and first["sizes"] != second["sizes"]:
+        found.append("size")
     if first["side"] == second["side"] and first["side"] not in SIDES + ("supply",):
         found.append("no single edge")
     return found
@@ -432,7 +437,8 @@ def main():
     for row in rows:
         print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
     print()
-    print("Positions are in um from the die's lower left corner, followed by the shape's distance from its edge.")
+    print("Positions are in um from the die's lower left corner, followed by the shape's distance from its edge")
+    print("and its size. Every shape of a pin is compared in layer, width and height.")
     print("East pins carry their order from the south among the east pins of both revisions.")
     print("Supply pins are compared on their layer only.")
 
