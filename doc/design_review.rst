@@ -321,7 +321,8 @@ the design, each with its fix and the test that covers it.
        the same gate area on Metal2, so our check reads the nets at or above
        sign-off's ratio. The blanket 55 % repair margin gave way to 10 %.
      - Sign-off's antenna check on every whole run; our check in the route
-       and ECO stages (runs, third route).
+       and ECO stages (runs, third route); the kit's deck in a stricter form
+       on both release GDS files (runs, release 1.0).
    * - L3
      - The tree builder balances on straight wires. After global and
        detailed routing the tree spreads by 80 to 150 ps over its own skew,

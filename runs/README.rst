@@ -50,6 +50,8 @@ B first whole sign-off        627f130  sign-off      +0.134  0    +0.079        
 release run (A)               a1a7098  sign-off      +0.179  0    +0.106              0    1.390 mm2
 release run (B), record       a1a7098  sign-off      +0.134  0    +0.079              0    1.407 mm2
 release run (B)               4360f07  sign-off      +0.134  0    +0.079              0    1.407 mm2
+release 1.0 (A)               b9fa086  sign-off      +0.179  0    +0.106              0    1.390 mm2
+release 1.0 (B)               b9fa086  sign-off      +0.134  0    +0.079              0    1.407 mm2
 ============================  =======  ============  ======  ===  ======  ==========  ===  ============
 
 Route rows read the flow's own check on extracted parasitics, and
@@ -63,7 +65,8 @@ Records: ``first_synthesis.rst``, ``first_placement.rst``, ``mutants.rst``,
 ``first_route.rst`` (with excerpts in ``first_route/``), ``second_route.rst``
 (with excerpts in ``second_route/``), ``third_route.rst`` (with excerpts in
 ``third_route/``), ``revision_b.rst`` (with excerpts in ``revision_b/``),
-``release.rst`` (the release runs' verdict lines).
+``release.rst`` (the release runs' verdict lines and the stricter antenna
+deck on the release GDS files).
 Pictures: ``place.png`` (placed layout), ``place_density.png`` (placed
 cell density) and ``route.png`` (routed layout) of revision A, and
 ``route_revb.png``, ``place_density_revb.png`` and

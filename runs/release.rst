@@ -1,18 +1,169 @@
 Release 1.0
 ===========
 
-The release runs were made in a fresh clone with an empty build folder, each
-with ``SIGNOFF_FLAGS=--release``. ``make signoff`` rebuilt revision A from the
-RTL to GDS and ran the whole sign-off with the release bars and the
-project's own checks. ``make revb-signoff`` built revision B from revision
-A's placed database and did the same, with the equivalence to the frozen
-netlist, both revisions' views and the pin comparison. The clone lay outside
-the project's usual folder, so the lock check had no locked copy to compare
-against there (N/A). It passes in the project's own checkout
-(``signoff lock``).
+Release 1.0 was built from commit b9fa086 by one
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty
+build folder, run with an empty environment apart from the tool and kit
+paths. It rebuilt revision A from the RTL to GDS and ran its whole sign-off
+with the release bars and the project's own checks. It then built revision B
+from revision A's placed database and did the same, adding the equivalence
+with the frozen netlist, both revisions' views and the pin comparison. The
+make run took 1 hour 49 minutes at 8 threads and ended with exit code 0.
+
+This clone stood where the lock check finds the locked limits, so ``lock``
+passed in both runs, where the earlier release runs below had it N/A.
+
+Revision A
+----------
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  bench        16 of 16 items passed, 47 s
+    PASS  coverage     3 of 3 items passed, 51 s
+    PASS  placement    3 of 3 items passed, 126 s
+    PASS  structure    6 of 6 items passed, 156 s
+    PASS  antenna      1 of 1 items passed, 294 s
+    PASS  grid         7 of 7 items passed, 357 s
+    PASS  crossings    10 of 10 items passed, 422 s
+    PASS  macros       11 of 11 items passed, 465 s
+    PASS  equiv        6 of 6 items passed, 495 s
+    PASS  parasitics   3 of 3 items passed, 640 s
+    PASS  electrical   19 of 19 items passed, 641 s
+    PASS  slack        39 of 39 items passed, 670 s
+    PASS  corners      12 of 12 items passed, 672 s
+    PASS  exceptions   3 of 3 items passed, 1109 s
+    PASS  constrained  19 of 19 items passed, 1112 s
+    PASS  clocks       16 of 16 items passed, 1114 s
+    PASS  sdc          21 of 21 items passed, 1129 s
+    PASS  power        4 of 4 items passed, 1133 s
+    PASS  gatesim      24 of 24 items passed, 1146 s
+    PASS  routing      6 of 6 items passed, 1792 s
+    PASS  ir           2 of 2 items passed, 1933 s
+    PASS  mutants      2 of 2 items passed, 1989 s
+    PASS  rtl          7 of 7 items passed, 2048 s
+    PASS  lvs          11 of 11 items passed, 2288 s
+    PASS  drc          3 of 3 items passed, 2592 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nve: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks printed::
+
+    check-targets: every target met
+    scan-shift: every chain shifts
+    xcheck: no unknown output after reset, idle or in traffic
+
+Revision B
+----------
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  bench        16 of 16 items passed, 45 s
+    PASS  placement    3 of 3 items passed, 111 s
+    PASS  structure    6 of 6 items passed, 120 s
+    PASS  antenna      1 of 1 items passed, 212 s
+    PASS  coverage     3 of 3 items passed, 244 s
+    PASS  grid         7 of 7 items passed, 268 s
+    PASS  crossings    10 of 10 items passed, 313 s
+    PASS  equiv        6 of 6 items passed, 319 s
+    PASS  macros       11 of 11 items passed, 386 s
+    PASS  parasitics   3 of 3 items passed, 446 s
+    PASS  electrical   19 of 19 items passed, 454 s
+    PASS  slack        39 of 39 items passed, 465 s
+    PASS  corners      12 of 12 items passed, 466 s
+    PASS  frozen       2 of 2 items passed, 753 s
+    PASS  exceptions   3 of 3 items passed, 914 s
+    PASS  constrained  19 of 19 items passed, 916 s
+    PASS  clocks       16 of 16 items passed, 917 s
+    PASS  sdc          21 of 21 items passed, 924 s
+    PASS  power        4 of 4 items passed, 953 s
+    PASS  gatesim      24 of 24 items passed, 989 s
+    PASS  ir           2 of 2 items passed, 1672 s
+    PASS  routing      6 of 6 items passed, 1821 s
+    PASS  mutants      2 of 2 items passed, 1976 s
+    PASS  drc          3 of 3 items passed, 1994 s
+    PASS  rtl          7 of 7 items passed, 2009 s
+    PASS  lvs          11 of 11 items passed, 2242 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nve_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's own checks printed::
+
+    check-targets: every target met
+    scan-shift: every chain shifts
+    xcheck: no unknown output after reset, idle or in traffic
+    check-views: PASS
+    check-views: PASS
+    pin-compare: PASS, 291 pins
+
+The equivalence check of ``make revb-equiv`` proved the final netlist of
+revision B equal to the frozen one.
+
+Every sign-off figure of both runs equals that of the recorded runs
+(commit e405767 for revision A, 627f130 for revision B) apart from the
+simulator's run time. The final DEF and netlist of each revision have the
+same checksums as those of the recorded builds, and so do the reports of our
+clock script (142 ps of skew and 2.009 ns of insertion for A, 142 ps and
+2.043 ns for B). The README's figures therefore stand for the release.
+
+Stricter antenna deck
+---------------------
+
+The kit's antenna deck judges a gate at the protected ratio once any
+diffusion joins its net, even through a higher metal. ``make antenna-strict``
+and ``make revb-antenna-strict`` (``flow/antenna_strict.py``, commit
+50cd42b) run a copy of it in which a diffusion relieves a gate only from
+the layer on which it joins, and every gate is judged at the unprotected
+ratio. The script was run with those targets' command lines on the GDS
+files of the release clone (paths from the clone's root)::
+
+    antenna-strict: PASS, 0 markers in build/nve/final.gds
+    antenna-strict: PASS, 0 markers in build/nve_revb/final.gds
+
+Each took about 50 minutes, at 3 and 4 threads. On a small GDS with a Metal1
+plate of about 4,900 um2 on the input of one inverter, it printed
+``antenna-strict: FAIL, 14 markers`` (rule Ant.b on every layer from
+Metal1 up, two markers each).
+
+Pin comparison with shape sizes
+-------------------------------
+
+After the release run, the pin comparison was extended to compare the width
+and height of every pin shape (commit 756580e). We ran it on both
+revisions' final DEF and LEF abstract from builds whose final DEF has the
+same checksum as the release clone's, and every pin was kept::
+
+    pin-compare: PASS, 291 pins
+
+On a copy of revision B's DEF in which s_axis_tdata[47] was 0.1 um taller,
+it printed ``size, LEF B`` for that pin and ``pin-compare: FAIL, 2
+differences``.
+
+Earlier release runs
+--------------------
+
+These runs were made before ``make signoff`` covered revision B, each in a
+fresh clone with an empty build folder and ``SIGNOFF_FLAGS=--release``.
+``make signoff`` built and signed off revision A, and ``make revb-signoff``
+revision B. The clone lay outside the project's usual folder, so the lock
+check had no locked copy to compare against there (N/A).
 
 Revision A, commit a1a7098
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -57,7 +208,7 @@ e405767), apart from the simulator's run time, so the README's figures for
 revision A stand.
 
 Revision B, commit a1a7098 (failed)
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -105,7 +256,7 @@ comparison. Commits a1a7098 and 4360f07 differ only in documents and
 to 4360f07.
 
 Revision B, commit 4360f07
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 

@@ -40,15 +40,16 @@ of revision B, which changes only buffers, cell sizes and hold cells. Its
 outline is derived from revision A's placed area: 1,332,758 um2 of cells and
 1,032,702 um2 of macros fill 56 % of a core 5,105 sites wide.
 
-Release runs from a fresh clone with an empty build folder and
-`SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for revision A (`make signoff`,
-commit a1a7098, 29 checks) and for revision B (`make revb-signoff`, commit
-4360f07, 30 checks), with the project's own checks, both revisions' views and
-the pin comparison passing and the same figures as the table below
-([release](runs/release.rst)). The two commits differ only in documents and
-`runs/`. Release 1.0 is not declared yet: it is to come from one
-`make signoff SIGNOFF_FLAGS=--release`, which now covers both revisions, at
-a single commit.
+Release 1.0 is declared at commit b9fa086. One
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
+an empty build folder gave SIGNOFF PASS for revision A (30 checks, the lock
+among them) and SIGNOFF PASS for revision B (31 checks, the lock and the
+frozen check among them). The project's own checks, the equivalence with the
+frozen netlist, both revisions' views and the pin comparison (PASS, 291
+pins) passed in the same run, and every sign-off figure equalled those in
+the table below ([release](runs/release.rst)). The kit's antenna deck in its
+stricter form, with diffusion counted only from the layer on which it joins
+(`make antenna-strict`), found no marker on either release GDS.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
@@ -63,7 +64,7 @@ a single commit.
 | static IR drop | at most 3 % per rail | 0.08 % at sign-off | 0.08 % at sign-off |
 | power, workload run | | 78.3 mW | 78.7 mW |
 | signal layers | Metal1 to Metal5 | held by the flow and `make check-targets` | held by the flow and `make revb-check-targets` |
-| pins against revision A | kept (east: order, layer, distance from the southeast corner) | | `make pin-compare`: PASS, 291 pins |
+| pins against revision A | kept (east: order, layer, distance from the southeast corner) | | `make pin-compare`: PASS, 291 pins (release 1.0; shape sizes also kept, commit 756580e) |
 | equivalence with the frozen netlist | proved | | EQUIVALENT (`make revb-equiv`), sign-off frozen check PASS (logic and pin order kept; 16,562 cells added, 9,993 removed, 3,181 resized, 81,401 moved) |
 | vector error, layers up to 60 dB apart | 99th percentile below -40 dB (specification) | -51.3 dB (model test) | same RTL |
 | line and branch coverage | 90 % | 100 % lines, 99.1 % branches | same RTL |
@@ -97,18 +98,17 @@ yet fixed:
 - Our router's antenna check also counts the SRAM pins' own metal, so it
   reads those nets 53 to 72 above sign-off and repairs them earlier than
   needed.
-- The stricter antenna deck was not run on these GDS files, and the pin
-  comparison does not compare pin shape sizes between revisions.
 
 Figures come from the runs recorded in [runs/](runs/README.rst): revision A
 at commit e405767, revision B laid out from its frozen netlist by the flow of
-commit 6d19e2e and signed off at commit 627f130.
+commit 6d19e2e and signed off at commit 627f130. The release 1.0 run at
+commit b9fa086 gave the same figures for both.
 
 ## Building and testing
 
 The project needs the installed `signoff` command (the sign-off of this
-project), Verilator, Yosys, OpenROAD, Python 3 with NumPy, the IHP SG13G2
-kit under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence
+project), Verilator, Yosys, OpenROAD, KLayout (with its Python module under
+`$PYTHON_EXE`), Python 3 with NumPy, the IHP SG13G2 kit under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence
 tools listed with their versions and steps in [tools/](tools/README.rst).
 
     make ci            # the test command: model test, sign-off function
@@ -131,6 +131,8 @@ tools listed with their versions and steps in [tools/](tools/README.rst).
                        # comparison
     make revb-views    # revision B's views under build/nve_revb/views
     make pin-compare   # every pin of revision B against revision A
+    make antenna-strict revb-antenna-strict   # the kit's antenna deck,
+                       # stricter, on each GDS (about 50 minutes each)
     python3 model/test_model.py   # the model against floating point
     tb/run.sh          # the testbench in Verilator, every run
 
