@@ -20,6 +20,17 @@ review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
+Release 1.0 is declared at commit b9fa086. One
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
+an empty build folder gave SIGNOFF PASS for revision A (30 checks, the lock
+among them) and SIGNOFF PASS for revision B (31 checks, the lock and the
+frozen check among them). The project's own checks, the equivalence with the
+frozen netlist, both revisions' views and the pin comparison (PASS, 291
+pins) passed in the same run, and every sign-off figure equalled those in
+the table below ([release](runs/release.rst)). The kit's antenna deck in its
+stricter form, with diffusion counted only from the layer on which it joins
+(`make antenna-strict`), found no marker on either release GDS.
+
 Revision A (the base outline, 50 %) and revision B (east edge moved in, 56 %)
 are both routed, trimmed by an ECO on the routed database and streamed to
 GDS, and each has had a whole sign-off run: SIGNOFF PASS for revision A
@@ -39,17 +50,6 @@ commit e405767 (`build/nve/place.def` and `place.v`) is the frozen netlist
 of revision B, which changes only buffers, cell sizes and hold cells. Its
 outline is derived from revision A's placed area: 1,332,758 um2 of cells and
 1,032,702 um2 of macros fill 56 % of a core 5,105 sites wide.
-
-Release 1.0 is declared at commit b9fa086. One
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
-an empty build folder gave SIGNOFF PASS for revision A (30 checks, the lock
-among them) and SIGNOFF PASS for revision B (31 checks, the lock and the
-frozen check among them). The project's own checks, the equivalence with the
-frozen netlist, both revisions' views and the pin comparison (PASS, 291
-pins) passed in the same run, and every sign-off figure equalled those in
-the table below ([release](runs/release.rst)). The kit's antenna deck in its
-stricter form, with diffusion counted only from the layer on which it joins
-(`make antenna-strict`), found no marker on either release GDS.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
