@@ -95,8 +95,8 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.tcl
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
 
 # Clock trees, constraints read again behind them, repair
-CTS_INPUTS = $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_report.tcl flow/clock_arrivals.tcl flow/timing_report.tcl \
-    flow/settings/cts.tcl $(TIMING_SCRIPTS)
+CTS_INPUTS = $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/clock_arrivals.tcl \
+    flow/timing_report.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl $(TIMING_SCRIPTS)
 
 $(STAMP_DIR)/cts.sha: $(BUILD_DIR)/place.odb FORCE
 	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/cts.tcl,$(CTS_INPUTS))
@@ -107,8 +107,8 @@ $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
 cts: $(BUILD_DIR)/cts.odb
 
 # Global route, repair on its parasitics, and the changed nets routed again
-GROUTE_INPUTS = $(BUILD_DIR)/cts.odb flow/groute.tcl flow/timing_report.tcl flow/clock_report.tcl flow/clock_arrivals.tcl \
-    flow/settings/groute.tcl $(TIMING_SCRIPTS)
+GROUTE_INPUTS = $(BUILD_DIR)/cts.odb flow/groute.tcl flow/clock_balance.tcl flow/timing_report.tcl flow/clock_report.tcl \
+    flow/clock_arrivals.tcl flow/settings/cts.tcl flow/settings/groute.tcl $(TIMING_SCRIPTS)
 
 $(STAMP_DIR)/groute.sha: $(BUILD_DIR)/cts.odb FORCE
 	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/groute.tcl,$(GROUTE_INPUTS))
@@ -132,7 +132,7 @@ groute: $(BUILD_DIR)/groute.odb $(BUILD_DIR)/place_density.png $(BUILD_DIR)/grou
 
 # Antenna repair, fill, detailed route, and repair on extracted parasitics
 ROUTE_SCRIPTS = flow/route_procs.tcl flow/cut_resistance.tcl flow/route_checks.tcl flow/timing_report.tcl flow/clock_report.tcl \
-    flow/clock_arrivals.tcl flow/settings/route.tcl $(TIMING_SCRIPTS)
+    flow/clock_arrivals.tcl flow/clock_balance.tcl flow/settings/cts.tcl flow/settings/route.tcl $(TIMING_SCRIPTS)
 ROUTE_INPUTS = $(BUILD_DIR)/groute.odb flow/route.tcl $(ROUTE_SCRIPTS)
 
 $(STAMP_DIR)/route.sha: $(BUILD_DIR)/groute.odb FORCE

@@ -13,3 +13,54 @@ proc clock_arrivals {clock scene} {
     }
     return $found
 }
+
+# Sinks below each tap of core_clk's trunk, down through the leaf trees
+proc sinks_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} {
+            # The timer's names carry no escapes
+            lappend found [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[sinks_below [$output getNet]]
+            }
+        }
+    }
+    return $found
+}
+
+proc tap_sinks {} {
+    set found {}
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {[string match clock_tap_* $name]} {
+            dict set found [string range $name [string length clock_tap_] end] [sinks_below $net]
+        }
+    }
+    return $found
+}
+
+# Earliest, latest and middle arrival below each tap
+proc tap_arrivals {tap_sinks scene} {
+    set arrivals [clock_arrivals core_clk $scene]
+    set result {}
+    dict for {name pins} $tap_sinks {
+        set times {}
+        foreach pin $pins {
+            if {![dict exists $arrivals $pin]} {
+                error "clock report: $pin below tap $name has no arrival in $scene"
+            }
+            lappend times [dict get $arrivals $pin]
+        }
+        set early [tcl::mathfunc::min {*}$times]
+        set late [tcl::mathfunc::max {*}$times]
+        dict set result $name [list [expr {($early + $late) / 2}] $early $late]
+    }
+    return $result
+}

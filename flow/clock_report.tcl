@@ -44,6 +44,27 @@ foreach clock {core_clk ring_clk} {
 foreach miss $misses {
     lappend lines "over the target: $miss"
 }
+
+# Arrivals by tap of the trunk, at both corners
+set taps [tap_sinks]
+if {[dict size $taps]} {
+    set tap_lines [list [format "%-18s %5s  %-23s  %-23s" tap sinks "slow: from, to (ns)" "fast: from, to (ns)"]]
+    set slow [tap_arrivals $taps ${main}_slow]
+    set fast [tap_arrivals $taps ${main}_fast]
+    foreach name [lsort -dictionary [dict keys $taps]] {
+        lappend tap_lines [format "%-18s %5d  %.3f %.3f %5.0f ps  %.3f %.3f %5.0f ps" $name \
+            [llength [dict get $taps $name]] {*}[lrange [dict get $slow $name] 1 2] \
+            [expr {1000 * ([lindex [dict get $slow $name] 2] - [lindex [dict get $slow $name] 1])}] \
+            {*}[lrange [dict get $fast $name] 1 2] \
+            [expr {1000 * ([lindex [dict get $fast $name] 2] - [lindex [dict get $fast $name] 1])}]]
+    }
+    set file [open $reports/${stage}_clock_taps.txt w]
+    puts $file [join $tap_lines "\n"]
+    close $file
+    set middles [lmap value [dict values $slow] { lindex $value 0 }]
+    lappend lines [format "core_clk  slow  %d taps, middles from %.3f to %.3f ns (by tap in %s_clock_taps.txt)" \
+        [dict size $taps] [tcl::mathfunc::min {*}$middles] [tcl::mathfunc::max {*}$middles] $stage]
+}
 set file [open $reports/${stage}_clock.txt w]
 puts $file [join $lines "\n"]
 close $file

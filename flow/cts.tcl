@@ -1,6 +1,7 @@
-# Clock trees of revision A
+# Clock trees of both revisions: core_clk's trunk and taps, leaf trees, balance
 
 source flow/settings/common.tcl
+source flow/settings/floorplan.tcl
 source flow/settings/cts.tcl
 source_revision_settings cts
 set results $::env(RESULTS_DIR)
@@ -11,16 +12,360 @@ foreach lib [concat {*}[dict values $corner_libs]] {
 }
 read_db $results/place.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 source flow/timing_setup.tcl
+source flow/clock_arrivals.tcl
 set_routing_layers -signal $route_layers -clock $clock_trunk_layers
 
-# Trees of core_clk and ring_clk
-# The builder spends skew on timing unless a limit bounds it.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# Macro columns and their channels
+# A gap of more than two halos between macros stacked in one column is a
+# channel with rows in it.
+proc column_of {master} {
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            set box [$inst getBBox]
+            lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+    set boxes [lsort -real -index 1 $boxes]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+    set channels {}
+    foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+        if {[lindex $upper 1] - [lindex $lower 3] > 2 * $::macro_halo} {
+            lappend channels [list [lindex $lower 3] [lindex $upper 1]]
+        }
+    }
+    return [list $x0 $x1 $channels]
+}
+lassign [column_of $ring_master] ring_x0 ring_x1 ring_channels
+lassign [column_of $store_master] store_x0 store_x1 store_channels
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set street_x [expr {($ring_x1 + $store_x0) / 2}]
+puts [format "cts: ring column %.1f to %.1f um with %d channels, factor column %.1f to %.1f um with %d channels" \
+    $ring_x0 $ring_x1 [llength $ring_channels] $store_x0 $store_x1 [llength $store_channels]]
+
+# Regions
+# Each region is free of macros, so a leaf tree inside it never has to go
+# round one. The east zone is cut halfway across the macros between two
+# factor channels, and each band is reached through its channel.
+set regions {}
+proc add_region {name x0 y0 x1 y1 tap_y} {
+    dict set ::regions $name [list $x0 $y0 $x1 $y1 $tap_y]
+}
+add_region strip $core_x0 $core_y0 $ring_x0 $core_y1 {}
+foreach channel $ring_channels index [lsearch -all $ring_channels *] {
+    lassign $channel y0 y1
+    add_region ring$index $ring_x0 $y0 $ring_x1 $y1 [expr {($y0 + $y1) / 2}]
+}
+set third [expr {($core_y1 - $core_y0) / $street_thirds}]
+for {set index 0} {$index < $street_thirds} {incr index} {
+    add_region street$index $ring_x1 [expr {$core_y0 + $index * $third}] $store_x0 \
+        [expr {$core_y0 + ($index + 1) * $third}] {}
+}
+set band_y0 $core_y0
+foreach channel $store_channels next [concat [lrange $store_channels 1 end] {{}}] index [lsearch -all $store_channels *] {
+    lassign $channel y0 y1
+    add_region store$index $store_x0 $y0 $store_x1 $y1 [expr {($y0 + $y1) / 2}]
+    set band_y1 [expr {$next eq "" ? $core_y1 : ($y1 + [lindex $next 0]) / 2}]
+    add_region east$index $store_x1 $band_y0 $core_x1 $band_y1 [expr {($y0 + $y1) / 2}]
+    set band_y0 $band_y1
+}
+
+# A sink belongs to the region that holds its pin. Pins on an SRAM's edge and
+# cells in a halo go to the nearest region of their column.
+proc region_of {x y} {
+    set best {}
+    dict for {name box} $::regions {
+        lassign $box x0 y0 x1 y1
+        set dx [expr {max(0.0, $x0 - $x, $x - $x1)}]
+        set dy [expr {max(0.0, $y0 - $y, $y - $y1)}]
+        set distance [expr {$dx + $dy}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $name $distance]
+        }
+    }
+    if {[lindex $best 1] > 2 * $::macro_halo} {
+        error "cts: a sink at [format {%.1f %.1f} $x $y] um lies in no region"
+    }
+    return [lindex $best 0]
+}
+
+# Sinks of core_clk by clock and region
+# The ungated clock is called free, and each gate's clock gateN.
+set root_net [$block findNet core_clk]
+set gates {}
+set free_sinks {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $clock_gate_master} {
+        lappend gates [$inst getName]
+        continue
+    }
+    lappend free_sinks $iterm
+}
+set gates [lsort -dictionary $gates]
+set groups [dict create free $free_sinks]
+foreach gate $gates index [lsearch -all $gates *] {
+    set gated {}
+    foreach iterm [[[[$block findInst $gate] findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend gated $iterm
+        }
+    }
+    dict set groups gate$index $gated
+    puts "cts: gate$index is $gate with [llength $gated] sinks"
+}
+set taps {}
+dict for {group members} $groups {
+    foreach iterm $members {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![$master isSequential]} {
+            error "cts: $group reaches [$inst getName] ([$master getName]), which is neither a register nor an SRAM"
+        }
+        lassign [$iterm getAvgXY] found x y
+        dict lappend taps [list $group [region_of [um $x] [um $y]]] $iterm
+    }
+}
+
+# Trunk cells
+proc add_cell {master name x y} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Trunk nets are marked as clock nets, so that the estimates take the
+# clock's wire values and the router the clock's layers. As signal nets they
+# were estimated with three times the clock layers' resistance and read up
+# to 0.6 ns late against the global route.
+proc add_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+proc drive {inst net} {
+    [$inst findITerm X] connect $net
+}
+proc load {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Two roots at the pin, each with a spine up the street's centre line: one
+# for the ungated clock's buses, one for the gates
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set hub_x $street_x
+set hub_y [expr {($core_y0 + $core_y1) / 2}]
+foreach spine_name {free gates} offset {-6 6} {
+    set root [add_cell $trunk_buffer clock_root_$spine_name [expr {$pin_x + $offset}] [expr {$core_y0 + 2}]]
+    load $root A $root_net
+    dict set spines $spine_name [add_net clock_spine_$spine_name]
+    drive $root [dict get $spines $spine_name]
+}
+dict set head_nets free [dict get $spines free]
+
+# The clock gates leave their places for the street's centre line, where
+# their buses below set their height. A gate can't drive a long bus, so a
+# buffer follows it.
+set heads {}
+foreach gate $gates index [lsearch -all $gates *] {
+    set inst [$block findInst $gate]
+    $inst setLocation [expr {round(($hub_x + 12 * ($index + 1)) * $dbu)}] [expr {round($hub_y * $dbu)}]
+    lappend heads $inst
+    set after [add_cell $trunk_buffer clock_head_gate$index [expr {$hub_x + 12 * ($index + 1)}] [expr {$hub_y + 8}]]
+    load $after A [[$inst findITerm GCLK] getNet]
+    [[$inst findITerm GCLK] getNet] setSigType CLOCK
+    dict set head_nets gate$index [add_net clock_head_gate$index]
+    drive $after [dict get $head_nets gate$index]
+}
+
+# The gates' spine drives them through buffers at half the core height where
+# there are more than the fanout limit (at LANES above 1)
+if {[llength $heads] <= $hub_fanout} {
+    foreach inst $heads {
+        load $inst CLK [dict get $spines gates]
+    }
+} else {
+    set count [expr {int(ceil([llength $heads] / double($hub_fanout)))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set hub [add_cell $trunk_buffer clock_hub_$index [expr {$hub_x - 6 * $index}] [expr {$hub_y - 16}]]
+        load $hub A [dict get $spines gates]
+        set hub_net [add_net clock_hub_$index]
+        drive $hub $hub_net
+        foreach inst [lrange $heads [expr {$index * $hub_fanout}] [expr {($index + 1) * $hub_fanout - 1}]] {
+            load $inst CLK $hub_net
+        }
+    }
+}
+
+# Taps, corners and repeaters, one chain for each clock and region. A tap
+# off the street is fed from a corner cell on the street's centre line, at
+# the tap's height, through a horizontal leg.
+set tap_names {}
+set bus_loads {}
+dict for {key members} [lsort -stride 2 -index 0 $taps] {
+    lassign $key group region
+    set name ${group}_$region
+    lassign [dict get $regions $region] x0 y0 x1 y1 tap_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + [um $x]}]
+        set sum_y [expr {$sum_y + [um $y]}]
+    }
+    set tap_x [expr {$sum_x / [llength $members]}]
+    if {$tap_y eq ""} {
+        set tap_y [expr {$sum_y / [llength $members]}]
+        set tap_x [expr {($x0 + $x1) / 2}]
+    }
+
+    # The input strip's leg runs west through the ring channel nearest its
+    # sinks, so that its repeaters stand in rows
+    if {$region eq "strip"} {
+        set nearest {}
+        foreach channel $ring_channels {
+            set middle [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+            if {$nearest eq "" || abs($middle - $tap_y) < abs($nearest - $tap_y)} {
+                set nearest $middle
+            }
+        }
+        set tap_y $nearest
+    }
+
+    set tap [add_cell $trunk_buffer clock_tap_$name $tap_x $tap_y]
+    set tap_net [add_net clock_tap_$name]
+    drive $tap $tap_net
+    foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    set horizontal [expr {abs($tap_x - $hub_x)}]
+    if {[string match street* $region]} {
+        set feed $tap
+    } else {
+        set feed [add_cell $trunk_buffer clock_corner_$name $hub_x $tap_y]
+        set leg [add_net clock_leg_$name]
+        drive $feed $leg
+        set pieces [expr {int(ceil($horizontal / $leg_piece))}]
+        for {set piece 1} {$piece < $pieces} {incr piece} {
+            set repeater [add_cell $trunk_buffer clock_repeater_${name}_$piece \
+                [expr {$hub_x + ($tap_x - $hub_x) * $piece / $pieces}] $tap_y]
+            load $repeater A $leg
+            set leg [add_net clock_repeater_${name}_$piece]
+            drive $repeater $leg
+        }
+        load $tap A $leg
+    }
+    dict lappend bus_loads $group [list $tap_y $feed]
+    lappend tap_names $name
+    puts [format "cts: tap %-16s %5d sinks at %7.1f %7.1f um, leg %6.1f um" $name [llength $members] $tap_x $tap_y $horizontal]
+}
+puts "cts: [llength $tap_names] taps"
+
+# Buses
+# Each clock's corners and street taps hang on vertical buses along the
+# street's centre line, at most 8 on a bus, in order of height. With more
+# than 8, bus drivers share them out. The clock comes from the south pin, so
+# a bus is driven from its lowest load, and a gate with its buffer stands at
+# the height of its lowest load. Every tap is then reached by the shortest
+# way from the pin.
+dict for {group loads} $bus_loads {
+    set head_net [dict get $head_nets $group]
+    set loads [lsort -real -index 0 $loads]
+    if {$group ne "free"} {
+        set gate [$block findInst [lindex $gates [string range $group 4 end]]]
+        set low [lindex $loads 0 0]
+        $gate setLocation [expr {round(($hub_x - 12) * $dbu)}] [expr {round($low * $dbu)}]
+        [$block findInst clock_head_$group] setLocation [expr {round(($hub_x + 12) * $dbu)}] [expr {round($low * $dbu)}]
+    }
+    if {[llength $loads] <= $hub_fanout} {
+        foreach load $loads {
+            load [lindex $load 1] A $head_net
+        }
+        continue
+    }
+    set count [expr {int(ceil([llength $loads] / double($hub_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($count)))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set chunk [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        set driver [add_cell $trunk_buffer clock_bus_${group}_$index [expr {$hub_x + 6 * $index}] [lindex $chunk 0 0]]
+        load $driver A $head_net
+        set bus [add_net clock_bus_${group}_$index]
+        drive $driver $bus
+        foreach load $chunk {
+            load [lindex $load 1] A $bus
+        }
+    }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Leaf trees of core_clk under the taps, and ring_clk's own tree
+set leaf_nets [concat [lmap name $tap_names { string cat clock_tap_ $name }] ring_clk]
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $clock_cluster_size -max_skew $leaf_max_skew
 report_cts -out_file $reports/cts_tree.txt
+set clock_tree_built 1
+estimate_parasitics -placement
+
+set tap_sinks [tap_sinks]
+proc tap_middles {} {
+    return [tap_arrivals $::tap_sinks [lindex $::modes 0]_slow]
+}
+
+# Balance on the placement's estimates, to the latest unpadded tap. The
+# estimates take the slow corner's capacitance, 12 % up, as extraction does
+# at sign-off, since the far taps' long legs otherwise read early.
+source flow/clock_balance.tcl
+set stage cts
+set pad_serial 0
+proc close_change {} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    return [tap_middles]
+}
+scale_wire_capacitance [dict get $extraction_spread slow]
+estimate_parasitics -placement
+set unpadded [tap_middles]
+set middles [balance_taps $unpadded [lindex [middles_range $unpadded] 1] {} close_change \
+    $balance_rounds $trim_steps 0]
+scale_wire_capacitance 1.0
+
+# Skew and insertion by tap
+set lines {}
+dict for {name value} $middles {
+    lassign $value middle early late
+    set number [llength [tap_pads $name]]
+    lappend lines [format "%-18s %5d sinks  unpadded %.3f ns  %2d pads  %-13s  arrivals %.3f to %.3f ns  spread %3.0f ps" \
+        $name [llength [dict get $tap_sinks $name]] [lindex [dict get $unpadded $name] 0] $number \
+        [[[$block findInst clock_tap_$name] getMaster] getName] $early $late [expr {1000 * ($late - $early)}]]
+}
+set file [open $reports/cts_taps.txt w]
+puts $file [join $lines "\n"]
+close $file
+puts [join $lines "\n"]
+
+# The trunk stays as built through the repairs
+keep_trunk 1
 
 # Port budgets now count from the tree's mean arrival
-set clock_tree_built 1
 read_constraints
 
 # Repair and legalization

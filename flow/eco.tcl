@@ -35,10 +35,18 @@ dict for {pin time} $arrivals {
     }
 }
 set early {}
+set kept {}
 dict for {net time} $leaf_latest {
-    if {$time < $floor} {
-        lappend early $net
+    if {$time >= $floor} continue
+    # A tap's own net with its few sinks is part of the trunk and is kept
+    if {[[$block findNet $net] isDoNotTouch]} {
+        lappend kept $net
+        continue
     }
+    lappend early $net
+}
+foreach net $kept {
+    puts "eco: $net ends before the window but is kept from changes"
 }
 puts [format "eco: core_clk sinks from %.3f to %.3f ns, %d leaf nets end before %.3f ns" \
     $earliest $latest [llength $early] $floor]

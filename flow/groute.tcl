@@ -1,6 +1,7 @@
 # Global route of revision A
 
 source flow/settings/common.tcl
+source flow/settings/cts.tcl
 source flow/settings/groute.tcl
 source_revision_settings groute
 set results $::env(RESULTS_DIR)
@@ -34,6 +35,38 @@ set routes [list [route_and_measure groute -congestion_report_file $reports/grou
 estimate_parasitics -global_routing
 set stage groute_first
 source flow/timing_report.tcl
+
+# Balance of core_clk's taps again, on the global routes' parasitics with
+# the slow corner's capacitance, to the latest tap. The placement's
+# estimates miss how each leg is routed, and taps moved by up to 50 ps
+# against each other between the two.
+source flow/clock_arrivals.tcl
+source flow/clock_balance.tcl
+set tap_sinks [tap_sinks]
+proc tap_middles {} {
+    return [tap_arrivals $::tap_sinks [lindex $::modes 0]_slow]
+}
+proc close_route {} {
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    return [tap_middles]
+}
+if {[dict size $tap_sinks]} {
+    set stage groute
+    set pad_serial 0
+    keep_trunk 0
+    scale_wire_capacitance [dict get $extraction_spread slow]
+    estimate_parasitics -global_routing
+    set middles [tap_middles]
+    puts [format "groute: %d taps, middles from %.3f to %.3f ns" [dict size $tap_sinks] {*}[middles_range $middles]]
+    balance_taps $middles [lindex [middles_range $middles] 1] {global_route -start_incremental} close_route \
+        $balance_rounds $trim_steps 0
+    scale_wire_capacitance 1.0
+    estimate_parasitics -global_routing
+    keep_trunk 1
+}
 
 # Repair on the routes' parasitics. Only the nets that it changes are routed
 # again, so that the others keep the wires it was judged on.

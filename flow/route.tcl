@@ -55,6 +55,45 @@ set route_seconds [expr {[clock seconds] - $started}]
 # A repair round works on the spread parasitics, then legalizes and routes
 # only the nets that it changed.
 read_parasitics route
+
+# Balance of core_clk's taps on the extraction, to the latest tap. Between
+# the global and the detailed route the far taps' long legs moved by up to
+# 80 ps against the street's taps, which is more than the balance's step.
+# Each round routes only the nets that it changed.
+source flow/clock_arrivals.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+source flow/clock_balance.tcl
+set tap_sinks [tap_sinks]
+proc tap_middles {} {
+    return [tap_arrivals $::tap_sinks [lindex $::modes 0]_slow]
+}
+proc open_route {} {
+    remove_fillers
+    global_route -start_incremental
+}
+proc close_route {} {
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route {*}$::route_options -output_drc $::reports/route_drc.rpt -verbose 1
+    filler_placement $::fill_cells
+    global_connect
+    read_parasitics route
+    return [tap_middles]
+}
+if {[dict size $tap_sinks]} {
+    set stage route
+    set pad_serial 0
+    keep_trunk 0
+    set middles [tap_middles]
+    puts [format "route: %d taps, middles from %.3f to %.3f ns" [dict size $tap_sinks] {*}[middles_range $middles]]
+    balance_taps $middles [lindex [middles_range $middles] 1] open_route close_route \
+        $route_balance_rounds $route_trim_steps $route_pad_margin
+    keep_trunk 1
+}
+
 set stage route_first
 source flow/timing_report.tcl
 repair_round route $reports/route_drc.rpt

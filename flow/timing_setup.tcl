@@ -35,3 +35,22 @@ source flow/cut_resistance.tcl
 restore_cut_resistance
 set_wire_rc -clock -layers [split $clock_trunk_layers -]
 set_dont_use $dont_use_cells
+
+# The platform's layer values with the capacitance scaled, for estimates
+# that are to read as one corner's extraction does
+proc scale_wire_capacitance {scale} {
+    set file [open $::wire_rc_script]
+    set text [read $file]
+    close $file
+    set count 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+            set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "wire values: $::wire_rc_script sets no layer's values"
+    }
+    set_wire_rc -clock -layers [split $::clock_trunk_layers -]
+}

@@ -52,6 +52,11 @@ set clock_trunk_layers Metal4-Metal5
 set pin_layer_west_east Metal3
 set pin_layer_north_south Metal4
 
+# Sign-off reads the extraction rules with the capacitance 12 % up at the
+# slow corner and 12 % down at the fast one, and so do our checks after
+# routing and the balance of the clock trunk
+set extraction_spread {slow 1.12 fast 0.88}
+
 # Clock targets at the slow corner, over the flops and the SRAM clock pins
 set clock_skew_target 0.150
 set clock_insertion_target 2.2

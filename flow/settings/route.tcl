@@ -19,14 +19,19 @@ set route_top_layer Metal5
 # Width of the Metal1 routing blockage round each SRAM, in um
 set macro_metal1_keep_out 0.3
 
-# Extraction
-# Sign-off reads these rules with the capacitance 12 % up at the slow corner
-# and 12 % down at the fast one, and so does the check after routing.
+# Extraction, with the spread of the common settings
 set extraction_rules $platform/IHP_rcx_patterns.rules
-set extraction_spread {slow 1.12 fast 0.88}
 
 # Repair on the extracted parasitics
 # Hold into the SRAMs' data pins is the closest, and 30 ps of margin was seen
 # to leave nothing at sign-off.
 set setup_margin 0.05
 set hold_margin 0.08
+
+# Balance of core_clk's taps on the extraction. Each round routes the
+# changed nets and extracts again, so only a few are run. A pad added on the
+# routed wires was seen to cost more than the standing pads did, so a single
+# pad goes in only where the standing pads' delay fits.
+set route_balance_rounds 3
+set route_trim_steps 6
+set route_pad_margin 1.0
