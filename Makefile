@@ -157,7 +157,13 @@ $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE=$@ $(DRAW) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/route_picture.log
 	test -s $@
 
-eco: $(BUILD_DIR)/final.odb $(BUILD_DIR)/route.png
+# Routed clock nets over the macros
+$(BUILD_DIR)/clock.png: $(BUILD_DIR)/final.odb flow/clock_picture.tcl
+	rm -f $@
+	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE=$@ $(DRAW) flow/clock_picture.tcl 2>&1 | tee $(LOG_DIR)/clock_picture.log
+	test -s $@
+
+eco: $(BUILD_DIR)/final.odb $(BUILD_DIR)/route.png $(BUILD_DIR)/clock.png
 
 # GDS, merged by KLayout from the routed DEF and the kit's layouts
 GDS_PYTHON = $(or $(PYTHON_EXE),python3)

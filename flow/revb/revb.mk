@@ -106,7 +106,12 @@ $(REVB_DIR)/route.png: $(REVB_DIR)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(REVB_DIR)/final.def PICTURE=$@ $(DRAW) flow/picture.tcl 2>&1 | tee $(REVB_LOGS)/route_picture.log
 	test -s $@
 
-revb-eco: $(REVB_DIR)/final.odb $(REVB_DIR)/route.png
+$(REVB_DIR)/clock.png: $(REVB_DIR)/final.odb flow/clock_picture.tcl
+	rm -f $@
+	PICTURE_DEF=$(REVB_DIR)/final.def PICTURE=$@ $(DRAW) flow/clock_picture.tcl 2>&1 | tee $(REVB_LOGS)/clock_picture.log
+	test -s $@
+
+revb-eco: $(REVB_DIR)/final.odb $(REVB_DIR)/route.png $(REVB_DIR)/clock.png
 
 $(REVB_DIR)/final.gds: $(REVB_DIR)/final.odb flow/gds.py
 	$(GDS_PYTHON) flow/gds.py --def $(REVB_DIR)/final.def $(GDS_OPTIONS) --out $@ 2>&1 | tee $(REVB_LOGS)/gds.log
