@@ -268,6 +268,87 @@ specification. Five faults came back.
      - The floorplan logs of both revisions report 704 capture registers
        fixed at the SRAM pins (not checked against a count).
 
+Clock distribution
+------------------
+
+The clock distribution (specification, "Clock trees") was written before its
+first run and read by a reviewer who had no part in it and got only the
+requirements and the specification. The reviewer worked the far end of a
+ring channel, an SRAM clock pin, revision B's east zone, the shortest branch
+at the fast corner and scan shift through it, with the kit's Liberty and
+wire values. Five faults came back. The first runs of the stage then showed
+two more faults of the plan, listed after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - No buffer adds less than about 0.10 ns at the slow corner, so pads in
+       whole buffers leave tap middles up to 100 ps apart. With the leaves'
+       spread and the routing margin the sinks span about 200 ps.
+     - high
+     - Fixed. Pads come in two kinds (sg13g2_buf_2 and sg13g2_buf_16), with
+       each tap's own pad delays learned from its pads, a pad comes off a tap
+       that passes the target, and the sizes of the tap's driver and last pad
+       take up the rest.
+     - Skew by tap in ``cts_clock_taps.txt`` and the clock report at every
+       stage (runs, clock distribution).
+   * - C2
+     - sg13g2_slgcp_1, the only clock gate, driving seven branch drivers
+       takes about 0.73 ns with a 0.79 ns slew, so the latest gated tap
+       reaches 2.26 ns before routing.
+     - high
+     - Fixed. A sg13g2_buf_16 follows every gate. The first run without it
+       measured gated taps up to 2.63 ns unpadded.
+     - Unpadded tap middles in ``cts_taps.txt``.
+   * - C3
+     - Registers on different clocks share only the root and spine, so 5 %
+       OCV charges setup about 0.18 ns on paths between taps, which the
+       budget did not carry.
+     - medium
+     - Measured, not changed. The setup slack after each stage is read
+       with pessimism removal on the whole path, as sign-off reads it.
+     - Setup at every stage and sign-off's slack (runs, clock distribution).
+   * - C4
+     - Revision B's clock section still named 100 ps for the tree builder
+       and the old tree's figures, which with the new budget gives 200 ps.
+     - medium
+     - Fixed. Revision B takes the same stage and settings, 50 ps for the
+       leaf trees, and its section gives its own measured figures.
+     - Revision B's clock report at every stage.
+   * - C5
+     - At LANES = 2 the root would drive eight gates and the head buffer,
+       nine loads against a fanout limit of 8.
+     - low
+     - Fixed. The gates have a root of their own, whose spine is split by
+       buffers when more than eight gates are found. The ungated clock has
+       its own root.
+     - The stage stops on a net over the fanout limit (sign-off's
+       electrical check on every whole run).
+   * - C6
+     - Found at the first run: a hub at half the core height sends the clock
+       of a southern tap up the street and back down, 1,088 um more than its
+       Manhattan distance from the pin, so the southern east band was the
+       latest tap (2.29 ns unpadded).
+     - medium
+     - Fixed. Buses start at their lowest load and each gate stands at the
+       height of its lowest tap, so every tap is reached along its shortest
+       way from the pin.
+     - Unpadded tap middles in ``cts_taps.txt``.
+   * - C7
+     - Found at the first runs: pads put at one hub and legalized together
+       moved by up to 100 um, so the pads' delays measured before
+       legalization were off by up to 60 ps.
+     - medium
+     - Fixed. Pads stand at their tap and are legalized in every round.
+     - Balance rounds in the clock stage's log.
+
 Later findings
 --------------
 

@@ -882,60 +882,174 @@ the chip, whose straps cross the block's pins.
 Clock trees
 ~~~~~~~~~~~
 
-core_clk enters at its south pin and drives one tree over the 9,103 flops
-and the 13 SRAM clock pins. IHP's Liberty limits every output to a fanout of
-8, clock nets included, so no leaf cluster holds more than 8 sinks. The SRAM
-clock pins are balanced with the flops and get no planned advance, because
-the read path has about a nanosecond of slack without one and an advance
-would break the skew target. The tree builder is held to 100 ps of skew.
-Clock nets above the leaves are routed on Metal4 and Metal5, and the tree is
-balanced on the layers that the router will use (Metal1 to Metal5). Balanced
-on the placement's estimates alone, its branches moved by up to 130 ps once
-routed.
+core_clk clocks 9,103 flops and the 13 SRAM clock pins, 4,474 of the flops
+behind the seven clock gates (the Gram array, the factor unit, the lane and
+the deflation array's two matrix and two channel loads). At the slow corner
+the tree must stay within 150 ps of skew and 2.2 ns of insertion over all of
+these sinks. Sign-off measures registers only, so ``flow/clock_report.tcl``
+measures both figures over the flops and the SRAM clock pins, each pin with
+its latest arrival, and stops ``make cts`` when either is exceeded. IHP's
+Liberty limits every output to a fanout of 8, clock nets included. The SRAM
+clock pins get no planned advance, because the read path has about a
+nanosecond of slack without one.
 
-At the slow corner the tree must stay within 150 ps of skew and 2.2 ns of
-insertion. Sign-off measures registers only, so ``flow/clock_report.tcl``
-measures both figures over the flops and the 13 SRAM clock pins, each pin
-with its latest arrival, and stops ``make cts`` when either is exceeded.
-``make groute`` and ``make route`` report the same figures on the routes'
-parasitics without stopping.
+The floorplan decides the tree's shape. Metal4 is blocked over every SRAM
+and the SRAMs' Metal5 straps run east to west, so a clock wire can cross a
+macro strip from east to west on Metal5 but can only go north or south in the
+macro-free areas: the input strip, the centre street and the east zone. A
+tree built on straight-line estimates puts its branch points anywhere, and
+the routes from a branch point in one channel to sinks in the next channel
+go round the macros. That is why the earlier tree grew by 80 to 150 ps once
+routed (runs, third route). The distribution below keeps every vertical run
+in the street and every leaf tree inside one macro-free region.
 
-Every stage's estimates take the technology LEF's 20 ohms a via and the
-values of the clock's own layers, Metal4 and Metal5, in place of the
-platform script's 2 ohms and its mean over every layer. The builder still
-balances on straight wires, and the clock reaches the ring channels and the
-factor channels round the macro strips, since Metal4 is blocked over the
-SRAMs and their Metal5 straps cross them. Routed, the tree therefore spreads
-by 80 to 150 ps more than the builder's own skew, and the latest sinks are
-the ring's capture registers and the SRAM clock pins. Tighter limits for the
-builder, smaller leaf clusters and the builder's own repair on the global or
-the detailed routes did not keep it within 150 ps (runs, third route).
-``make eco`` therefore trims the routed tree. Every core_clk leaf net whose
-sinks all arrive more than 140 ps before the latest sink gets a copy of its
-own driver (or the buffer of the same strength, for an inverter) at the
-centre of its sinks, which delays it by about 0.1 ns. The changed nets are
-routed again and the stage checks timing as the route stage does.
+Distribution
+^^^^^^^^^^^^
 
-================================  ==================  ==================  ==================  ==================
-core_clk at the slow corner       tree stage          after global route  after detailed      after the trim
-                                                                          route               (``make eco``)
-================================  ==================  ==================  ==================  ==================
-insertion, latest sink            1.798 ns            1.930 ns            2.009 ns            2.009 ns
-skew over all 9,116 sinks         113 ps              232 ps              227 ps              142 ps
-SRAM clock pins                   1.685 to 1.742 ns   1.698 to 1.865 ns   1.783 to 1.944 ns   1.875 to 1.970 ns
-hold at the fast corner           +0.101 ns           +0.100 ns           +0.103 ns           +0.105 ns
-================================  ==================  ==================  ==================  ==================
+============  ==================================================================
+level         cells and wires
+============  ==================================================================
+roots         two buffers at the core_clk pin, at the south end of the street,
+              one for the ungated clock and one for the clock gates
+spines        one wire from each root north along the street's centre line,
+              on Metal4
+gates         the seven clock gates, each with a buffer behind it, on the
+              street's centre line at the height of the gate's lowest tap
+buses         vertical wires along the street's centre line, at most 8 loads
+              each, driven from their lowest load. A clock with more than 8
+              taps gets bus drivers on its spine (the ungated clock has two)
+corners       one buffer on a bus for each tap off the street, at the tap's
+              height, driving the tap's horizontal leg on Metal5
+repeaters     one on a leg every 600 um or less
+taps          one driver for each region and each clock that has sinks there.
+              Street taps hang on their bus directly
+pads          buffers ahead of a tap's driver that bring its sinks to the
+              latest tap's time (see Balance)
+leaves        the tree builder's tree under each tap, clusters of at most 8
+              sinks, 50 ps of skew
+============  ==================================================================
 
-The first two columns are read on the estimates, the last two on the
-extraction, all at commit e405767. The trim buffered 553 leaf nets. How many
-it takes depends on the placement more than on any setting: the same flow
-has needed 47 to 574 on other placements of this netlist.
+Every cell of the trunk except the pads is a sg13g2_buf_16. The clock comes
+in at the south pin, and every bus and gate starts at its lowest load, so
+each tap is reached by the shortest way from the pin: up the street to the
+tap's height, then east or west. No trunk wire goes north or south outside
+the street, and none needs a non-default rule. The clock stage
+(``flow/cts.tcl``) finds the regions from the macros' positions, so both
+revisions take the same script.
+
+==================  =====  =====================================  ================================
+region              count  extent                                 tap
+==================  =====  =====================================  ================================
+ring channel        4      between the two macros of a ring pair  centre of the channel's height,
+                                                                  at its sinks' mean x
+input strip         1      west of the ring column                strip's centre line, at the
+                                                                  height of the ring channel
+                                                                  nearest its sinks' mean y
+centre street       3      thirds of the street's height          street's centre line, at its
+                                                                  sinks' mean y
+factor channel      3      between two factor store macros        centre of the channel's height,
+                                                                  at its sinks' mean x
+east zone           3      bands east of the factor column, split centre of the band's factor
+                           halfway across the macros between      channel, at its sinks' mean x
+                           factor channels
+==================  =====  =====================================  ================================
+
+A band of the east zone is reached through its factor channel and the input
+strip through a ring channel, so every horizontal leg and its repeaters run
+in a channel. Each SRAM's clock pin stands on its pin edge, in the channel
+that the macro faces, and joins that channel's ungated tap. A clock gate's
+registers lie in several regions (the factor unit's in seven), so each gated
+clock has taps of its own wherever its registers are. On revision A's
+placement that makes 56 taps, and 55 on revision B's.
+
+The gates leave their placed positions for the street. Their enables then
+travel up to about 1.1 mm from the units' control registers, and the gate's
+clock arrives about 1.5 ns before the registers' clock, which takes that
+much from the enable's cycle. The enable paths are read at the tree stage.
+
+Balance
+^^^^^^^
+
+Branches differ in length (from a street tap beside the pin to the far east
+bands, almost 3 mm) and the leaf trees in depth (from one sink to about
+1,300), so the unpadded taps' middles lie up to 0.5 ns apart. Delay is added
+on the trunk, never at the leaves: pads ahead of a tap's driver bring the
+middle of the tap's arrivals, at the slow corner, to the latest tap's. A slow
+pad (sg13g2_buf_2) and a fast one (sg13g2_buf_16) are chosen from the delays
+that each tap's own pads showed, several slow ones at once while a tap is far
+short, and the last pad comes off a tap that has passed the target by more
+than half a pad. The pads are legalized in every round, so that each is timed
+where it stays. What is left is taken up by the sizes of the tap's driver
+and of its last pad, one size at a time in either direction, kept only where
+the tap comes nearer the target. The code is ``flow/clock_balance.tcl``.
+
+The balance runs three times, each time on better parasitics:
+
+=============  ==============================================  ====================
+stage          parasitics                                      rounds, size steps
+=============  ==============================================  ====================
+clock tree     placement estimates, capacitance 12 % up        12, 4
+global route   global routes, capacitance 12 % up              12, 4
+detailed       extraction, spread as sign-off reads it         3, 2
+route
+=============  ==============================================  ====================
+
+The 12 % is sign-off's spread of the extraction at the slow corner. Without
+it the far taps' long legs read about 50 ps early against the street's taps.
+On the detailed route every round legalizes, routes only the nets it changed
+and extracts again, so the skew read after the route stage is on the
+extraction of the final wires.
+
+Trunk nets are created as clock nets. As signal nets they had been estimated
+with the signal wire values, three times the resistance of Metal4 and
+Metal5, and routed on any layer, and the first tree read up to 0.6 ns later
+at the tree stage than on the global routes.
+
+Budget
+^^^^^^
+
+Estimates at the slow corner, from the kit's cell delays and the wire values
+of Metal4 and Metal5 (0.63 and 0.68 ohm/um, 0.17 and 0.09 fF/um):
+
+==========================================  ============  ===========
+item                                        insertion     skew
+==========================================  ============  ===========
+root and spine (860 um)                     0.20 ns
+clock gate or head buffer                   0.20 ns
+splitter                                    0.10 ns
+branch driver, legs up to 2 mm, repeaters   0.45 ns
+tap driver                                  0.12 ns
+leaf tree, 3 or 4 levels                    0.45 ns       50 ps
+pads, up to                                 0.40 ns       50 ps (one
+                                                          step, +-25)
+routing margin                                            50 ps
+total                                       1.9 ns        150 ps
+target                                      2.2 ns        150 ps
+==========================================  ============  ===========
+
+Hold at the fast corner is closest where a short branch with many pads meets
+a long branch with few: cells speed up more than wires at the fast corner,
+so the padded branch arrives early there. The tree stage reports skew at
+both corners, and hold repair runs on both.
+
+In the centre street the vertical legs take one Metal4 track each, at most
+about 30 at any height, against about 590 Metal4 tracks across the street's
+284 um (5 %). Revision B's global route already overflows in the street, so
+the legs' share is read on revision B's congestion report.
+
+Scan shift runs on the same tree at 40 ns with every gate forced on by
+``scan_en``, so its skew is the functional one.
 
 ring_clk runs from its south pin up the street to its 165 sinks at the north
 end (the ring node, the ring side of the crossings and the ring reset
-synchronizer), where it has a small tree of its own. Once the trees stand,
-the constraints are read again, so that the port budgets count from each
-tree's mean arrival.
+synchronizer), where the tree builder builds it a small tree of its own.
+Once the trees stand, the constraints are read again, so that the port
+budgets count from each tree's mean arrival.
+
+``make eco`` keeps a trim of the routed tree as a guard. Every core_clk leaf
+net whose sinks all arrive more than 140 ps before the latest sink gets a
+copy of its own driver at the centre of its sinks, which delays it by about
+0.1 ns. It prints how many nets it buffered, and the aim is none.
 
 Detailed route
 ~~~~~~~~~~~~~~
