@@ -39,8 +39,8 @@ proc tap_sinks {} {
     set found {}
     foreach net [$::block getNets] {
         set name [$net getName]
-        if {[string match clock_tap_* $name]} {
-            dict set found [string range $name [string length clock_tap_] end] [sinks_below $net]
+        if {[regexp {^clock_tap_(.*)_out$} $name -> tap]} {
+            dict set found $tap [sinks_below $net]
         }
     }
     return $found

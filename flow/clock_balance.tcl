@@ -32,7 +32,7 @@ proc add_pad {name master} {
     set location [lmap value [$tap getLocation] { expr {$value / double($dbu)} }]
     set number [incr ::pad_serial]
     insert_buffer -buffer_cell $master -load_pins [get_pins clock_tap_$name/A] -location $location \
-        -buffer_name clock_pad_${::stage}_$number -net_name clock_pad_${::stage}_$number
+        -buffer_name clock_pad_${::stage}_$number -net_name clock_pad_wire_${::stage}_$number
     [[$tap findITerm A] getNet] setSigType CLOCK
 }
 

@@ -147,12 +147,14 @@ proc add_cell {master name x y} {
     return $inst
 }
 
-# Trunk nets are marked as clock nets, so that the estimates take the
+# A trunk net is named after its driver with _out added, since a Verilog
+# netlist keeps cells and nets in one name space. Trunk nets are marked as
+# clock nets, so that the estimates take the
 # clock's wire values and the router the clock's layers. As signal nets they
 # were estimated with three times the clock layers' resistance and read up
 # to 0.6 ns late against the global route.
 proc add_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     $net setSigType CLOCK
     return $net
 }
@@ -318,7 +320,7 @@ detailed_placement
 check_placement -verbose
 
 # Leaf trees of core_clk under the taps, and ring_clk's own tree
-set leaf_nets [concat [lmap name $tap_names { string cat clock_tap_ $name }] ring_clk]
+set leaf_nets [concat [lmap name $tap_names { string cat clock_tap_ $name _out }] ring_clk]
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $clock_cluster_size -max_skew $leaf_max_skew
 report_cts -out_file $reports/cts_tree.txt
 set clock_tree_built 1

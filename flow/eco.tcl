@@ -77,7 +77,7 @@ if {[llength $early]} {
         set master [get_property $driver ref_name]
         regsub {^sg13g2_inv_} $master sg13g2_buf_ master
         set buffer [insert_buffer -net [get_nets $net] -buffer_cell $master \
-            -location $location -buffer_name clock_trim -net_name clock_trim]
+            -location $location -buffer_name clock_trim -net_name clock_trim_wire]
         puts [format "eco: %s at %.1f %.1f um, at the head of %s" [get_full_name $buffer] {*}$location $net]
     }
     detailed_placement
