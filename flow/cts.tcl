@@ -324,6 +324,34 @@ set leaf_nets [concat [lmap name $tap_names { string cat clock_tap_ $name _out }
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $clock_cluster_size -max_skew $leaf_max_skew
 report_cts -out_file $reports/cts_tree.txt
 set clock_tree_built 1
+
+# The builder leaves a tap with few sinks without a tree, and 13 such taps
+# drove up to 18 sinks against the fanout limit of 8. Their sinks are shared
+# out in order of x among leaf buffers next to them.
+foreach name $tap_names {
+    set loads {}
+    foreach iterm [[$block findNet clock_tap_${name}_out] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list [um $x] [um $y] [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        }
+    }
+    if {[llength $loads] <= $clock_cluster_size} continue
+    set loads [lsort -real -index 0 $loads]
+    set count [expr {int(ceil([llength $loads] / double($clock_cluster_size)))}]
+    set size [expr {int(ceil([llength $loads] / double($count)))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set chunk [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $chunk { lindex $load 0 }]] / [llength $chunk]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $chunk { lindex $load 1 }]] / [llength $chunk]}]
+        set leaf [insert_buffer -buffer_cell $leaf_buffer -load_pins [get_pins [lmap load $chunk { lindex $load 2 }]] \
+            -location [list $x $y] -buffer_name clock_leaf_${name}_$index -net_name clock_leaf_wire_${name}_$index]
+        [[[$block findInst [get_full_name $leaf]] findITerm X] getNet] setSigType CLOCK
+    }
+    puts "cts: tap $name shares [llength $loads] sinks among $count leaf buffers"
+}
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 set tap_sinks [tap_sinks]

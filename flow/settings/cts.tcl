@@ -19,6 +19,7 @@ set trim_tolerance 0.010
 # Leaf trees under the taps
 # IHP's Liberty limits every output to a fanout of 8, clock nets included
 set clock_cluster_size 8
+set leaf_buffer sg13g2_buf_8
 set leaf_max_skew 0.05
 
 # Repair
