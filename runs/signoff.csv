@@ -2,19 +2,19 @@ name,figure,value
 nve,bench_tone_interval_cycles,81
 nve,bench_tone_latency_max_cycles,231
 nve,bench_tone_latency_min_cycles,217
-nve,cell_area_um2,1.3902e+06
+nve,cell_area_um2,1.40185e+06
 nve,core_area_um2,4.75405e+06
 nve,die_area_um2,4.85181e+06
 nve,excepted_endpoints,1438
 nve,exceptions,10
-nve,hold_slack_ns,0.105685
+nve,hold_slack_ns,0.105602
 nve,max_delays_ns,40.2828
 nve,period_ns,7.142
-nve,power_mw,78.3121
-nve,setup_slack_ns,0.178507
+nve,power_mw,77.7532
+nve,setup_slack_ns,0.12574
 nve,synth_cells,81743
 nve,timed_endpoints,49393
-nve,wire_length_um,6.27114e+06
+nve,wire_length_um,6.29792e+06
 nve_revb,bench_tone_interval_cycles,81
 nve_revb,bench_tone_latency_max_cycles,231
 nve_revb,bench_tone_latency_min_cycles,217
