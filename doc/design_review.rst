@@ -276,8 +276,8 @@ first run and read by a reviewer who had no part in it and got only the
 requirements and the specification. The reviewer worked the far end of a
 ring channel, an SRAM clock pin, revision B's east zone, the shortest branch
 at the fast corner and scan shift through it, with the kit's Liberty and
-wire values. Five faults came back. The first runs of the stage then showed
-two more faults of the plan, listed after them.
+wire values. Five faults came back. The first runs of the stage and the
+first whole sign-off then showed three more, listed after them.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +348,15 @@ two more faults of the plan, listed after them.
      - medium
      - Fixed. Pads stand at their tap and are legalized in every round.
      - Balance rounds in the clock stage's log.
+   * - C8
+     - Found at the first whole sign-off of the new tree: the tree builder
+       left 13 taps of 9 to 18 sinks without a tree, so each tap's driver
+       broke the fanout limit of 8, which our clock report did not count.
+     - high
+     - Fixed. Such a tap's sinks are shared out among leaf buffers of at
+       most 8 sinks each.
+     - Sign-off's electrical check, run alone on the new layout of
+       revision A (runs, clock distribution); a whole run is still to come.
 
 Later findings
 --------------
@@ -410,11 +419,14 @@ the design, each with its fix and the test that covers it.
        the latest leaves being those in the ring channels, which the clock
        reaches round the macro strips.
      - medium
-     - Partly fixed. The estimates of every stage take the LEF's via
-       resistance and the clock's own layers. The tree meets 150 ps only
-       after the ECO's trim of early leaf nets, which stays. Open.
+     - Fixed by the clock distribution (table "Clock distribution"). The
+       clock stage builds the trunk from the floorplan and leaves the
+       builder only the leaf trees inside macro-free regions. Both
+       revisions route within 150 ps (135 and 141 ps) and the ECO's trim,
+       kept as a guard, buffers none and one leaf net.
      - ``flow/clock_report.tcl`` after each stage, stopping ``make cts`` and
-       ``make eco``; sign-off's skew at the port registers.
+       ``make eco``; sign-off's skew at the port registers (runs, clock
+       distribution).
    * - L4
      - The four-state check drove idle inputs to known values, so an unknown
        behind a valid that is low never reached an output.

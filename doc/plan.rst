@@ -926,7 +926,9 @@ taps          one driver for each region and each clock that has sinks there.
 pads          buffers ahead of a tap's driver that bring its sinks to the
               latest tap's time (see Balance)
 leaves        the tree builder's tree under each tap, clusters of at most 8
-              sinks, 50 ps of skew
+              sinks, 50 ps of skew. Where the builder leaves a tap of more
+              than 8 sinks without a tree, leaf buffers share its sinks out
+              in order of x, 8 at most each
 ============  ==================================================================
 
 Every cell of the trunk except the pads is a sg13g2_buf_16. The clock comes
@@ -949,7 +951,7 @@ centre street       3      thirds of the street's height          street's centr
                                                                   sinks' mean y
 factor channel      3      between two factor store macros        centre of the channel's height,
                                                                   at its sinks' mean x
-east zone           3      bands east of the factor column, split centre of the band's factor
+east zone           3      bands east of the factor column, cut   centre of the band's factor
                            halfway across the macros between      channel, at its sinks' mean x
                            factor channels
 ==================  =====  =====================================  ================================
@@ -1008,34 +1010,42 @@ at the tree stage than on the global routes.
 Budget
 ^^^^^^
 
-Estimates at the slow corner, from the kit's cell delays and the wire values
-of Metal4 and Metal5 (0.63 and 0.68 ohm/um, 0.17 and 0.09 fF/um):
+The budget was set before the first run from the kit's cell delays and the
+wire values of Metal4 and Metal5 (0.63 and 0.68 ohm/um, 0.17 and 0.09 fF/um),
+at the slow corner with the 5 % late derate.
 
-==========================================  ============  ===========
+==========================================  ============  =============
 item                                        insertion     skew
-==========================================  ============  ===========
-root and spine (860 um)                     0.20 ns
-clock gate or head buffer                   0.20 ns
-splitter                                    0.10 ns
-branch driver, legs up to 2 mm, repeaters   0.45 ns
-tap driver                                  0.12 ns
-leaf tree, 3 or 4 levels                    0.45 ns       50 ps
-pads, up to                                 0.40 ns       50 ps (one
-                                                          step, +-25)
+==========================================  ============  =============
+port and root                               0.20 ns
+clock gate and its buffer                   0.45 ns
+bus and corner                              0.35 ns
+legs and repeaters, up to 1.6 mm            0.65 ns
+pads                                        up to 0.5 ns
+tap driver and leaf tree                    0.45 ns       40 ps
+balance, half a pad either way                            60 ps
 routing margin                                            50 ps
-total                                       1.9 ns        150 ps
+total, longest path                         2.2 ns        150 ps
 target                                      2.2 ns        150 ps
-==========================================  ============  ===========
+==========================================  ============  =============
+
+A far east tap has the longest legs but no gate and few pads, and a gated
+tap in a channel has the gate but short legs, so the paths come to about
+the same insertion. After the route stage (commit 881513a) the insertion is
+1.764 ns on revision A and 1.819 ns on revision B, and the skew 135 and
+141 ps. The ECO's trim buffers no leaf net on revision A and one on
+revision B (runs, clock distribution).
 
 Hold at the fast corner is closest where a short branch with many pads meets
 a long branch with few: cells speed up more than wires at the fast corner,
 so the padded branch arrives early there. The tree stage reports skew at
 both corners, and hold repair runs on both.
 
-In the centre street the vertical legs take one Metal4 track each, at most
-about 30 at any height, against about 590 Metal4 tracks across the street's
-284 um (5 %). Revision B's global route already overflows in the street, so
-the legs' share is read on revision B's congestion report.
+In the centre street the buses and spines take one Metal4 track each, at
+most 15 at any height, against about 590 Metal4 tracks across the street's
+284 um (3 %). Revision B's global route already overflowed in the street,
+and the trunk and its pads added about 70 tracks to it (549 after repair,
+from 480). The detailed route is clean on both revisions.
 
 Scan shift runs on the same tree at 40 ns with every gate forced on by
 ``scan_en``, so its skew is the functional one.
@@ -1049,7 +1059,9 @@ budgets count from each tree's mean arrival.
 ``make eco`` keeps a trim of the routed tree as a guard. Every core_clk leaf
 net whose sinks all arrive more than 140 ps before the latest sink gets a
 copy of its own driver at the centre of its sinks, which delays it by about
-0.1 ns. It prints how many nets it buffered, and the aim is none.
+0.1 ns. It prints how many nets it buffered, and the aim is none: it
+buffers none on revision A and one on revision B, whose latest sink comes
+0.1 ps inside the window.
 
 Detailed route
 ~~~~~~~~~~~~~~
@@ -1064,13 +1076,15 @@ least 0.48 um from it.
 
 Timing after routing is read as sign-off reads it: one extraction with the
 kit's rules, its capacitance scaled by 1.12 at the slow corner and by 0.88 at
-the fast one. Where setup has under 0.05 ns or hold under 0.08 ns, one repair
-round on those parasitics is routed again. Hold into the SRAMs' data pins
+the fast one. The clock trunk's balance runs first on this extraction
+("Clock trees"). Where setup then has under 0.05 ns or hold under 0.08 ns,
+one repair round on those parasitics is routed again. Hold into the SRAMs' data pins
 binds. On the first route it came to -0.004 ns at the fast corner, and about
 670 hold buffers took it to +0.105 ns. On the current engine the fresh
 route read +0.031 ns of setup and +0.020 ns of hold, and one repair round of
-about 1,360 cells took them to +0.073 ns and +0.110 ns. The clock trim then
-took hold to +0.080 ns.
+about 1,360 cells took them to +0.073 ns and +0.110 ns. Release 1.0's clock
+trim then took hold to +0.080 ns; the trunk built from the floorplan needs
+no trim.
 
 Every extraction of the flow takes the via resistance of the technology LEF
 (20 ohms for Via1 to Via4). The platform's RC script sets those vias at
@@ -1272,7 +1286,7 @@ B, strip 15 %, density 60 %            0 %     216, 207         170 ps   +0.343 
 
 We keep the blockage of 15 %, which gave the least overflow and the
 narrowest tree of the three blockages. On the frozen netlist of commit
-e405767, revision B's flow (``make revb-eco``, commit 6d19e2e) gives the
+e405767, revision B's flow (``make revb-eco``, commit 881513a) gives the
 figures below. Setup is read in the functional mode at the slow corner and
 hold at the fast corner, the route and ECO columns on extracted parasitics.
 
@@ -1281,23 +1295,19 @@ figure                      placement    clock trees  global route  detailed    
                                                                     route
 ==========================  ===========  ===========  ============  ===========  ===========
 utilization                 56.1 %
-setup                       +0.310 ns    +0.407 ns    +0.573 ns     +0.105 ns    +0.103 ns
-hold                        (no tree)    +0.100 ns    +0.100 ns     +0.106 ns    +0.081 ns
-core_clk skew, slow         (no tree)    100 ps       235 ps        211 ps       142 ps
-core_clk insertion, slow    (no tree)    1.834 ns     2.035 ns      2.042 ns     2.043 ns
-overflow, tracks                                      503, 480
+setup                       +0.310 ns    +0.488 ns    +0.251 ns     +0.126 ns    +0.126 ns
+hold                        (no tree)    +0.100 ns    +0.074 ns     +0.087 ns    +0.087 ns
+core_clk skew, slow         (no tree)    126 ps       146 ps        141 ps       141 ps
+core_clk insertion, slow    (no tree)    1.649 ns     1.754 ns      1.819 ns     1.819 ns
+overflow, tracks                                      527, 549
 router violations                                                   0            0
 ==========================  ===========  ===========  ============  ===========  ===========
 
-The global route leaves 480 tracks over the reduced capacity, 30 % of each
+The global route leaves 549 tracks over the reduced capacity, 30 % of each
 layer being held back, nearly all of them in the centre street (x = 800 to
-1,000 um, y = 600 to 1,400 um) and at the factor column's east end. With a
-blockage of 20 % the same netlist left 631. The detailed route finished with
-no violation. The ECO's trim buffered 871 leaf nets. The worst setup path
-runs from ``u_deflate.phase[0]`` into a lane's operand register (+0.103 ns
-by our reading), and the select and swap that the requirements name as a
-risk, from the mode register into a working matrix, keeps +0.234 ns
-(+0.079 ns in revision A).
+1,000 um, y = 600 to 1,400 um) and at the factor column's east end, where
+release 1.0's tree had left 480. The detailed route finished with no
+violation, and the ECO's trim buffered one leaf net.
 
 Pins
 ^^^^
@@ -1347,17 +1357,15 @@ Clock trees
 ^^^^^^^^^^^
 
 Revision A's placed database holds no clock tree, so revision B builds both
-trees anew with revision A's settings and estimates: clusters of at most 8
-sinks, 100 ps for the builder, the LEF's via resistance, and the same
-targets of 150 ps of skew and 2.2 ns of insertion at the slow corner. The
-sinks are the same (9,103 flops and 13 SRAM clock pins on core_clk, 166
-flops on ring_clk), and the core_clk pin stays at x = 870.24 um on the south
-edge. The farthest sink position, the core's northeast corner, comes
-307.68 um closer, while the latest sinks, the ring's capture registers and
-the SRAM clock pins, stay where they were. As in revision A, routing spreads
-the tree by more than the builder's own skew (100 ps at the tree stage,
-211 ps after detailed routing), and the ECO stage's trim brings it back to
-142 ps.
+trees anew with revision A's stage and settings (specification, "Clock
+trees"). The sinks are the same (9,103 flops and 13 SRAM clock pins on
+core_clk, 166 flops on ring_clk), and the core_clk pin stays at x = 870.24 um
+on the south edge. The regions are found again from the macros, and the east
+bands end at the new edge, so the far east taps stand about 200 um further
+west. The input strip holds no register in revision B, so it has no tap, and
+the trunk has 55 taps. After the route stage core_clk's skew is 141 ps and
+its insertion 1.819 ns at the slow corner, and the ECO's trim buffers one
+leaf net.
 
 Unit placement
 ~~~~~~~~~~~~~~
