@@ -355,8 +355,8 @@ first whole sign-off then showed three more, listed after them.
      - high
      - Fixed. Such a tap's sinks are shared out among leaf buffers of at
        most 8 sinks each.
-     - Sign-off's electrical check, run alone on the new layout of
-       revision A (runs, clock distribution); a whole run is still to come.
+     - Sign-off's electrical check in the whole run of both revisions at
+       commit c97cfd9 (runs, clock distribution).
 
 Later findings
 --------------

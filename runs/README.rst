@@ -64,6 +64,8 @@ B leaf buffers, tree          881513a  clock tree    +0.488  0       +0.100     
 B leaf buffers, global route  881513a  global route  +0.251  0       +0.074  549 tracks       1.400 mm2
 B leaf buffers, route         881513a  route         +0.126  0       +0.087              0    1.413 mm2
 B leaf buffers, ECO, trim 1   881513a  ECO           +0.126  0       +0.087              0    1.413 mm2
+whole sign-off, record (A)    c97cfd9  sign-off      +0.090  0       +0.107              0    1.408 mm2
+whole sign-off, record (B)    c97cfd9  sign-off      +0.148  0       +0.081              0    1.413 mm2
 ============================  =======  ============  ======  ======  ======  ==========  ===  ============
 
 Route rows read the flow's own check on extracted parasitics, and
@@ -74,7 +76,8 @@ netlist of commit e405767, and the release and sign-off rows name their
 revision; the others are revision A's. The whole sign-off at fadd8e7 failed
 revision A's electrical check (fanout at 13 tap drivers), and the subset at
 881513a ran the electrical, clocks, slack, structure and equivalence checks
-alone (``clock_distribution.rst``).
+alone. The whole sign-off at c97cfd9 ran on 881513a's layouts and passed on
+both revisions (``clock_distribution.rst``).
 
 Records: ``first_synthesis.rst``, ``first_placement.rst``, ``mutants.rst``,
 ``first_route.rst`` (with excerpts in ``first_route/``), ``second_route.rst``

@@ -97,8 +97,8 @@ setup, route (ECO)                  +0.163 (+0.079) ns   -0.016 (+0.061) ns   +0
 hold, route (ECO)                   +0.103 (+0.105) ns   +0.102 (+0.106) ns   +0.106 (+0.081) ns   +0.087 (+0.087) ns
 global route overflow, tracks       29, 41 after repair  90, 72 after repair  503, 480             527, 549
 cell area, final                    1.390 mm2            1.408 mm2            1.407 mm2            1.413 mm2
-clock cells, sign-off               2,216, 40,291 um2    (see below)          3,283, 42,960 um2    (see below)
-clock power, sign-off               21.58 of 78.31 mW    (see below)          21.27 of 78.75 mW    (see below)
+clock cells, sign-off               2,216, 40,291 um2    1,981, 44,348 um2    3,283, 42,960 um2    2,085, 43,293 um2
+clock power, sign-off               21.58 of 78.31 mW    21.13 of 77.93 mW    21.27 of 78.75 mW    20.88 of 78.20 mW
 ==================================  ===================  ===================  ===================  ===================
 
 The trim found no leaf net on revision A and one on revision B, whose latest
@@ -134,41 +134,47 @@ The tree builder had left 13 taps on each revision without a tree, and our
 clock report does not count fanout. The clock stage now shares such a tap's
 sinks among leaf buffers of at most 8 (commit 881513a). On those layouts
 sign-off's electrical, clocks, slack, structure and equivalence checks were
-run alone (``signoff run --only``), with the frozen check on revision B, and
-all passed; their lines are in the same file.
+first run alone, with the frozen check on revision B, and passed.
 
-==============================  ==================  ==================
-sign-off check run alone        A, commit 881513a   B, commit 881513a
-==============================  ==================  ==================
-electrical, clocks, slack       PASS                PASS
-structure, equivalence          PASS                PASS
-frozen                          (not applicable)    PASS
-setup, slow, func (shift)       +0.090 (+1.193) ns  +0.148 (+1.115) ns
-hold, fast                      +0.107 ns           +0.081 ns
-clock skew (registers)          116 ps              131 ps
-clock latency                   1.63 ns             1.65 ns
-==============================  ==================  ==================
+The whole ``make signoff SIGNOFF_FLAGS=--record`` then ran at commit c97cfd9,
+whose flow is that of 881513a, on the same layouts (make rebuilt no stage).
+It gave SIGNOFF PASS on both revisions, and the project's own checks, the
+equivalence with the frozen netlist, both revisions' views and the pin
+comparison passed (``clock_distribution/signoff.txt``)::
 
-Sign-off's figures for revision A's whole run at commit fadd8e7:
+    PASS  electrical   19 of 19 items passed, 480 s
+    PASS  clocks       16 of 16 items passed, 937 s
+    PASS  drc          3 of 3 items passed, 2258 s
+    SIGNOFF PASS nve: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  frozen       2 of 2 items passed, 839 s
+    SIGNOFF PASS nve_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+    pin-compare: PASS, 291 pins
 
-==============================  ====================  ====================
-figure                          release 1.0 (A)       commit fadd8e7 (A)
-==============================  ====================  ====================
-setup, slow, func               +0.179 ns             +0.126 ns
-hold, fast                      +0.106 ns             +0.106 ns
-clock skew (registers)          141 ps                138 ps
-clock latency                   1.83 ns               1.64 ns
-power, workload run             78.31 mW              77.75 mW
-clock power                     21.58 mW              21.02 mW
-clock buffers and inverters     2,216, 40,291 um2     1,959, 43,820 um2
-static IR drop                  0.08 %                0.06 %
-DRC                             0                     0
-==============================  ====================  ====================
+Its figures were committed as the record (commit 20968d4):
 
-The clock trees' power fell by only 0.56 mW. The trunk's buffers are all
-sg13g2_buf_16 and the pads add 168 cells, so fewer clock cells take more
-area; the leaf trees, which switch most of the clock's capacitance, are
-about as large as before.
+==============================  ==============  ==============  ==============  ==============
+figure                          release 1.0 A   c97cfd9 A       release 1.0 B   c97cfd9 B
+==============================  ==============  ==============  ==============  ==============
+setup, slow, func               +0.179 ns       +0.090 ns       +0.134 ns       +0.148 ns
+setup, slow, shift              +1.022 ns       +1.193 ns       +0.966 ns       +1.115 ns
+hold, fast                      +0.106 ns       +0.107 ns       +0.079 ns       +0.081 ns
+clock skew (registers)          141 ps          116 ps          145 ps          131 ps
+clock latency                   1.83 ns         1.63 ns         1.85 ns         1.65 ns
+power, workload run             78.31 mW        77.93 mW        78.75 mW        78.20 mW
+clock power                     21.58 mW        21.13 mW        21.27 mW        20.88 mW
+clock buffers and inverters     2,216           1,981           3,283           2,085
+their area                      40,291 um2      44,348 um2      42,960 um2      43,293 um2
+static IR drop                  0.08 %          0.06 %          0.08 %          0.05 %
+utilization                     51.0 %          51.3 %          57.8 %          57.9 %
+DRC                             0               0               0               0
+==============================  ==============  ==============  ==============  ==============
+
+The clock trees' power fell by only 0.45 mW on revision A and 0.39 mW on
+revision B. The trunk's buffers are all sg13g2_buf_16 and the pads add
+about 170 cells, so fewer clock cells take more area on revision A; the
+leaf trees, which switch most of the clock's capacitance, are about as
+large as before. Revision B's count fell most, because release 1.0's trim
+had added 871 buffers there.
 
 Clock paths
 -----------
@@ -237,10 +243,7 @@ new pads are the likely causes. Skew at the fast corner is not balanced and
 reads 113 and 108 ps after the route stage. The balance's trials above were
 judged on the route stage's figure alone.
 
-No whole sign-off has run on commit 881513a. The leaf buffers changed both
-layouts, so sign-off's DRC, LVS, antennas, grid, IR drop and power, the
-project's own checks (targets, scan shift, four-state runs), the equivalence
-of revision B with the frozen netlist by our own check, the views and the
-pin comparison have not run on them, and the clock power and cell figures
-above are those of fadd8e7 (revision A only; revision B's run was stopped).
-Release 1.1's run is still to come.
+The stricter antenna deck (``make antenna-strict``) was run on the GDS
+files of this layout only as part of release 1.1 (``release.rst``). The
+power figures rest on one workload run without cell delays, so glitch power
+is left out, as sign-off's note says.
