@@ -234,12 +234,51 @@ same rules gave 115 ps on one revision and 153 ps on the other, and the
 leaf buffers moved both revisions by 7 to 10 ps, so a run's skew after the
 route stage carries some 20 ps of chance on top of the balance's step.
 
+Why taps move after the detailed route
+--------------------------------------
+
+On the layouts of commit 881513a, ``make clock-split`` and
+``make revb-clock-split`` (``flow/clock_split.tcl``) read every tap's
+arrivals on the global route's database, with the estimates and 12 % more
+capacitance that the balance uses there, and on the route stage's database
+with its extraction. Each tap's path is split at the tap into the trunk up
+to its first pad and the leaf tree from the tap driver's output to the
+middle of its sinks. Pads and drivers changed by the route stage's balance
+sit between the two parts and are left out. Averages by the tap's size,
+slow corner::
+
+    revision A
+    sinks a tap     taps  leaf tree at groute  leaf change  trunk change
+    1 to 19           10            100 ps      +7.7 ps      -18.0 ps
+    20 to 99          19            241 ps     +19.6 ps      -40.4 ps
+    100 to 199        13            227 ps     +24.1 ps      -34.5 ps
+    200 and more      14            315 ps     +35.4 ps      -32.8 ps
+
+    revision B
+    1 to 19           12             88 ps      +8.1 ps      -27.6 ps
+    20 to 99          15            237 ps     +16.6 ps      -34.5 ps
+    100 to 199        13            188 ps     +29.3 ps      -37.4 ps
+    200 and more      15            330 ps     +29.5 ps      -37.9 ps
+
+The two parts move in opposite directions. The trunk, on Metal4 and Metal5,
+comes 18 to 40 ps earlier on the extraction than on the estimate with the
+capacitance raised, so that estimate over-prices its long wires. The leaf trees,
+on the lower layers between the cells, come 8 to 11 % of their own delay
+later, up to 71 ps on the largest (``gate6_ring2``, 254 sinks). A tap's move
+therefore depends on how its delay divides between trunk and leaf tree: a
+small tap on a long leg moves earliest and a large tap near the street
+latest, which is the spread of up to 80 ps seen between the two stages. A
+balance at global route that priced the trunk and the leaf trees each by
+its own factor, measured as here, should remove most of it. That change has
+not been made or tried, since it moves both layouts and came after release
+1.1's run had started.
+
 What failed or went unchecked
 -----------------------------
 
-We did not find why single taps move by up to 80 ps between the global and
-the detailed route; the leaf trees' rules and the routes' detours near the
-new pads are the likely causes. Skew at the fast corner is not balanced and
+The estimates' error that moves taps between the global and the detailed
+route (previous section) is measured but not corrected. Skew at the fast
+corner is not balanced and
 reads 113 and 108 ps after the route stage. The balance's trials above were
 judged on the route stage's figure alone.
 

@@ -113,6 +113,14 @@ $(REVB_DIR)/clock.png: $(REVB_DIR)/final.odb flow/clock_picture.tcl
 
 revb-eco: $(REVB_DIR)/final.odb $(REVB_DIR)/route.png $(REVB_DIR)/clock.png
 
+.PHONY: revb-clock-split
+revb-clock-split: $(REVB_DIR)/groute.odb $(REVB_DIR)/route.odb
+	for stage in groute route; do \
+	    $(REVB_ENV) SPLIT_STAGE=$$stage SPLIT_REPORT=$(REVB_REPORTS)/clock_split_$$stage.txt \
+	        $(LAYOUT) flow/clock_split.tcl > $(REVB_LOGS)/clock_split_$$stage.log 2>&1 || exit 1; \
+	done
+	python3 flow/clock_split.py $(REVB_REPORTS)/clock_split_groute.txt $(REVB_REPORTS)/clock_split_route.txt
+
 $(REVB_DIR)/final.gds: $(REVB_DIR)/final.odb flow/gds.py
 	$(GDS_PYTHON) flow/gds.py --def $(REVB_DIR)/final.def $(GDS_OPTIONS) --out $@ 2>&1 | tee $(REVB_LOGS)/gds.log
 
