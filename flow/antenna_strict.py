@@ -72,8 +72,9 @@ def main():
     if os.path.exists(report):
         os.remove(report)
 
-    command = ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
-               "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
+    # The deck takes a relative report path from the GDS's folder
+    command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
+               "-rd", f"report={os.path.abspath(report)}", "-rd", f"threads={args.threads}"]
     with open(log, "w") as log_file:
         result = subprocess.run(command, stdout=log_file, stderr=subprocess.STDOUT)
     if result.returncode != 0:
