@@ -355,8 +355,9 @@ first whole sign-off then showed three more, listed after them.
      - high
      - Fixed. Such a tap's sinks are shared out among leaf buffers of at
        most 8 sinks each.
-     - Sign-off's electrical check in the whole run of both revisions at
-       commit c97cfd9 (runs, clock distribution).
+     - Sign-off's electrical check in the whole runs of both revisions at
+       commit c97cfd9 and in release 1.1 (runs, clock distribution and
+       release).
 
 Later findings
 --------------
@@ -412,7 +413,7 @@ the design, each with its fix and the test that covers it.
        sign-off's ratio. The blanket 55 % repair margin gave way to 10 %.
      - Sign-off's antenna check on every whole run; our check in the route
        and ECO stages (runs, third route); the kit's deck in a stricter form
-       on both release GDS files (runs, release 1.0).
+       on both revisions' layouts of releases 1.0 and 1.1 (runs, release).
    * - L3
      - The tree builder balances on straight wires. After global and
        detailed routing the tree spreads by 80 to 150 ps over its own skew,

@@ -66,6 +66,8 @@ B leaf buffers, route         881513a  route         +0.126  0       +0.087     
 B leaf buffers, ECO, trim 1   881513a  ECO           +0.126  0       +0.087              0    1.413 mm2
 whole sign-off, record (A)    c97cfd9  sign-off      +0.090  0       +0.107              0    1.408 mm2
 whole sign-off, record (B)    c97cfd9  sign-off      +0.148  0       +0.081              0    1.413 mm2
+release 1.1 (A)               20968d4  sign-off      +0.090  0       +0.107              0    1.408 mm2
+release 1.1 (B)               20968d4  sign-off      +0.148  0       +0.081              0    1.413 mm2
 ============================  =======  ============  ======  ======  ======  ==========  ===  ============
 
 Route rows read the flow's own check on extracted parasitics, and
@@ -83,8 +85,8 @@ Records: ``first_synthesis.rst``, ``first_placement.rst``, ``mutants.rst``,
 ``first_route.rst`` (with excerpts in ``first_route/``), ``second_route.rst``
 (with excerpts in ``second_route/``), ``third_route.rst`` (with excerpts in
 ``third_route/``), ``revision_b.rst`` (with excerpts in ``revision_b/``),
-``release.rst`` (the release runs' verdict lines and the stricter antenna
-deck on the release GDS files), ``clock_distribution.rst`` (the clock trunk
+``release.rst`` (releases 1.1 and 1.0: the release runs' verdict lines and
+the stricter antenna deck on the release layouts), ``clock_distribution.rst`` (the clock trunk
 built from the floorplan, with excerpts in ``clock_distribution/``).
 Pictures: ``place.png`` (placed layout), ``place_density.png`` (placed
 cell density) and ``route.png`` (routed layout) of revision A, and

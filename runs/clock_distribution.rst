@@ -282,7 +282,7 @@ corner is not balanced and
 reads 113 and 108 ps after the route stage. The balance's trials above were
 judged on the route stage's figure alone.
 
-The stricter antenna deck (``make antenna-strict``) was run on the GDS
-files of this layout only as part of release 1.1 (``release.rst``). The
-power figures rest on one workload run without cell delays, so glitch power
+The stricter antenna deck (``make antenna-strict``) found no marker on
+either revision's GDS of these layouts (``release.rst``). The power figures
+rest on one workload run without cell delays, so glitch power
 is left out, as sign-off's note says.

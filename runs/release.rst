@@ -1,3 +1,145 @@
+Release 1.1
+===========
+
+Release 1.1 was built from commit 20968d4 by one
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty
+build folder, run with an empty environment apart from the tool and kit
+paths, beside the project's usual folder so that the lock check found the
+locked limits. It rebuilt revision A from the RTL to GDS and ran its whole
+sign-off with the release bars and the project's own checks, then built
+revision B from revision A's placed database and did the same, adding the
+equivalence with the frozen netlist, both revisions' views and the pin
+comparison. The make run took 2 hours 21 minutes at 8 threads, with the
+stricter antenna checks below running beside it, and ended with exit code 0.
+
+Since release 1.0 the clock stage builds core_clk's trunk itself, the
+global route and route stages balance its taps, and the ECO's trim stays as
+a guard (``clock_distribution.rst``). The pin comparison also compares pin
+shape sizes. The RTL, the testbench, the constraints, the sign-off
+configuration and revision B's frozen netlist are those of commit b9fa086.
+
+Revision A
+----------
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  bench        16 of 16 items passed, 53 s
+    PASS  coverage     3 of 3 items passed, 113 s
+    PASS  placement    3 of 3 items passed, 142 s
+    PASS  structure    6 of 6 items passed, 173 s
+    PASS  grid         7 of 7 items passed, 292 s
+    PASS  antenna      1 of 1 items passed, 320 s
+    PASS  crossings    10 of 10 items passed, 461 s
+    PASS  macros       11 of 11 items passed, 483 s
+    PASS  equiv        6 of 6 items passed, 591 s
+    PASS  parasitics   3 of 3 items passed, 618 s
+    PASS  electrical   19 of 19 items passed, 618 s
+    PASS  slack        39 of 39 items passed, 683 s
+    PASS  corners      12 of 12 items passed, 706 s
+    PASS  power        4 of 4 items passed, 1296 s
+    PASS  gatesim      24 of 24 items passed, 1310 s
+    PASS  exceptions   3 of 3 items passed, 1411 s
+    PASS  constrained  19 of 19 items passed, 1413 s
+    PASS  clocks       16 of 16 items passed, 1413 s
+    PASS  sdc          21 of 21 items passed, 1416 s
+    PASS  ir           2 of 2 items passed, 2078 s
+    PASS  routing      6 of 6 items passed, 2136 s
+    PASS  mutants      2 of 2 items passed, 2290 s
+    PASS  rtl          7 of 7 items passed, 2462 s
+    PASS  drc          3 of 3 items passed, 2534 s
+    PASS  lvs          11 of 11 items passed, 2922 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nve: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks printed::
+
+    check-targets: every target met
+    scan-shift: every chain shifts
+    xcheck: no unknown output after reset, idle or in traffic
+
+Revision B
+----------
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  bench        16 of 16 items passed, 71 s
+    PASS  placement    3 of 3 items passed, 130 s
+    PASS  coverage     3 of 3 items passed, 160 s
+    PASS  structure    6 of 6 items passed, 166 s
+    PASS  grid         7 of 7 items passed, 277 s
+    PASS  antenna      1 of 1 items passed, 277 s
+    PASS  macros       11 of 11 items passed, 395 s
+    PASS  crossings    10 of 10 items passed, 429 s
+    PASS  equiv        6 of 6 items passed, 469 s
+    PASS  parasitics   3 of 3 items passed, 532 s
+    PASS  electrical   19 of 19 items passed, 532 s
+    PASS  slack        39 of 39 items passed, 553 s
+    PASS  corners      12 of 12 items passed, 559 s
+    PASS  exceptions   3 of 3 items passed, 920 s
+    PASS  constrained  19 of 19 items passed, 921 s
+    PASS  clocks       16 of 16 items passed, 921 s
+    PASS  sdc          21 of 21 items passed, 924 s
+    PASS  frozen       2 of 2 items passed, 1020 s
+    PASS  power        4 of 4 items passed, 1052 s
+    PASS  gatesim      24 of 24 items passed, 1100 s
+    PASS  mutants      2 of 2 items passed, 1724 s
+    PASS  ir           2 of 2 items passed, 1843 s
+    PASS  rtl          7 of 7 items passed, 2032 s
+    PASS  routing      6 of 6 items passed, 2050 s
+    PASS  lvs          11 of 11 items passed, 2351 s
+    PASS  drc          3 of 3 items passed, 2480 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nve_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's own checks printed::
+
+    check-targets: every target met
+    scan-shift: every chain shifts
+    xcheck: no unknown output after reset, idle or in traffic
+    check-views: PASS
+    check-views: PASS
+    pin-compare: PASS, 291 pins
+
+The equivalence check of ``make revb-equiv`` proved the final netlist of
+revision B equal to the frozen one.
+
+The record check found every recorded figure within 2 % on both revisions, against the whole run at commit c97cfd9 recorded in 20968d4. The
+final DEF and netlist of revision A and the final DEF of revision B have
+the same checksums as those of that run's build, and so do the reports of
+our clock script (135 ps of skew and 1.764 ns of insertion for A, 141 ps and
+1.819 ns for B).
+
+Stricter antenna deck, release 1.1
+-----------------------------------
+
+``make antenna-strict`` and ``make revb-antenna-strict`` ran on the GDS
+files of the build of commit c97cfd9's whole run, whose final DEF files have
+the same checksums as the release clone's, at 3 threads each::
+
+    antenna-strict: PASS, 0 markers in build/nve/final.gds
+    antenna-strict: PASS, 0 markers in build/nve_revb/final.gds
+
+Their first attempt stopped at the deck's end with
+``antenna-strict: FAIL, cannot read build/nve/antenna_strict/antenna_strict.lyrdb``,
+since the deck took the relative report path from the GDS's folder. The
+script now passes absolute paths (commit 9440d82), and the runs above are
+the second attempt, about 50 minutes each.
+
 Release 1.0
 ===========
 

@@ -20,37 +20,34 @@ review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.0 is declared at commit b9fa086. One
+Release 1.1 is declared at commit 20968d4. One
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
 an empty build folder gave SIGNOFF PASS for revision A (30 checks, the lock
-among them) and SIGNOFF PASS for revision B (31 checks, the lock and the
-frozen check among them). The project's own checks, the equivalence with the
-frozen netlist, both revisions' views and the pin comparison (PASS, 291
-pins) passed in the same run, and every sign-off figure equalled those in
-the table below ([release](runs/release.rst)). The kit's antenna deck in its
-stricter form, with diffusion counted only from the layer on which it joins
-(`make antenna-strict`), found no marker on either release GDS.
+and the record among them) and SIGNOFF PASS for revision B (31 checks, the
+lock, the record and the frozen check among them). The project's own checks,
+the equivalence with the frozen netlist, both revisions' views and the pin
+comparison (PASS, 291 pins) passed in the same run, and the record check
+found every sign-off figure within 2 % of the whole run at commit c97cfd9,
+whose figures stand in the table below ([release](runs/release.rst)). The
+kit's antenna deck in its stricter form, with diffusion counted only from
+the layer on which it joins (`make antenna-strict`), found no marker on
+either revision's GDS of the same layouts.
 
-Since release 1.0 the clock stage builds core_clk's trunk from the
-floorplan: roots at the south pin, buses up the centre street, one tap for
-each clock and macro-free region, legs through the channels, and pads that
-balance the taps on the estimates, the global routes and the extraction
+Since release 1.0 (commit b9fa086)
+the clock stage builds core_clk's trunk from the floorplan: roots at the
+south pin, buses up the centre street, one tap for each clock and macro-free
+region, legs through the channels, and pads that balance the taps on the
+estimates, the global routes and the extraction
 ([clock_distribution](runs/clock_distribution.rst), specification "Clock
-trees"). At commit 881513a both revisions route within 150 ps of skew before
-the ECO's trim (135 ps on revision A, 141 ps on revision B), and the trim
-buffers no leaf net on A and one on B, against 553 and 871 at release 1.0.
-That commit is not signed off yet. The last whole run,
-`make signoff SIGNOFF_FLAGS=--record` at commit fadd8e7, gave SIGNOFF FAIL
-on revision A, whose electrical check found 13 tap drivers over the fanout
-limit of 8 (the other 28 checks passed). Its revision B part failed the
-same check and the clock pin slew at 27 registers under such taps (158 ps,
-150 allowed), passed the frozen check and 20 others, and was stopped before
-its DRC and LVS ended. Commit 881513a shares those taps' sinks among leaf
-buffers. On its layouts sign-off's electrical, clocks, slack, structure and
-equivalence checks, run alone, pass on both revisions, and the frozen check
-on revision B. Release 1.1 needs one whole run that passes on both
-revisions; DRC, LVS, antennas, power, the project's own checks, the views and
-the pin comparison have not run on commit 881513a's layouts.
+trees"). Both revisions now route within 150 ps of skew before the ECO's
+trim (135 ps on revision A and 141 ps on revision B, against 227 and 211 ps),
+the trim buffers no leaf net on A and one on B (553 and 871 at release 1.0),
+and insertion fell from 2.01 and 2.04 ns to 1.76 and 1.82 ns. Setup at
+sign-off fell on revision A (+0.090 ns, against +0.179 ns) and rose on B
+(+0.148 ns, against +0.134 ns), and the clock trees take about 0.4 mW less.
+The pin comparison also compares pin shape sizes. The RTL, the testbench,
+the constraints, the sign-off configuration and revision B's frozen netlist
+are unchanged.
 
 RTL freeze is declared at commit 8ccfccd, the last commit that changed
 `rtl/`: the core takes the ring reset as a synchronized level (design
@@ -64,17 +61,17 @@ outline is derived from revision A's placed area: 1,332,758 um2 of cells and
 |---|---|---|---|
 | tone interval (workload run) | at most 96 cycles | 81 cycles at LANES = 1 (bench, `make ci`) | same RTL |
 | cells, planned size | about 32,000 (customer estimate) | 81,743 after synthesis | frozen netlist |
-| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.090 ns at sign-off's slack check (func), +1.193 ns (shift) at 881513a; release 1.0: +0.179 ns | +0.148 ns (func), +1.115 ns (shift) at 881513a; release 1.0: +0.134 ns |
-| hold | met at slow and fast | +0.107 ns at sign-off's slack check (fast) at 881513a; release 1.0: +0.106 ns | +0.081 ns at 881513a; release 1.0: +0.079 ns |
-| utilization | 50 % (A), 56 % (B) | 49.8 % placed, 51.3 % final by our reading at 881513a (release 1.0: 51.0 % at sign-off) | 56.1 % placed, 57.9 % final at 881513a (release 1.0: 57.8 %) |
+| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.090 ns at sign-off (func), +1.193 ns (shift); release 1.0: +0.179 ns | +0.148 ns (func), +1.115 ns (shift); release 1.0: +0.134 ns |
+| hold | met at slow and fast | +0.107 ns at sign-off (fast); release 1.0: +0.106 ns | +0.081 ns; release 1.0: +0.079 ns |
+| utilization | 50 % (A), 56 % (B) | 49.8 % placed, 51.3 % at sign-off (release 1.0: 51.0 %) | 56.1 % placed, 57.9 % at sign-off (release 1.0: 57.8 %) |
 | die area | at most 4,860,000 um2 (A), goal from the 56 % outline (B) | 4,851,807 um2 (2,778.24 x 1,746.36 um) | 4,314,487 um2 (2,470.56 x 1,746.36 um), goal 4,314,488 |
-| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 135 ps, 1.764 ns after the route, no leaf net trimmed (881513a); release 1.0: 142 ps after trimming 553 | 141 ps, 1.819 ns after the route, one leaf net trimmed (881513a); release 1.0: 142 ps after trimming 871 |
+| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 135 ps, 1.764 ns after the route, no leaf net trimmed; release 1.0: 142 ps after trimming 553 | 141 ps, 1.819 ns after the route, one leaf net trimmed; release 1.0: 142 ps after trimming 871 |
 | channel input, vector output, ring delays | 2.9, 3.2, 18 ns | met at sign-off, counted from the tree's mean arrival | met at sign-off |
-| static IR drop | at most 3 % per rail | 0.08 % at sign-off | 0.08 % at sign-off |
-| power, workload run | | 77.8 mW, 21.0 mW of it in the clock trees (fadd8e7); release 1.0: 78.3 and 21.6 mW | release 1.0: 78.7 mW, 21.3 mW in the clock trees (not read since) |
+| static IR drop | at most 3 % per rail | 0.06 % at sign-off (release 1.0: 0.08 %) | 0.05 % at sign-off (release 1.0: 0.08 %) |
+| power, workload run | | 77.9 mW, 21.1 mW of it in the clock trees; release 1.0: 78.3 and 21.6 mW | 78.2 mW, 20.9 mW in the clock trees; release 1.0: 78.7 and 21.3 mW |
 | signal layers | Metal1 to Metal5 | held by the flow and `make check-targets` | held by the flow and `make revb-check-targets` |
-| pins against revision A | kept (east: order, layer, distance from the southeast corner) | | `make pin-compare`: PASS, 291 pins (release 1.0; shape sizes also kept, commit 756580e) |
-| equivalence with the frozen netlist | proved | | EQUIVALENT (`make revb-equiv`), sign-off frozen check PASS (logic and pin order kept; 16,562 cells added, 9,993 removed, 3,181 resized, 81,401 moved) |
+| pins against revision A | kept (east: order, layer, distance from the southeast corner) | | `make pin-compare`: PASS, 291 pins, shape sizes included |
+| equivalence with the frozen netlist | proved | | EQUIVALENT (`make revb-equiv`), sign-off frozen check PASS (logic and pin order kept; 16,153 cells added, 10,053 removed, 2,719 resized, 81,347 moved) |
 | vector error, layers up to 60 dB apart | 99th percentile below -40 dB (specification) | -51.3 dB (model test) | same RTL |
 | line and branch coverage | 90 % | 100 % lines, 99.1 % branches | same RTL |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same RTL |
@@ -89,19 +86,21 @@ yet fixed:
 - The clock trunk's balance leaves 135 ps (A) and 141 ps (B) of core_clk
   skew after the route stage, close to the 150 ps target, because its pads
   come in steps of about 0.1 ns and single taps moved by up to 80 ps between
-  the global and the detailed route, for reasons not found. The same rules
-  gave 115 to 153 ps on earlier runs
-  ([clock_distribution](runs/clock_distribution.rst)). Skew at the fast
-  corner is not balanced (113 and 108 ps).
+  the global and the detailed route. The same rules gave 115 to 153 ps on
+  earlier runs. The moves come from the balance's estimates at global route,
+  which price the trunk 18 to 40 ps slow and the leaf trees 8 to 11 % fast
+  (`make clock-split`, [clock_distribution](runs/clock_distribution.rst));
+  this is not corrected yet. Skew at the fast corner is not balanced (113
+  and 108 ps).
 - Setup is lower than with release 1.0's tree (+0.090 ns against +0.179 ns
   on revision A at sign-off's slack check, and 16 ps short at revision A's
   route stage before the ECO's repair), because registers on different taps
   share only the roots and spines, so OCV charges more of each clock path.
-- The clock trees' power fell by only 0.6 mW (21.0 of 77.8 mW on revision A
-  at commit fadd8e7): the trunk and its pads are strong buffers, and the
-  leaf trees, which switch most of the clock's capacitance, are about as
-  large as before.
-- Revision B's global route leaves 563 tracks over the reduced capacity in
+- The clock trees' power fell by only 0.45 mW on revision A and 0.39 mW on
+  revision B (21.1 of 77.9 mW and 20.9 of 78.2 mW): the trunk and its pads
+  are strong buffers, and the leaf trees, which switch most of the clock's
+  capacitance, are about as large as before.
+- Revision B's global route leaves 549 tracks over the reduced capacity in
   the centre street and at the factor column's east end (480 with release
   1.0's tree). The detailed route finished clean, but small changes of
   placement move this figure by a factor of two.
@@ -118,14 +117,15 @@ yet fixed:
   reads those nets 53 to 72 above sign-off and repairs them earlier than
   needed.
 
-Figures come from the runs recorded in [runs/](runs/README.rst). Release
-1.0's are those of revision A at commit e405767 and revision B laid out from
-its frozen netlist by the flow of commit 6d19e2e and signed off at commit
-627f130, which the release run at commit b9fa086 repeated. The clock, setup
-and hold figures of commit 881513a come from our clock report and from
-sign-off's checks run alone on its layouts, and the power of fadd8e7 from
-that commit's whole run ([clock_distribution](runs/clock_distribution.rst)).
-The other figures are release 1.0's.
+Figures come from the runs recorded in [runs/](runs/README.rst). Those not
+marked as release 1.0's are release 1.1's: the layouts of commit 881513a,
+signed off by the whole run at commit c97cfd9, whose figures are recorded in
+commit 20968d4, and repeated by the release run. Clock skew and insertion
+come from our clock report on the same layouts
+([clock_distribution](runs/clock_distribution.rst)). Release 1.0's figures
+are those of revision A at commit e405767 and revision B laid out from its
+frozen netlist by the flow of commit 6d19e2e and signed off at commit
+627f130, which the release run at commit b9fa086 repeated.
 
 ## Building and testing
 
@@ -145,6 +145,8 @@ tools listed with their versions and steps in [tools/](tools/README.rst).
     make signoff       # both revisions to GDS, their whole sign-off runs
                        # and the project's own checks (SIGNOFF_FLAGS=--record
                        # keeps their figures in runs/signoff.csv)
+    make clock-split   # core_clk's tap arrivals split into trunk and leaf
+                       # tree, global route against detailed route
     make views         # hand-off views: LEF, Liberty per corner, netlist,
                        # SPEF, SDC and GDS under build/nve/views
     make revb-eco revb-gds     # revision B from revision A's placed
