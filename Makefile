@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route eco gds equiv ci signoff FORCE
+.PHONY: all synth floorplan place spares cts groute route eco gds equiv ci signoff FORCE
 
 DESIGN_JSON = design.json
 # Empty keeps the RTL's own default, which sign-off proves the layout against
@@ -94,11 +94,23 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.tcl
 
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
 
-# Clock trees, constraints read again behind them, repair
-CTS_INPUTS = $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/clock_arrivals.tcl \
-    flow/timing_report.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl $(TIMING_SCRIPTS)
+# Spare cells in clusters over the clock regions
+SPARES_INPUTS = $(BUILD_DIR)/place.odb flow/spares.tcl flow/clock_regions.tcl flow/settings/spares.tcl \
+    flow/settings/floorplan.tcl flow/settings/cts.tcl $(TIMING_SCRIPTS)
 
-$(STAMP_DIR)/cts.sha: $(BUILD_DIR)/place.odb FORCE
+$(STAMP_DIR)/spares.sha: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/spares.tcl,$(SPARES_INPUTS))
+
+$(BUILD_DIR)/spares.odb: $(STAMP_DIR)/spares.sha
+	$(STAGE_ENV) $(LAYOUT) flow/spares.tcl 2>&1 | tee $(LOG_DIR)/spares.log
+
+spares: $(BUILD_DIR)/spares.odb
+
+# Clock trees, constraints read again behind them, repair
+CTS_INPUTS = $(BUILD_DIR)/spares.odb flow/cts.tcl flow/clock_regions.tcl flow/clock_balance.tcl flow/clock_report.tcl \
+    flow/clock_arrivals.tcl flow/timing_report.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl $(TIMING_SCRIPTS)
+
+$(STAMP_DIR)/cts.sha: $(BUILD_DIR)/spares.odb FORCE
 	$(call stamp,$(STAGE_ENV) $(LAYOUT) flow/cts.tcl,$(CTS_INPUTS))
 
 $(BUILD_DIR)/cts.odb: $(STAMP_DIR)/cts.sha

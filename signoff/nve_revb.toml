@@ -1,5 +1,6 @@
 # Sign-off of revision B of the nulling-vector engine
 include = "signoff/nve.common.toml"
+design = "design.json"
 
 [files]
 synth = "build/nve/synth.v"
@@ -10,11 +11,13 @@ gds = "build/nve_revb/final.gds"
 # wrote it. Only buffers, cell sizes and hold cells may change, so registers
 # keep their names and the scan chains their order, and every pin keeps its
 # edge and its place in the order along it. The start is the placed DEF
-# rather than place.v, since a netlist shows no pin order.
+# rather than place.v, since a netlist shows no pin order. The spare cells
+# come after placement, so the start has none.
 [frozen]
 start = "build/nve/place.def"
 keep = ["logic", "pin_order"]
-reason = "revision B moves the east edge west and is laid out again from revision A's netlist, which the customer froze"
+except = ["spare_*"]
+reason = "revision B moves the east edge west and is laid out again from revision A's netlist, which the customer froze; the spare cells (spare_*) are added after placement with their inputs tied and their outputs open, so they carry no function"
 
 # Outline of revision B at 56 % utilization, 2,470.56 x 1,746.36 um
 [[goal]]

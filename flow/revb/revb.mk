@@ -13,7 +13,7 @@ FROZEN_NETLIST = $(BUILD_DIR)/place.v
 REVB_ENV = DESIGN_TOP=$(DESIGN_TOP) RESULTS_DIR=$(REVB_DIR) REPORTS_DIR=$(REVB_REPORTS) THREADS=$(THREADS) \
     REVISION_SETTINGS=$(REVB_SETTINGS_DIR)
 
-.PHONY: revb-floorplan revb-place revb-cts revb-groute revb-route revb-eco revb-gds revb-views \
+.PHONY: revb-floorplan revb-place revb-spares revb-cts revb-groute revb-route revb-eco revb-gds revb-views \
     revb-check-targets revb-equiv revb-scan-shift revb-signoff
 
 # The frozen netlist is an input by its content only. Were it a prerequisite,
@@ -59,8 +59,16 @@ revb-place: $(REVB_DIR)/place.odb $(REVB_DIR)/place.png
 # Each takes revision A's inputs of the stage, with its database swapped.
 revb_inputs = $(REVB_DIR)/$(1) $(filter-out $(BUILD_DIR)/%,$(2)) $(REVB_SETTINGS)
 
-$(REVB_STAMPS)/cts.sha: $(REVB_DIR)/place.odb FORCE
-	$(call revb_stamp,$(REVB_ENV) $(LAYOUT) flow/cts.tcl,$(call revb_inputs,place.odb,$(CTS_INPUTS)))
+$(REVB_STAMPS)/spares.sha: $(REVB_DIR)/place.odb FORCE
+	$(call revb_stamp,$(REVB_ENV) $(LAYOUT) flow/spares.tcl,$(call revb_inputs,place.odb,$(SPARES_INPUTS)))
+
+$(REVB_DIR)/spares.odb: $(REVB_STAMPS)/spares.sha
+	$(REVB_ENV) $(LAYOUT) flow/spares.tcl 2>&1 | tee $(REVB_LOGS)/spares.log
+
+revb-spares: $(REVB_DIR)/spares.odb
+
+$(REVB_STAMPS)/cts.sha: $(REVB_DIR)/spares.odb FORCE
+	$(call revb_stamp,$(REVB_ENV) $(LAYOUT) flow/cts.tcl,$(call revb_inputs,spares.odb,$(CTS_INPUTS)))
 
 $(REVB_DIR)/cts.odb: $(REVB_STAMPS)/cts.sha
 	$(REVB_ENV) $(LAYOUT) flow/cts.tcl 2>&1 | tee $(REVB_LOGS)/cts.log
@@ -119,7 +127,7 @@ revb-clock-split: $(REVB_DIR)/groute.odb $(REVB_DIR)/route.odb
 	    $(REVB_ENV) SPLIT_STAGE=$$stage SPLIT_REPORT=$(REVB_REPORTS)/clock_split_$$stage.txt \
 	        $(LAYOUT) flow/clock_split.tcl > $(REVB_LOGS)/clock_split_$$stage.log 2>&1 || exit 1; \
 	done
-	python3 flow/clock_split.py $(REVB_REPORTS)/clock_split_groute.txt $(REVB_REPORTS)/clock_split_route.txt
+	python3 flow/clock_split.py $(REVB_REPORTS)/clock_split_groute.txt $(REVB_REPORTS)/clock_split_route.txt $(BALANCE_FACTORS)
 
 $(REVB_DIR)/final.gds: $(REVB_DIR)/final.odb flow/gds.py
 	$(GDS_PYTHON) flow/gds.py --def $(REVB_DIR)/final.def $(GDS_OPTIONS) --out $@ 2>&1 | tee $(REVB_LOGS)/gds.log

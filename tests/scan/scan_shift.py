@@ -15,6 +15,7 @@ from check_targets import read_lef  # noqa: E402
 CHAINS = 9
 RING_CHAIN = 8
 SCAN_FLOP = "sg13g2_sdfrbpq_"
+SPARE = "spare_"
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
 
 
@@ -157,7 +158,9 @@ def trace(instances, aliases, directions, masters):
     for chain in chains:
         for flop in chain:
             counted[flop] = counted.get(flop, 0) + 1
-    missing = sorted(flops - set(counted))
+    # A spare flop whose output is open waits outside the chains for an ECO
+    spares = {name for name in flops if name.startswith(SPARE) and instances[name][1].get("Q") is None}
+    missing = sorted(flops - spares - set(counted))
     repeated = sorted(flop for flop, count in counted.items() if count > 1)
     if missing:
         problems.append(f"{len(missing)} scan flops are in no chain, such as {', '.join(missing[:3])}")
