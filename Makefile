@@ -177,6 +177,9 @@ $(BUILD_DIR)/clock.png: $(BUILD_DIR)/final.odb flow/clock_picture.tcl
 
 eco: $(BUILD_DIR)/final.odb $(BUILD_DIR)/route.png $(BUILD_DIR)/clock.png
 
+BALANCE_FACTORS = $(shell echo 'source flow/settings/groute.tcl; \
+    puts "--leg-delay $$balance_leg_delay --height-delay $$balance_height_delay --leaf-factor $$balance_leaf_factor"' | tclsh)
+
 # Core_clk's tap arrivals split at the tap into trunk and leaf tree, on the
 # global route's estimates and on the route stage's extraction, to show what
 # moves between the two
@@ -186,7 +189,7 @@ clock-split: $(BUILD_DIR)/groute.odb $(BUILD_DIR)/route.odb
 	    $(STAGE_ENV) SPLIT_STAGE=$$stage SPLIT_REPORT=$(REPORTS_DIR)/clock_split_$$stage.txt \
 	        $(LAYOUT) flow/clock_split.tcl > $(LOG_DIR)/clock_split_$$stage.log 2>&1 || exit 1; \
 	done
-	python3 flow/clock_split.py $(REPORTS_DIR)/clock_split_groute.txt $(REPORTS_DIR)/clock_split_route.txt
+	python3 flow/clock_split.py $(REPORTS_DIR)/clock_split_groute.txt $(REPORTS_DIR)/clock_split_route.txt $(BALANCE_FACTORS)
 
 # GDS, merged by KLayout from the routed DEF and the kit's layouts
 GDS_PYTHON = $(or $(PYTHON_EXE),python3)

@@ -192,6 +192,28 @@ proc balance_taps {middles target open close rounds steps margin} {
             dict set delays $name $master \
                 [expr {max(0.02, ([lindex [dict get $after $name] 0] - [lindex [dict get $middles $name] 0]) / $count)}]
         }
+
+        # Pads that took their tap past the target and further from it than
+        # before come out again. The sizes below can't pull a tap back whose
+        # driver is already the strongest.
+        set undone {}
+        dict for {name value} $added {
+            set before [lindex [dict get $middles $name] 0]
+            set now [lindex [dict get $after $name] 0]
+            if {$now > $target + $::trim_tolerance && abs($target - $now) >= abs($target - $before)} {
+                dict set undone $name [lindex $value 1]
+            }
+        }
+        if {[dict size $undone]} {
+            uplevel #0 $open
+            dict for {name count} $undone {
+                for {set index 0} {$index < $count} {incr index} {
+                    remove_pad $name
+                }
+            }
+            set after [uplevel #0 $close]
+            puts "clock balance: pads taken out again on [dict size $undone] taps that they took past the target"
+        }
         set middles $after
         puts [format "clock balance: round %d added pads on %d taps and took one off %d, middles from %.3f to %.3f ns" \
             $round [dict size $added] [dict size $removed] {*}[middles_range $middles]]

@@ -43,8 +43,31 @@ source flow/timing_report.tcl
 source flow/clock_arrivals.tcl
 source flow/clock_balance.tcl
 set tap_sinks [tap_sinks]
+
+# Against the route stage's extraction these estimates read the trunk's
+# vertical buses late and its horizontal legs early, both by an amount that
+# grows with their length, and the leaf trees early by a share of their delay.
+# Each tap's middle is priced with those three figures.
+set core_y0 [[$block getCoreArea] yMin]
 proc tap_middles {} {
-    return [tap_arrivals $::tap_sinks [lindex $::modes 0]_slow]
+    set scene [lindex $::modes 0]_slow
+    set dbu [$::block getDbUnitsPerMicron]
+    set middles {}
+    dict for {name arrivals} [tap_arrivals $::tap_sinks $scene] {
+        lassign $arrivals middle early late
+        lassign [[$::block findInst clock_tap_$name] getLocation] tap_x tap_y
+        set leg 0.0
+        set corner [$::block findInst clock_corner_$name]
+        if {$corner ne "NULL"} {
+            set leg [expr {abs($tap_x - [lindex [$corner getLocation] 0]) / double($dbu)}]
+        }
+        set height [expr {($tap_y - $::core_y0) / double($dbu)}]
+        set leaf [expr {$middle - [pin_arrival clock_tap_$name/X $scene]}]
+        set shift [expr {$::balance_leg_delay * $leg + $::balance_height_delay * $height
+            + ($::balance_leaf_factor - 1) * $leaf}]
+        dict set middles $name [list [expr {$middle + $shift}] [expr {$early + $shift}] [expr {$late + $shift}]]
+    }
+    return $middles
 }
 proc close_route {} {
     global_connect
