@@ -221,15 +221,23 @@ equiv: $(BUILD_DIR)/equiv/place.log
 
 # Continuous integration: model test, function checks, the flow through
 # placement, equivalence, the early sign-off on the placed DEF, and the
-# floorplan and scan targets, for revision A and then revision B
+# floorplan and scan targets, for revision A and then revision B, and the
+# ECO revision's own bench runs on the patched copies. The ECO revision has
+# no placement of its own before revision B is routed, so its early sign-off
+# reads revision B's placed DEF, whose constraints it shares. The two run
+# side by side.
 ci:
 	python3 model/test_model.py
 	signoff run signoff/nve.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) place equiv
 	signoff run signoff/nve.toml --early $(BUILD_DIR)/place.def -j $(THREADS)
 	$(MAKE) check-targets
-	$(MAKE) revb-place revb-check-targets
-	signoff run signoff/nve_revb.toml --early build/nve_revb/place.def -j $(THREADS)
+	$(MAKE) revb-place revb-check-targets eco-test
+	@mkdir -p build/signoff
+	signoff run signoff/nve_revb.toml --early build/nve_revb/place.def -j 4 > build/signoff/revb_early.log 2>&1 & revb=$$!; \
+	signoff run signoff/nve_revb_eco1.toml --early build/nve_revb/place.def -j 4 > build/signoff/eco1_early.log 2>&1 & eco=$$!; \
+	wait $$revb; revb_status=$$?; wait $$eco; eco_status=$$?; \
+	cat build/signoff/revb_early.log build/signoff/eco1_early.log; test $$revb_status -eq 0 -a $$eco_status -eq 0
 
 # Floorplan and scan targets, checked on the placed DEF after make place.
 # Revision A aims at 50 % utilization, and the window leaves room for the
@@ -258,8 +266,8 @@ pin-compare:
 	    --b $(PIN_COMPARE_B_DEF) $(PIN_COMPARE_B_LEF) 2>&1 | tee build/checks/pin_compare.log
 
 # Whole sign-off from a clean checkout: the flow to GDS, every check of the
-# sign-off configuration, and the project's own checks, for revision A and
-# then revision B. All of them run whatever the verdict, and the target
+# sign-off configuration, and the project's own checks, for revision A, then
+# revision B and then the ECO revision nve_revb_eco1. All of them run whatever the verdict, and the target
 # fails if any of them did.
 # The sign-off command stands on a line of its own, because make runs every
 # line that names $(MAKE) even under make -n.
@@ -276,6 +284,7 @@ signoff: gds
 	$(MAKE) scan-shift || echo scan-shift >> $(SIGNOFF_MISSES)
 	$(MAKE) xcheck || echo xcheck >> $(SIGNOFF_MISSES)
 	$(MAKE) revb-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || echo revb-signoff >> $(SIGNOFF_MISSES)
+	$(MAKE) eco-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || echo eco-signoff >> $(SIGNOFF_MISSES)
 	@if test -s $(SIGNOFF_MISSES); then echo "failed: $$(cat $(SIGNOFF_MISSES))"; exit 1; fi
 
 # Scan shift through all nine chains of a layout netlist. The default is the
@@ -362,3 +371,4 @@ antenna-strict: $(BUILD_DIR)/final.gds flow/antenna_strict.py
 	    --threads $(ANTENNA_THREADS) 2>&1 | tee $(LOG_DIR)/antenna_strict.log
 
 include flow/revb/revb.mk
+include flow/eco1/eco1.mk

@@ -444,3 +444,123 @@ the design, each with its fix and the test that covers it.
      - low
      - Fixed. Port nets are kept from every repair.
      - Sign-off's electrical check (port buffers) on every whole run.
+
+Spare cells and revision nve_revb_eco1
+--------------------------------------
+
+The spare cells ("Spare cells") and the status change of revision
+nve_revb_eco1 ("Revision nve_revb_eco1") were reviewed by one reviewer who had
+no part in them and got the requirements and those sections. The reviewer
+worked the cases below through them, with an event model of the status
+handshake that let each synchronizer take the old or the new value near an
+edge (144,000 core resets at random phases), and recomputed the figures.
+Cases found sound: a read during a mirror update returns a whole value; core
+resets under one core_clk cycle and of one to three cycles clear every
+counter; a reset at every phase of the status handshake (load, wait, request
+before and after the capture, acknowledge) never delivers a mixed bundle or
+an old bundle after a new one, and the model's latest capture of a cleared
+bundle came 418.6 ns after the fall, inside the derived 601.5 ns; core and
+ring resets overlapping in either order; the spare flops change the tree's
+skew by 2 ps on revision B's clock stage; one flop and one xnor2 near the
+status logic would carry the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The spares go in before the clock trees, so revision B is laid out
+       again: 56 taps against 55, 180 more core_clk sinks, 581 tracks of
+       global-route overflow against 549, and every base layer differs from
+       release 1.1. The frozen netlist gains about 2,000 cells that are
+       neither buffers nor sizes, and revision B's sign-off file named no
+       exception for them.
+     - high
+     - Revision B with spares is a new layout of release 1.2 and is signed
+       off again. The spares carry no function (outputs open), which the
+       equivalence with the frozen netlist proves, and they stand under
+       ``except`` in revision B's ``[frozen]`` table with that reason.
+       nve_revb_eco1 is metal-only against this layout, not release 1.1's.
+     - Sign-off's frozen check of nve_revb; nve_revb_eco1's frozen check
+       (base layers) against revision B's final DEF.
+   * - E2
+     - The ECO builds the new register from a plain spare flop, so
+       nve_revb_eco1 has a register outside every scan chain, against the
+       full scan of the requirements. The project's target check on the
+       spare-bearing placement also reports 184 registers that are not scan
+       flops.
+     - medium
+     - Fixed. Spare flops are sg13g2_sdfrbpq_1 with their scan pins tied
+       low, and the ECO stitches the flop that it takes into the chain just
+       ahead of the nearest scan flop on its own leaf clock net. The scan
+       shift check passes over spare flops only while their output is open.
+     - ``make eco-scan-shift`` on the ECO's netlist; the ECO's timing in
+       shift mode.
+   * - E3
+     - The plan, the interface and the bench named different ring_clk edges
+       for the moment a read is taken, so the bench judged 640 ns from one
+       edge earlier than the plan. The margin of T was given as about one
+       core cycle (it is 38.5 ns), and the interface's table of meeting
+       requests still gave revision B's outcome.
+     - low
+     - Fixed. One definition (the node's edge, one after byte 1 at
+       ring_in_data), the bench's earlier edge stated as the stricter one,
+       the measured figure given on both edges, and the table's row
+       completed for nve_revb_eco1.
+     - ``make eco-test`` (``+test=status_reset``, five runs).
+   * - E4
+     - A core_rst_n pulse below the reset synchronizer's minimum pulse width
+       (0.18 to 0.85 ns at the slow corner) can clear some counters and not
+       others, so the rule can't hold for a reset of any length.
+     - low
+     - The interface states a minimum core_rst_n low time of 1 ns.
+     - Not simulated: the bench's models have no pulse-width checks.
+   * - E5
+     - The reach was derived from an inverter's transition. xnor2_1 and
+       o21ai_1 reach 1.17 and 1.36 ns at 90 fF, and 250 um of wire on a
+       register's output adds about 0.2 ns, more than revision B's setup
+       margin. A cluster's spread over free sites (up to 46.6 um) was never
+       measured.
+     - low
+     - The derivation gives the transitions of every gate (within the 2.5 ns
+       limit), says that the reach bounds the wire and not the timing, and
+       the stage reports each cluster's spread. Each ECO's timing is checked
+       on its own extraction.
+     - ``spares.txt`` of both revisions; the ECO stage's timing report.
+   * - E6
+     - The spare area and count were those of an older mix, and the cost
+       left out the clock tree: about 200 more core_clk sinks and a tap
+       (``free_street0``) of spare flops alone in both revisions.
+     - low
+     - Figures restated from the final run, with the sinks and taps.
+     - Run record of the spare cells.
+   * - E7
+     - Eighteen clusters stand in the centre street, where revision B's
+       global route leaves most of its overflow (461 of 581 tracks there),
+       and no routing is set aside for an ECO net that crosses it.
+     - low
+     - None for this change, whose nets stay in the ring channel on Metal2
+       and Metal3, under 80 um each. A change that crosses the street
+       would need Metal4 there and is listed as a weakness.
+     - ECO stage's list of rerouted nets and their layers.
+   * - E8
+     - T was derived at the core_clk period of 7.142 ns. Seventeen of its
+       steps are core_clk edges, so at the bench's 11.1 ns period the bound
+       is 669 ns, and a zero-delay bench can't show it.
+     - low
+     - The specification states that the bound holds up to a 9.4 ns
+       core_clk period and grows by 17 periods beyond.
+     - Derivation only; the bench's 11.1 ns run measures 340 ns.
+   * - E9
+     - The rule forbids old counts but bounds no freshness, so a mirror that
+       takes only every second bundle passed the whole bench.
+     - low
+     - The specification adds a freshness bound derived from the handshake
+       (a count read more than T after a reset was held in the core within
+       the 600 ns before the read), and the ECO's test checks it.
+     - ``make eco-test``; the every-second-bundle fault fails it.

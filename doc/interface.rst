@@ -166,6 +166,16 @@ bundle loaded at the core_clk edge where the core reset asserts is never
 delivered, so a read never returns a mix of old and cleared counts. A ring
 reset clears the mirror until the next handshake.
 
+Revision nve_revb_eco1 changes this. There the status handshake runs on
+through a core reset and carries the cleared counts, so a read of registers 3
+to 7 that the node takes more than 640 ns after core_rst_n falls returns the
+reset value or values made after that reset, never a value from before it and
+never a mix. The node takes a read at the ring_clk edge where it drives the
+high byte of the answer, one edge after ring_in_data carries byte 1. The bound
+holds for core_clk periods up to 9.4 ns and for a core_rst_n low time of at
+least 1 ns (the reset synchronizer's minimum pulse at the slow corner). The
+specification derives it under "Revision nve_revb_eco1".
+
 Example
 ~~~~~~~
 
@@ -225,7 +235,8 @@ ring_rst_n asserted at a tone boundary      a first beat may still be taken up
 core_rst_n asserted while the status        the bundle is not delivered, and
 bundle is loaded                            the mirror keeps the old counts
                                             until the first handshake after
-                                            the reset
+                                            the reset (in nve_revb_eco1, until
+                                            the first handshake in the reset)
 core_rst_n asserted during a transfer       the transfer is lost; tready and
                                             tvalid go low at once (the reset is
                                             asynchronous)

@@ -1367,6 +1367,107 @@ the trunk has 55 taps. After the route stage core_clk's skew is 141 ps and
 its insertion 1.819 ns at the slow corner, and the ECO's trim buffers one
 leaf net.
 
+Spare cells
+~~~~~~~~~~~
+
+Both revisions carry spare cells, so that a late change of function can be
+made in the metal and via layers alone. They are added by
+``flow/spares.tcl``, a stage between placement and the clock trees, in
+clusters spread over every clock region of the tree plan ("Distribution").
+Revision B's frozen start, revision A's placed database, has none, so
+revision B's spares come from the same stage run on its own placement.
+
+Mix
+   Each cluster holds the gates that a small change and the usual late fixes
+   need, and two flops on the ungated core_clk:
+
+   ================================  =====  ===================================
+   cell                              count  use
+   ================================  =====  ===================================
+   sg13g2_inv_1                      2      inversion, polarity fixes
+   sg13g2_nand2_1, sg13g2_nor2_1     2 + 2  any function, in two levels
+   sg13g2_and2_1, sg13g2_or2_1       1 + 1  gating a condition or an enable
+   sg13g2_xor2_1, sg13g2_xnor2_1     1 + 1  compares, parity, toggles
+   sg13g2_mux2_1                     1      selecting a source
+   sg13g2_a21oi_1, sg13g2_o21ai_1    1 + 1  a condition and a hold term
+   sg13g2_buf_2                      1      a long or loaded net
+   sg13g2_dfrbpq_1                   2      a register on core_clk
+   sg13g2_tielo, sg13g2_tiehi        4 + 1  the spares' inputs
+   ================================  =====  ===================================
+
+   The cluster beside the register ring node has the same gates and four
+   flops on ring_clk in place of the core_clk pair.
+
+Places
+   The stage takes the regions from ``flow/clock_regions.tcl``, the same
+   query of the macros that the tree stage uses, cuts each region into equal
+   boxes of at most 220 um on a side and puts a cluster at each box's
+   middle. Every spare goes to the free run of sites, found by query of the
+   rows, that lies nearest that middle, so nothing already placed moves.
+   Sites within 40 um of the street's centre line stay free for the trunk's
+   buses, and a placement blockage counts as taken. One more cluster stands
+   at the middle of ``u_ring_node``'s cells.
+
+Reach
+   An ECO net runs from a register's pin to a spare and on to another
+   register. At the slow corner a spare of drive 1 drives 500 um of Metal2
+   and Metal3 wire (about 90 fF with two loads) with a transition of 0.6 ns
+   (inv_1) to 1.4 ns (o21ai_1), within the Liberty's 2.5 ns limit, and the
+   wire itself adds about 45 ps of delay. Such a net needs no repeater, so
+   every register must have a cluster within half of it, 250 um (Manhattan,
+   from the register's origin to the cluster's middle). A box of 220 um has
+   no point farther than 220 um from its middle, which leaves 30 um for the
+   cluster's spread over free sites. The stage measures the farthest
+   register and stops above 250 um, and reports each cluster's spread. The
+   reach bounds the wire, not the timing: 250 um of wire on a register's
+   output adds about 0.2 ns to its paths, more than the setup margin of the
+   closest ones, so each ECO's timing is checked on its own extraction.
+
+Connection
+   Every input of a spare gate is tied low and every flop's data pin too,
+   each tie cell serving at most eight inputs (the Liberty's fanout limit),
+   and each flop's reset is tied high, so it is never reset. Outputs are
+   open. The gates, the tie cells and the tie nets are marked don't-touch,
+   which keeps every repair and the tree builder away from them. The flops
+   are not marked, since the tree builder stops on a marked flop: they sit
+   on core_clk's root before the tree stage, which hangs each on its
+   region's ungated tap and balances it as a sink (``free_street0`` is a tap
+   of spares alone in revision A). The ring node's spare flops join
+   ring_clk's tree. No spare is in a scan chain, since the chains are
+   stitched at placement and revision B keeps their order, so a register
+   that an ECO builds from a spare flop is not scanned.
+
+The stage's report (``spares.txt``) gives these figures:
+
+======================================  ===================  ===================
+figure                                  revision A           revision B
+======================================  ===================  ===================
+clusters                                108                  91
+clusters by region                      strip 8, ring        ring channels 3
+                                        channels 3 each,     each, street thirds
+                                        street thirds 6      6 each, factor
+                                        each, factor         channels 8 each,
+                                        channels 8 each,     east bands 12 each,
+                                        east bands 15 each,  ring node 1
+                                        ring node 1
+spare cells, tie cells included         2,270                1,913
+spare area                              28,903 um2           24,369 um2
+utilization at placement, without and   49.76 % / 50.36 %    56.11 % / 56.69 %
+with spares
+farthest register from a cluster        196.1 um             190.1 um
+======================================  ===================  ===================
+
+Revision B's input strip carries a partial placement blockage and holds no
+register, so its eight clusters are left out. Neither outline changes:
+revision A keeps its die of 4,851,807 um2 and revision B its
+4,314,487 um2. Utilization is checked at placement, before the spares,
+against the targets of "Outline" and "Revision B".
+
+Sign-off's frozen check compares revision B's final layout with revision
+A's placed netlist, which has no spares, so it lists them as added cells
+that are not buffers. They are named under ``except`` in revision B's
+sign-off configuration, with that reason.
+
 Unit placement
 ~~~~~~~~~~~~~~
 
@@ -1534,6 +1635,104 @@ block. Only the trial top has read the abstract so far, and the GDS is
 checked only for its outline and labels. The netlist was proved equal to the
 RTL once, with the job of ``make equiv`` and scan held idle, but
 ``make views`` does not run that proof.
+
+Revision nve_revb_eco1
+----------------------
+
+Revision nve_revb_eco1 is revision B with one functional change, made on
+revision B's signed-off layout by rewiring spare cells (see "Spare cells"),
+so that only metal and via masks change. Everything not named here behaves
+as in revision B: the configuration path, the ring reset, the data path and
+the ports. The RTL and testbench changes are patches in ``eco/``, applied by
+make to copies of ``rtl/`` and ``tb/``.
+
+Status after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revisions A and B the status mirror keeps the counts from before a core
+reset for as long as the reset lasts and for up to 403 ns after it ends
+("Core reset alone"). In nve_revb_eco1 the rule is:
+
+   A read of registers 3 to 7 that the ring node takes more than T = 640 ns
+   (16 ring cycles) after core_rst_n falls returns the reset value or values
+   made after that reset, never a value from before it, and never a mix of
+   the two.
+
+The node takes a read at the ring_clk edge where it drives the high byte of
+the answer and holds the low byte, which is the edge after the one at which
+ring_in_data carries byte 1 of the frame. The rule holds for a core_rst_n low
+time of 1 ns or more, one shorter than a core_clk cycle included, because the
+core domain's reset stays low for two core_clk edges after the pin rises, so
+the counters are always cleared. Below the reset synchronizer's minimum pulse
+width (0.85 ns at the slow corner) some flops may miss the reset. STATUS holds flags rather than counts, and its
+flags read 0 in a core reset.
+
+The change is in the core side of the status handshake. The handshake now
+keeps running through a core reset, and the bundles it carries in the reset
+hold the cleared counts, so the mirror takes them within one handshake. The
+guard against a mixed bundle stays: the bundle is loaded three core_clk
+cycles before the request rises, and the request rises only if the core reset
+as seen through its two-flop synchronizer kept the same level at the load and
+at every edge since. One register holds that level from the previous edge,
+and the request condition compares the two. A reset that asserts at the
+load's edge changes the level by the third edge at the latest, so that
+bundle is loaded again. A reset that asserts one or two edges after a clean
+load can still let that bundle go, whole and with the counts from before the
+reset. That is the last bundle with old counts, and it bounds T.
+
+T is the worst case of that bundle's handshake and the next one, counted
+from the fall of core_rst_n. A level passes a synchronizer at the second or
+third edge after it changes, and the receiver acts at the edge after that.
+
+==================================================  ==========  ==========
+step                                                edges       at most
+==================================================  ==========  ==========
+request of the last old bundle rises                2 core      14.3 ns
+ring side captures it and raises the acknowledge    4 ring      160.0 ns
+core sees the acknowledge and drops the request     4 core      28.6 ns
+ring sees the request low, drops the acknowledge    4 ring      160.0 ns
+core sees it low and loads the next bundle          4 core      28.6 ns
+the level's change at the end of the reset          4 core      28.6 ns
+restarts the wait
+request rises three edges after the load            3 core      21.4 ns
+ring side captures the new bundle                   4 ring      160.0 ns
+total                                                           601.5 ns
+==================================================  ==========  ==========
+
+A read taken at a later ring_clk edge returns the new bundle, so T = 640 ns
+leaves a margin of 38.5 ns. Seventeen of the steps are core_clk
+edges, so the bound holds for a core_clk period of up to 9.4 ns
+((640 - 480) / 17); at a slower core clock T grows by 17 periods. The change leaves the configuration
+direction, the ring reset and every other crossing as they are, and it adds
+no crossing: the new register samples the synchronizer's output on core_clk.
+
+During a reset of more than T, reads of registers 3 to 7 return 0. After the
+reset ends, the counts made since reach the mirror as in normal operation. A
+count made just after a bundle is loaded waits for the next load at most one
+handshake (21.4 + 160 + 28.6 + 160 + 28.6 = 398.6 ns by the steps of the
+table) and reaches the mirror at most 181.4 ns after that load. A read of
+registers 4 to 7 taken more than T after any core reset therefore returns a
+count that the core held at some time in the 600 ns before the read.
+
+The revision's bench runs (``+test=status_reset``, added by
+``eco/status_reset_tb.patch`` and run by ``make eco-test``) put 200 core
+resets a run into traffic, from shorter than a core_clk cycle to over 2 us,
+with reads of registers 3 to 7 back to back, and time each read from the
+edge at which ring_in_data carries byte 1, one ring cycle earlier than the
+node's own edge. The bench has no metastability, so every synchronizer passes
+a level at its second edge, and the figure stays well below the derived
+bound.
+
+===============================================================  ============
+figure                                                           measured
+===============================================================  ============
+latest read after core_rst_n falls that returned an old value,   373 ns
+timed from byte 1 at ring_in_data (seeds 1 to 4 at 7.142 ns,
+seed 5 at 11.1 ns)
+the same, timed from the node's edge                             413 ns
+oldest count read of registers 4 to 7 more than T after a        382 ns
+reset, against the 600 ns bound
+===============================================================  ============
 
 Sizes
 -----

@@ -1,6 +1,5 @@
 # Sign-off settings that both revisions of the nulling-vector engine share
 include = "signoff/nve.limits.toml"
-design = "design.json"
 
 # The decks take the better part of an hour on this die, so the tools get
 # twice their usual time before a check counts as hung.

@@ -1,5 +1,6 @@
 # Sign-off of revision A of the nulling-vector engine
 include = "signoff/nve.common.toml"
+design = "design.json"
 
 [files]
 synth = "build/nve/synth.v"
