@@ -69,12 +69,19 @@ $(ECO_DIR)/route.png: $(ECO_DIR)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE=$@ $(DRAW) flow/picture.tcl 2>&1 | tee $(ECO_LOGS)/route_picture.log
 	test -s $@
 
+# The change's nets over revision B's cells
+$(ECO_DIR)/eco_nets.png: $(ECO_DIR)/final.odb flow/eco1/picture.tcl
+	rm -f $@
+	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_NETS=$(ECO_REPORTS)/eco_changes.txt PICTURE=$@ \
+	    $(DRAW) flow/eco1/picture.tcl 2>&1 | tee $(ECO_LOGS)/eco_picture.log
+	test -s $@
+
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 	$(GDS_PYTHON) flow/gds.py --def $(ECO_DIR)/final.def $(GDS_OPTIONS) --out $@ 2>&1 | tee $(ECO_LOGS)/gds.log
 
 .PHONY: eco-plan eco-layout eco-gds eco-scan-shift eco-signoff
 eco-plan: $(ECO_DIR)/eco_plan.tcl
-eco-layout: $(ECO_DIR)/final.odb $(ECO_DIR)/route.png
+eco-layout: $(ECO_DIR)/final.odb $(ECO_DIR)/route.png $(ECO_DIR)/eco_nets.png
 eco-gds: $(ECO_DIR)/final.gds
 
 # Scan shift through the nine chains of the ECO's netlist
