@@ -512,7 +512,7 @@ status logic would carry the change.
        ring_in_data), the bench's earlier edge stated as the stricter one,
        the measured figure given on both edges, and the table's row
        completed for nve_revb_eco1.
-     - ``make eco-test`` (``+test=status_reset``, five runs).
+     - ``make eco-test`` (the core reset runs, which run the status test).
    * - E4
      - A core_rst_n pulse below the reset synchronizer's minimum pulse width
        (0.18 to 0.85 ns at the slow corner) can clear some counters and not
@@ -555,7 +555,7 @@ status logic would carry the change.
      - low
      - The specification states that the bound holds up to a 9.4 ns
        core_clk period and grows by 17 periods beyond.
-     - Derivation only; the bench's 11.1 ns run measures 340 ns.
+     - Derivation only; the bench's 11.1 ns run measures 350 ns.
    * - E9
      - The rule forbids old counts but bounds no freshness, so a mirror that
        takes only every second bundle passed the whole bench.

@@ -962,7 +962,8 @@ in a channel. Each SRAM's clock pin stands on its pin edge, in the channel
 that the macro faces, and joins that channel's ungated tap. A clock gate's
 registers lie in several regions (the factor unit's in seven), so each gated
 clock has taps of its own wherever its registers are. On revision A's
-placement that makes 56 taps, and 55 on revision B's.
+placement that makes 57 taps with the spare flops, and 56 on revision B's
+(56 and 55 before the spares).
 
 The gates leave their placed positions for the street. Their enables then
 travel up to about 1.1 mm from the units' control registers, and the gate's
@@ -998,6 +999,15 @@ route
 
 The 12 % is sign-off's spread of the extraction at the slow corner. Without
 it the far taps' long legs read about 50 ps early against the street's taps.
+Even with it, the global routes' estimates read each tap's horizontal leg
+early and its vertical bus late against the extraction, by amounts that grow
+with their lengths, and its leaf tree a little early. The balance at global
+route therefore prices each tap's middle with +29.7 ps per mm of leg,
+-24.8 ps per mm of height above the core's south edge and 3.3 % of the leaf
+tree's delay, fitted by ``make clock-split`` to release 1.1's layouts. The
+tree stage and the route stage take their parasitics as they are. A pad
+that takes its tap past the target and further from it than before comes
+out again at once.
 On the detailed route every round legalizes, routes only the nets it changed
 and extracts again, so the skew read after the route stage is on the
 extraction of the final wires.
@@ -1031,10 +1041,12 @@ target                                      2.2 ns        150 ps
 
 A far east tap has the longest legs but no gate and few pads, and a gated
 tap in a channel has the gate but short legs, so the paths come to about
-the same insertion. After the route stage (commit 881513a) the insertion is
-1.764 ns on revision A and 1.819 ns on revision B, and the skew 135 and
-141 ps. The ECO's trim buffers no leaf net on revision A and one on
-revision B (runs, clock distribution).
+the same insertion. After the route stage (commit 3ac6a10, spare flops
+included) the insertion is 1.916 ns on revision A and 1.798 ns on revision
+B, and the skew 142 and 194 ps. The ECO's trim buffers one leaf net on
+revision A and 97 on revision B, which leaves 139 and 141 ps (runs, spare
+cells and ECO). Release 1.1's layouts, without spares, read 135 and 141 ps
+before the trim.
 
 Hold at the fast corner is closest where a short branch with many pads meets
 a long branch with few: cells speed up more than wires at the fast corner,
@@ -1363,9 +1375,10 @@ core_clk, 166 flops on ring_clk), and the core_clk pin stays at x = 870.24 um
 on the south edge. The regions are found again from the macros, and the east
 bands end at the new edge, so the far east taps stand about 200 um further
 west. The input strip holds no register in revision B, so it has no tap, and
-the trunk has 55 taps. After the route stage core_clk's skew is 141 ps and
-its insertion 1.819 ns at the slow corner, and the ECO's trim buffers one
-leaf net.
+the trunk has 56 taps with the spare flops. After the route stage core_clk's
+skew is 194 ps and its insertion 1.798 ns at the slow corner, and the ECO's
+trim buffers 97 leaf nets, which leaves 141 ps (release 1.1, without spares:
+141 ps before the trim and one leaf net buffered).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1386,17 +1399,22 @@ Mix
    ================================  =====  ===================================
    sg13g2_inv_1                      2      inversion, polarity fixes
    sg13g2_nand2_1, sg13g2_nor2_1     2 + 2  any function, in two levels
+   sg13g2_nand3_1, sg13g2_nor3_1     1 + 1  three-input conditions
+   sg13g2_nand2b_1                   1      a condition with one input inverted
    sg13g2_and2_1, sg13g2_or2_1       1 + 1  gating a condition or an enable
    sg13g2_xor2_1, sg13g2_xnor2_1     1 + 1  compares, parity, toggles
    sg13g2_mux2_1                     1      selecting a source
    sg13g2_a21oi_1, sg13g2_o21ai_1    1 + 1  a condition and a hold term
    sg13g2_buf_2                      1      a long or loaded net
-   sg13g2_dfrbpq_1                   2      a register on core_clk
-   sg13g2_tielo, sg13g2_tiehi        4 + 1  the spares' inputs
+   sg13g2_sdfrbpq_1                  2      a register on core_clk, scan
+                                            pins tied until an ECO takes it
+   sg13g2_tielo, sg13g2_tiehi        6 + 1  the spares' inputs
    ================================  =====  ===================================
 
-   The cluster beside the register ring node has the same gates and four
-   flops on ring_clk in place of the core_clk pair.
+   That is 26 cells. The cluster beside the register ring node has the same
+   gates and four flops on ring_clk in place of the core_clk pair (30
+   cells). The three-input gates and nand2b came in after the first ECO plan
+   needed them ("Revision nve_revb_eco1").
 
 Places
    The stage takes the regions from ``flow/clock_regions.tcl``, the same
@@ -1424,9 +1442,9 @@ Reach
    closest ones, so each ECO's timing is checked on its own extraction.
 
 Connection
-   Every input of a spare gate is tied low and every flop's data pin too,
-   each tie cell serving at most eight inputs (the Liberty's fanout limit),
-   and each flop's reset is tied high, so it is never reset. Outputs are
+   Every input of a spare gate is tied low and every flop's data and scan
+   pins too, each tie cell serving at most eight inputs (the Liberty's
+   fanout limit), and each flop's reset is tied high, so it is never reset. Outputs are
    open. The gates, the tie cells and the tie nets are marked don't-touch,
    which keeps every repair and the tree builder away from them. The flops
    are not marked, since the tree builder stops on a marked flop: they sit
@@ -1434,8 +1452,11 @@ Connection
    region's ungated tap and balances it as a sink (``free_street0`` is a tap
    of spares alone in revision A). The ring node's spare flops join
    ring_clk's tree. No spare is in a scan chain, since the chains are
-   stitched at placement and revision B keeps their order, so a register
-   that an ECO builds from a spare flop is not scanned.
+   stitched at placement and revision B keeps their order. An ECO that takes
+   a spare flop stitches it into the chain just ahead of the nearest scan
+   flop on its own leaf clock net, so the register stays scanned, and the
+   scan shift check passes over spare flops only while their output is
+   open.
 
 The stage's report (``spares.txt``) gives these figures:
 
@@ -1450,15 +1471,23 @@ clusters by region                      strip 8, ring        ring channels 3
                                         channels 8 each,     east bands 12 each,
                                         east bands 15 each,  ring node 1
                                         ring node 1
-spare cells, tie cells included         2,270                1,913
-spare area                              28,903 um2           24,369 um2
-utilization at placement, without and   49.76 % / 50.36 %    56.11 % / 56.69 %
+spare cells, tie cells included         2,810                2,368
+spare flops on core_clk, on ring_clk    214, 4               180, 4
+spare area                              36,575 um2           30,838 um2
+utilization at placement, without and   49.76 % / 50.53 %    56.11 % / 56.84 %
 with spares
-farthest register from a cluster        196.1 um             190.1 um
+farthest register from a cluster        195.0 um             189.5 um
+widest cluster, middle to farthest      51.9 um              50.4 um
+cell
 ======================================  ===================  ===================
 
 Revision B's input strip carries a partial placement blockage and holds no
-register, so its eight clusters are left out. Neither outline changes:
+register, so its eight clusters are left out. The clusters spread up to
+52 um over free sites, more than the 30 um allowed for, and the farthest
+register still lies within the reach. The spare flops are sinks of the
+tree: 214 more core_clk sinks on revision A and 180 on B, and one tap
+(``free_street0``) of spare flops alone in each. The figures are those of
+the stage's report at commit 3ac6a10. Neither outline changes:
 revision A keeps its die of 4,851,807 um2 and revision B its
 4,314,487 um2. Utilization is checked at placement, before the spares,
 against the targets of "Outline" and "Revision B".
@@ -1714,22 +1743,23 @@ table) and reaches the mirror at most 181.4 ns after that load. A read of
 registers 4 to 7 taken more than T after any core reset therefore returns a
 count that the core held at some time in the 600 ns before the read.
 
-The revision's bench runs (``+test=status_reset``, added by
-``eco/status_reset_tb.patch`` and run by ``make eco-test``) put 200 core
-resets a run into traffic, from shorter than a core_clk cycle to over 2 us,
-with reads of registers 3 to 7 back to back, and time each read from the
-edge at which ring_in_data carries byte 1, one ring cycle earlier than the
-node's own edge. The bench has no metastability, so every synchronizer passes
-a level at its second edge, and the figure stays well below the derived
-bound.
+The revision's bench (``eco/status_reset_tb.patch``, run by ``make
+eco-test``) adds a status test that the core reset test runs after its own,
+since sign-off takes at most 12 bench runs and the released bench has 12. It
+puts 200 core resets into traffic, from shorter than a core_clk cycle to
+about 3 us, with reads of registers 3 to 7 back to back, and times each read
+from the edge at which ring_in_data carries byte 1, one ring cycle earlier
+than the node's own edge. The bench has no metastability, so every
+synchronizer passes a level at its second edge, and the figure stays well
+below the derived bound.
 
 ===============================================================  ============
 figure                                                           measured
 ===============================================================  ============
-latest read after core_rst_n falls that returned an old value,   373 ns
-timed from byte 1 at ring_in_data (seeds 1 to 4 at 7.142 ns,
-seed 5 at 11.1 ns)
-the same, timed from the node's edge                             413 ns
+latest read after core_rst_n falls that returned an old value,   362 ns
+timed from byte 1 at ring_in_data (core reset runs, seed 1 at
+7.142 ns and seed 2 at 11.1 ns)
+the same, timed from the node's edge                             402 ns
 oldest count read of registers 4 to 7 more than T after a        382 ns
 reset, against the 600 ns bound
 ===============================================================  ============

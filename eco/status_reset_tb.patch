@@ -382,7 +382,16 @@
    // Watchdog
    initial begin : watchdog
      Bench::core_cycles(10);
-@@ -1468,6 +1829,7 @@
+@@ -1463,11 +1824,15 @@
+       "workload":   Bench::test_workload();
+       "random":     Bench::test_random();
+       "corners":    Bench::test_corners();
+-      "core_reset": Bench::test_core_reset();
++      "core_reset": begin
++        Bench::test_core_reset();
++        Bench::test_status_reset();
++      end
+       "ring_reset": Bench::test_ring_reset();
        "registers":  Bench::test_registers();
        "framing":    Bench::test_framing();
        "soak":       Bench::test_soak();
@@ -390,19 +399,3 @@
        default:      Bench::fail($sformatf("unknown test %s", test));
      endcase
      Bench::finish();
---- a/design.json
-+++ b/design.json
-@@ -74,7 +74,12 @@
-       "+test=soak +seed=1",
-       "+test=soak +seed=2 +period_ns=19.7",
-       "+test=ring_reset +seed=2 +period_ns=5.3",
--      "+test=core_reset +seed=2 +period_ns=11.1"
-+      "+test=core_reset +seed=2 +period_ns=11.1",
-+      "+test=status_reset +seed=1",
-+      "+test=status_reset +seed=2",
-+      "+test=status_reset +seed=3",
-+      "+test=status_reset +seed=4",
-+      "+test=status_reset +seed=5 +period_ns=11.1"
-     ]
-   },
-   "spec": "doc/plan.rst",

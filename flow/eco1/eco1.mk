@@ -33,10 +33,14 @@ $(ECO_DIR)/synth.v: $(ECO_STAMPS)/synth.sha
 
 eco-synth: $(ECO_DIR)/synth.v
 
-# The bench runs that the patches add, on the patched copies
+# The bench runs whose test the patches change, on the patched copies. The
+# core reset test runs the status test after its own, since sign-off takes
+# at most 12 runs and the released bench has 12.
+ECO_TESTS = core_reset
+
 eco-test: $(ECO_DESIGN)
 	cd $(ECO_SOURCES) && BUILD=$(realpath $(ECO_DIR))/bench tb/run.sh build
-	python3 flow/eco_runs.py --design $(ECO_DESIGN) --base $(DESIGN_JSON) \
+	python3 flow/eco_runs.py --design $(ECO_DESIGN) $(addprefix --test ,$(ECO_TESTS)) \
 	    --run 'cd $(ECO_SOURCES) && BUILD=$(realpath $(ECO_DIR))/bench tb/run.sh run'
 
 # The plan: the changed registers' fan-in cones of the patched synthesis
