@@ -8,6 +8,15 @@ are placed as they are, with no rotation, and the chip connects to their pins
 and supply straps as described here. Which revision is built depends on the
 customer's approval of 256-QAM uplink.
 
+Revision nve_revb_eco1 is revision B with one change of function made in the
+metal and via layers alone: a read of the status registers more than 640 ns
+after a core reset never returns a count from before it (interface,
+"Registers"). Its outline, pins, cells and supply straps are revision B's, so
+the chip integrates it exactly as revision B, from its own GDS
+(``build/nve_revb_eco1/final.gds``) and netlist (``final.v`` beside it).
+Both revisions carry spare cells for such changes (specification, "Spare
+cells").
+
 Outline
 -------
 

@@ -68,14 +68,24 @@ whole sign-off, record (A)    c97cfd9  sign-off      +0.090  0       +0.107     
 whole sign-off, record (B)    c97cfd9  sign-off      +0.148  0       +0.081              0    1.413 mm2
 release 1.1 (A)               20968d4  sign-off      +0.090  0       +0.107              0    1.408 mm2
 release 1.1 (B)               20968d4  sign-off      +0.148  0       +0.081              0    1.413 mm2
+spare cells, tree (A)         3ac6a10  clock tree    +0.454  0       +0.100                   1.425 mm2
+spare cells, global route     3ac6a10  global route  +0.623  0       +0.102  102 tracks       1.439 mm2
+spare cells, route            3ac6a10  route         +0.092  0       +0.107              0    1.450 mm2
+spare cells, ECO, trim 1      3ac6a10  ECO           +0.092  0       +0.107              0    1.450 mm2
+B spare cells, tree           3ac6a10  clock tree    +0.552  0       +0.100                   1.424 mm2
+B spare cells, global route   3ac6a10  global route  +0.274  0       +0.100  594 tracks       1.430 mm2
+B spare cells, route          3ac6a10  route         +0.213  0       +0.102              0    1.444 mm2
+B spare cells, ECO, trim 97   3ac6a10  ECO           +0.186  0       +0.105              0    1.446 mm2
+nve_revb_eco1, spare ECO      3ac6a10  ECO           +0.186  0       +0.105              0    1.446 mm2
 ============================  =======  ============  ======  ======  ======  ==========  ===  ============
 
 Route rows read the flow's own check on extracted parasitics, and
 sign-off rows the sign-off's, whose DRC column counts the decks' markers.
 
 Rows whose name begins with B are revision B's, laid out from the frozen
-netlist of commit e405767, and the release and sign-off rows name their
-revision; the others are revision A's. The whole sign-off at fadd8e7 failed
+netlist of commit e405767, the nve_revb_eco1 row is the ECO on revision B's
+final database, and the release and sign-off rows name their revision; the
+others are revision A's. The whole sign-off at fadd8e7 failed
 revision A's electrical check (fanout at 13 tap drivers), and the subset at
 881513a ran the electrical, clocks, slack, structure and equivalence checks
 alone. The whole sign-off at c97cfd9 ran on 881513a's layouts and passed on
@@ -87,7 +97,9 @@ Records: ``first_synthesis.rst``, ``first_placement.rst``, ``mutants.rst``,
 ``third_route/``), ``revision_b.rst`` (with excerpts in ``revision_b/``),
 ``release.rst`` (releases 1.1 and 1.0: the release runs' verdict lines and
 the stricter antenna deck on the release layouts), ``clock_distribution.rst`` (the clock trunk
-built from the floorplan, with excerpts in ``clock_distribution/``).
+built from the floorplan, with excerpts in ``clock_distribution/``),
+``spare_cells_eco.rst`` (the spare cells, the corrected balance at global
+route and revision nve_revb_eco1's ECO, with its picture in ``eco1/``).
 Pictures: ``place.png`` (placed layout), ``place_density.png`` (placed
 cell density) and ``route.png`` (routed layout) of revision A, and
 ``route_revb.png``, ``place_density_revb.png`` and
