@@ -241,8 +241,29 @@ foreach connection $eco_connections {
 
 # Scan
 # A taken flop joins the chain just ahead of the nearest scan flop on its own
-# leaf clock net, from which it takes the scan enable, so that its shift
-# paths meet no skew
+# leaf clock net, so that its shift paths meet no skew. It takes the scan
+# enable from the nearest scan flop whose enable net has room under the
+# fanout limit.
+proc scan_enable_near {flop} {
+    set point [inst_point $flop]
+    set best {}
+    foreach inst [$::block getInsts] {
+        if {$inst eq $flop || [string match spare_* [$inst getName]]} continue
+        set enable [$inst findITerm SCE]
+        if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+        if {[llength [[$enable getNet] getITerms]] > $::eco_max_fanout} continue
+        lassign [inst_point $inst] x y
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list [$enable getNet] $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no scan enable net with room near [$flop getName]"
+    }
+    return [lindex $best 0]
+}
+
 foreach register $eco_registers {
     set name [lindex $register 0]
     set flop [lindex [dict get $outputs $name] 0]
@@ -262,15 +283,16 @@ foreach register $eco_registers {
     }
     set next [lindex $next 0]
     set chain [[$next findITerm SCD] getNet]
+    set enable [scan_enable_near $flop]
     foreach pin {SCD SCE} {
         untie [$flop findITerm $pin]
     }
     [$flop findITerm SCD] connect $chain
-    [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+    [$flop findITerm SCE] connect $enable
     [$next findITerm SCD] disconnect
     [$next findITerm SCD] connect [dict get $new_nets $name]
     touch $chain
-    touch [[$next findITerm SCE] getNet]
+    touch $enable
     lappend scan_joins [list $name [$flop getName] [$next getName]]
 }
 
