@@ -77,6 +77,9 @@ B spare cells, global route   3ac6a10  global route  +0.274  0       +0.100  594
 B spare cells, route          3ac6a10  route         +0.213  0       +0.102              0    1.444 mm2
 B spare cells, ECO, trim 97   3ac6a10  ECO           +0.186  0       +0.105              0    1.446 mm2
 nve_revb_eco1, spare ECO      3ac6a10  ECO           +0.186  0       +0.105              0    1.446 mm2
+whole sign-off, record (A)    3ac6a10  sign-off      +0.103  0       +0.107              0    1.450 mm2
+whole sign-off, record (B)    3ac6a10  sign-off      +0.225  0       +0.102              0    1.446 mm2
+nve_revb_eco1, record         7dd7c93  sign-off      +0.225  0       +0.102              0    1.446 mm2
 ============================  =======  ============  ======  ======  ======  ==========  ===  ============
 
 Route rows read the flow's own check on extracted parasitics, and

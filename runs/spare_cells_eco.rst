@@ -74,7 +74,7 @@ leaf nets to reach 141 ps. Three builds of revision B with spares, differing
 only in the spare mix and the balance, read 161, 159 and 194 ps, so the
 figure moves by tens of ps with small changes of placement.
 
-Power and sign-off's own figures are those of the record run at the end.
+Power and sign-off's own figures are those of the record runs below.
 
 Balance at global route
 -----------------------
@@ -226,6 +226,47 @@ that takes only every second bundle failed the freshness check of all five,
 but two of eight further seeds missed it; a request 28 cycles slower failed
 only at the 11.1 ns period. These were not run again on the two core reset
 runs.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 3ac6a10 signed off
+revisions A and B. Its nve_revb_eco1 part failed two checks and was
+stopped; two later commits fixed them, and ``make eco-signoff
+SIGNOFF_FLAGS=--record`` at commit 7dd7c93 then ran that level alone on the
+same layouts of A and B::
+
+    SIGNOFF PASS nve: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS nve_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS nve_revb_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The first nve_revb_eco1 run failed the design check (17 bench runs, at most
+12, see "The test") and the electrical check in shift mode
+("fanout/shift/slow_1p08V_125C: 1 pins over; worst rebuffer32653/X 9 (at
+most 8)"): the ECO's flop had taken its scan enable from its chain
+neighbour's net, which already drove eight pins. It now takes the enable
+from the nearest net with room, which had six loads.
+
+In the same runs the project's own checks passed: the targets of both
+revisions, scan shift on all three netlists, the four-state runs, revision
+B's equivalence with the frozen netlist (EQUIVALENT), both revisions' views,
+the pin comparison (291 pins) and ``make eco-test``.
+
+==============================  ==============  ==============  ==============
+sign-off figure                 revision A      revision B      nve_revb_eco1
+==============================  ==============  ==============  ==============
+setup, func slow                +0.103 ns       +0.225 ns       +0.225 ns
+setup, shift slow               +1.145 ns       +1.091 ns       +1.089 ns
+hold, fast                      +0.107 ns       +0.102 ns       +0.102 ns
+core_clk skew at registers      132 ps          141 ps          141 ps
+power (clock trees)             81.19 mW        80.53 mW        80.53 mW
+                                (22.34)         (22.09)         (22.09)
+IR drop                         0.11 %          0.05 %          0.05 %
+utilization                     52.2 %          58.7 %          58.7 %
+==============================  ==============  ==============  ==============
+
+Release 1.1's record gave +0.090 and +0.148 ns of setup, +0.107 and
++0.081 ns of hold, and 77.93 mW (21.13) and 78.20 mW (20.88).
 
 What failed or went unchecked
 -----------------------------

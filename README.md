@@ -20,7 +20,29 @@ review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.1 is declared at commit 20968d4. One
+Release 1.2 is not declared yet; the release run in a fresh clone is still
+to be made. Since release 1.1, both revisions carry spare cells (specification,
+"Spare cells"), and revision B's final layout takes a change of function as
+a metal-only ECO, the third level nve_revb_eco1 (specification, "Revision
+nve_revb_eco1"): there a read of the status registers more than 640 ns after
+core_rst_n falls never returns a count from before the reset. The ECO's RTL
+and bench changes are patches in eco/, and `make eco-layout` maps the
+changed logic onto seven spare gates and a spare scan flop and routes 30
+nets, with no cell added, removed or moved
+([spare_cells_eco](runs/spare_cells_eco.rst)). The balance of core_clk's taps
+at global route now corrects its estimates by each tap's leg, height and
+leaf tree. The RTL, the testbench and revision B's frozen netlist are
+unchanged.
+
+`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS on revision A (29
+checks) and revision B (30, the frozen check with the spares listed under
+except among them) at commit 3ac6a10, with the project's own checks, the
+equivalence with the frozen netlist, both views and the pin comparison
+passing, and nve_revb_eco1 passed its own record run (`make eco-signoff SIGNOFF_FLAGS=--record` at commit 7dd7c93: SIGNOFF PASS, 30 checks, the frozen check with base layers, pins, outline, TopVia1 and TopMetal1 held among them, with its bench runs and scan shift), after a first run had failed its design check (17 bench runs against at most 12) and its electrical check (a scan enable net of nine loads). Their figures stand in the table below and in
+runs/signoff.csv. Revision B's core_clk skew before the ECO's trim is
+194 ps, over the 150 ps aimed at; after the trim it is 141 ps.
+
+Release 1.1 is declared at commit 20968d4 and stays buildable. One
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
 an empty build folder gave SIGNOFF PASS for revision A (30 checks, the lock
 and the record among them) and SIGNOFF PASS for revision B (31 checks, the
@@ -28,26 +50,20 @@ lock, the record and the frozen check among them). The project's own checks,
 the equivalence with the frozen netlist, both revisions' views and the pin
 comparison (PASS, 291 pins) passed in the same run, and the record check
 found every sign-off figure within 2 % of the whole run at commit c97cfd9,
-whose figures stand in the table below ([release](runs/release.rst)). The
+whose figures stood in this table then ([release](runs/release.rst)). The
 kit's antenna deck in its stricter form, with diffusion counted only from
 the layer on which it joins (`make antenna-strict`), found no marker on
 either revision's GDS of the same layouts.
 
-Since release 1.0 (commit b9fa086)
-the clock stage builds core_clk's trunk from the floorplan: roots at the
-south pin, buses up the centre street, one tap for each clock and macro-free
-region, legs through the channels, and pads that balance the taps on the
-estimates, the global routes and the extraction
+Release 1.1 changed from release 1.0 (commit b9fa086) in the clock stage,
+which builds core_clk's trunk from the floorplan: roots at the south pin,
+buses up the centre street, one tap for each clock and macro-free region,
+legs through the channels, and pads that balance the taps on the estimates,
+the global routes and the extraction
 ([clock_distribution](runs/clock_distribution.rst), specification "Clock
-trees"). Both revisions now route within 150 ps of skew before the ECO's
-trim (135 ps on revision A and 141 ps on revision B, against 227 and 211 ps),
-the trim buffers no leaf net on A and one on B (553 and 871 at release 1.0),
-and insertion fell from 2.01 and 2.04 ns to 1.76 and 1.82 ns. Setup at
-sign-off fell on revision A (+0.090 ns, against +0.179 ns) and rose on B
-(+0.148 ns, against +0.134 ns), and the clock trees take about 0.4 mW less.
-The pin comparison also compares pin shape sizes. The RTL, the testbench,
-the constraints, the sign-off configuration and revision B's frozen netlist
-are unchanged.
+trees"). Its layouts routed within 150 ps of skew before the ECO's trim
+(135 ps on revision A and 141 ps on revision B, against 227 and 211 ps at
+release 1.0), and the pin comparison also compares pin shape sizes.
 
 RTL freeze is declared at commit 8ccfccd, the last commit that changed
 `rtl/`: the core takes the ring reset as a synchronized level (design
@@ -57,24 +73,25 @@ of revision B, which changes only buffers, cell sizes and hold cells. Its
 outline is derived from revision A's placed area: 1,332,758 um2 of cells and
 1,032,702 um2 of macros fill 56 % of a core 5,105 sites wide.
 
-| target | specification | revision A | revision B |
-|---|---|---|---|
-| tone interval (workload run) | at most 96 cycles | 81 cycles at LANES = 1 (bench, `make ci`) | same RTL |
-| cells, planned size | about 32,000 (customer estimate) | 81,743 after synthesis | frozen netlist |
-| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.090 ns at sign-off (func), +1.193 ns (shift); release 1.0: +0.179 ns | +0.148 ns (func), +1.115 ns (shift); release 1.0: +0.134 ns |
-| hold | met at slow and fast | +0.107 ns at sign-off (fast); release 1.0: +0.106 ns | +0.081 ns; release 1.0: +0.079 ns |
-| utilization | 50 % (A), 56 % (B) | 49.8 % placed, 51.3 % at sign-off (release 1.0: 51.0 %) | 56.1 % placed, 57.9 % at sign-off (release 1.0: 57.8 %) |
-| die area | at most 4,860,000 um2 (A), goal from the 56 % outline (B) | 4,851,807 um2 (2,778.24 x 1,746.36 um) | 4,314,487 um2 (2,470.56 x 1,746.36 um), goal 4,314,488 |
-| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 135 ps, 1.764 ns after the route, no leaf net trimmed; release 1.0: 142 ps after trimming 553 | 141 ps, 1.819 ns after the route, one leaf net trimmed; release 1.0: 142 ps after trimming 871 |
-| channel input, vector output, ring delays | 2.9, 3.2, 18 ns | met at sign-off, counted from the tree's mean arrival | met at sign-off |
-| static IR drop | at most 3 % per rail | 0.06 % at sign-off (release 1.0: 0.08 %) | 0.05 % at sign-off (release 1.0: 0.08 %) |
-| power, workload run | | 77.9 mW, 21.1 mW of it in the clock trees; release 1.0: 78.3 and 21.6 mW | 78.2 mW, 20.9 mW in the clock trees; release 1.0: 78.7 and 21.3 mW |
-| signal layers | Metal1 to Metal5 | held by the flow and `make check-targets` | held by the flow and `make revb-check-targets` |
-| pins against revision A | kept (east: order, layer, distance from the southeast corner) | | `make pin-compare`: PASS, 291 pins, shape sizes included |
-| equivalence with the frozen netlist | proved | | EQUIVALENT (`make revb-equiv`), sign-off frozen check PASS (logic and pin order kept; 16,153 cells added, 10,053 removed, 2,719 resized, 81,347 moved) |
-| vector error, layers up to 60 dB apart | 99th percentile below -40 dB (specification) | -51.3 dB (model test) | same RTL |
-| line and branch coverage | 90 % | 100 % lines, 99.1 % branches | same RTL |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same RTL |
+| target | specification | revision A | revision B | nve_revb_eco1 |
+|---|---|---|---|---|
+| tone interval (workload run) | at most 96 cycles | 81 cycles at LANES = 1 (bench, `make ci`) | same RTL | 81 cycles (patched RTL) |
+| cells, planned size | about 32,000 (customer estimate) | 81,743 after synthesis | frozen netlist | 81,815 after synthesis of the patched RTL |
+| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.103 ns at sign-off (func), +1.145 ns (shift); release 1.1: +0.090 ns | +0.225 ns (func), +1.091 ns (shift); release 1.1: +0.148 ns | +0.225 ns (func), +1.089 ns (shift) |
+| hold | met at slow and fast | +0.107 ns at sign-off (fast); release 1.1: +0.107 ns | +0.102 ns; release 1.1: +0.081 ns | +0.102 ns |
+| utilization | 50 % (A), 56 % (B) | 49.8 % placed (50.5 % with spares), 52.2 % at sign-off (release 1.1: 51.3 %) | 56.1 % placed (56.8 % with spares), 58.7 % at sign-off (release 1.1: 57.9 %) | as revision B, no cell changed |
+| die area | at most 4,860,000 um2 (A), goal from the 56 % outline (B) | 4,851,807 um2 (2,778.24 x 1,746.36 um) | 4,314,487 um2 (2,470.56 x 1,746.36 um), goal 4,314,488 | as revision B |
+| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 142 ps, 1.916 ns after the route, one leaf net trimmed (139 ps); release 1.1: 135 ps, none trimmed | 194 ps, 1.798 ns after the route, 141 ps after trimming 97 leaf nets; release 1.1: 141 ps, one trimmed | as revision B (141 ps) |
+| channel input, vector output, ring delays | 2.9, 3.2, 18 ns | met at sign-off, counted from the tree's mean arrival | met at sign-off | met at sign-off; ring domain +5.72 ns setup, +0.11 ns hold in the ECO's own report |
+| static IR drop | at most 3 % per rail | 0.11 % at sign-off (release 1.1: 0.06 %) | 0.05 % at sign-off (release 1.1: 0.05 %) | 0.05 % |
+| power, workload run | | 81.2 mW, 22.3 mW of it in the clock trees; release 1.1: 77.9 and 21.1 mW | 80.5 mW, 22.1 mW in the clock trees; release 1.1: 78.2 and 20.9 mW | 80.5 mW, 22.1 mW in the clock trees |
+| signal layers | Metal1 to Metal5 | held by the flow and `make check-targets` | held by the flow and `make revb-check-targets` | Metal1 to Metal5 and Via1 to Via4 change; base layers, TopVia1 and TopMetal1 held (sign-off frozen check) |
+| pins against revision A | kept (east: order, layer, distance from the southeast corner) | | `make pin-compare`: PASS, 291 pins, shape sizes included | pins, pin order and outline held (sign-off frozen check) |
+| equivalence with the frozen netlist | proved | | EQUIVALENT (`make revb-equiv`), sign-off frozen check PASS (logic and pin order kept, spares excepted; 18,574 cells added, 10,049 removed, 2,721 resized, 81,344 moved) | sign-off equivalence with the patched RTL's synthesis PASS; 0 cells added, removed, resized or moved, 30 nets rerouted |
+| spare cells | | 108 clusters, 2,810 cells, 36,575 um2, every register within 195 um | 91 clusters, 2,368 cells, 30,838 um2, within 190 um | 8 taken |
+| vector error, layers up to 60 dB apart | 99th percentile below -40 dB (specification) | -51.3 dB (model test) | same RTL | same arithmetic |
+| line and branch coverage | 90 % | 100 % lines, 99.1 % branches | same RTL | 100 % lines, 99.1 % branches (patched RTL) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same RTL | 27 of 30, 18 of 20 (patched RTL) |
 
 Known weaknesses, found by the benches, the checks or by reasoning, and not
 yet fixed:
@@ -83,33 +100,52 @@ yet fixed:
   outputs, and an ill-conditioned channel at high SNR can lose several dB on
   one layer (8.4 dB on the worst of 1,000 typical channels), because the
   factor has one scale for the tone (doc/plan.rst, "Fixed-point loss").
-- The clock trunk's balance leaves 135 ps (A) and 141 ps (B) of core_clk
-  skew after the route stage, close to the 150 ps target, because its pads
-  come in steps of about 0.1 ns and single taps moved by up to 80 ps between
-  the global and the detailed route. The same rules gave 115 to 153 ps on
-  earlier runs. The moves come from the balance's estimates at global route,
-  which price the trunk 18 to 40 ps slow and the leaf trees 8 to 11 % fast
-  (`make clock-split`, [clock_distribution](runs/clock_distribution.rst));
-  this is not corrected yet. Skew at the fast corner is not balanced (113
-  and 108 ps).
-- Setup is lower than with release 1.0's tree (+0.090 ns against +0.179 ns
-  on revision A at sign-off's slack check, and 16 ps short at revision A's
-  route stage before the ECO's repair), because registers on different taps
-  share only the roots and spines, so OCV charges more of each clock path.
-- The clock trees' power fell by only 0.45 mW on revision A and 0.39 mW on
-  revision B (21.1 of 77.9 mW and 20.9 of 78.2 mW): the trunk and its pads
-  are strong buffers, and the leaf trees, which switch most of the clock's
-  capacitance, are about as large as before.
-- Revision B's global route leaves 549 tracks over the reduced capacity in
-  the centre street and at the factor column's east end (480 with release
-  1.0's tree). The detailed route finished clean, but small changes of
-  placement move this figure by a factor of two.
-- The status mirror keeps its pre-reset counts for up to 403 ns after a core
-  reset ends, and a status bundle already handed over when a core reset
-  asserts is delivered with the old counts (specification, "Core reset
-  alone"). Dropping the synchronized level from the configuration capture is
-  not caught by any bench, since zero-delay simulation never resolves the
-  two synchronizers differently.
+- The clock trunk's balance leaves core_clk skew close to the 150 ps target
+  after the route stage, and over it on revision B with spares (142 ps on A,
+  194 ps on B before the ECO's trim, 139 and 141 ps after it), because its
+  pads come in steps of about 0.1 ns and taps move by tens of ps between the
+  global and the detailed route. The balance at global route now corrects
+  its estimates by each tap's leg, height and leaf tree, which takes the
+  spread of the estimate error from 149 to 125 ps (A) and from 174 to
+  116 ps (B) (`make clock-split`,
+  [spare_cells_eco](runs/spare_cells_eco.rst)); what is left is not
+  explained by those three. Skew at the fast corner is not balanced.
+- Setup is lower than with release 1.0's tree (+0.103 ns against +0.179 ns
+  on revision A at sign-off), because registers on different taps share
+  only the roots and spines, so OCV charges more of each clock path.
+- Power rose with the spare cells (81.2 mW on revision A and 80.5 mW on B,
+  against 77.9 and 78.2 mW at release 1.1), 1.2 mW of it in the clock trees,
+  which now clock 218 and 184 spare flops and reach a later insertion. Where
+  the other 2 mW come from was not traced.
+- Revision B's global route leaves 594 tracks over the reduced capacity in
+  the centre street and at the factor column's east end (549 at release
+  1.1, 480 with release 1.0's tree); the spare cells added 45. The detailed
+  route finished clean, but small changes of placement move this figure by a
+  factor of two.
+- In revisions A and B the status mirror keeps its pre-reset counts while a
+  core reset lasts and for up to 403 ns after it ends, and a status bundle
+  already handed over when a core reset asserts is delivered with the old
+  counts (specification, "Core reset alone"). Revision nve_revb_eco1 fixes
+  this: a read more than 640 ns after core_rst_n falls never returns a
+  count from before the reset. Dropping the synchronized level from the
+  configuration capture is not caught by any bench, since zero-delay
+  simulation never resolves the two synchronizers differently, and neither
+  is the ECO's guard against a mixed bundle.
+- The ECO's router leads 19 of its 24 nets up to Metal4 or Metal5 although
+  their global routes keep to Metal1 to Metal3, so nve_revb_eco1 changes all
+  five routing metals and Via1 to Via4 (TopVia1, TopMetal1 and the base
+  layers stay). Routing the change against the other nets held as fixed
+  wiring was not tried.
+- The ECO's status test caught a mirror that takes only every second bundle
+  narrowly (a few reads a run in its first version's five runs, and two of
+  eight further seeds missed it); it now runs inside the two core reset
+  runs, where that fault was not tried. It drives core resets shorter than
+  the 1 ns minimum that the interface states, which pass only because the
+  simulation has no pulse-width check.
+- Spare clusters spread up to 52 um over free sites against the plan's
+  30 um allowance (the farthest register still lies within 195 um of a
+  cluster). Eighteen of revision B's clusters stand in the congested centre
+  street, and no routing is set aside there for an ECO net.
 - The four-state check misses a register left without reset on the input's
   slot-sync flags, because the unknown clears at the first clock edge in
   reset. The scan shift check has no capture cycle and no timing.
@@ -118,14 +154,12 @@ yet fixed:
   needed.
 
 Figures come from the runs recorded in [runs/](runs/README.rst). Those not
-marked as release 1.0's are release 1.1's: the layouts of commit 881513a,
-signed off by the whole run at commit c97cfd9, whose figures are recorded in
-commit 20968d4, and repeated by the release run. Clock skew and insertion
-come from our clock report on the same layouts
-([clock_distribution](runs/clock_distribution.rst)). Release 1.0's figures
-are those of revision A at commit e405767 and revision B laid out from its
-frozen netlist by the flow of commit 6d19e2e and signed off at commit
-627f130, which the release run at commit b9fa086 repeated.
+marked as release 1.1's come from the layouts of commit 3ac6a10 (nve_revb_eco1:
+its record run at commit 7dd7c93), signed off by the record runs whose figures are in
+runs/signoff.csv; clock skew and insertion come from our clock report on the
+same layouts ([spare_cells_eco](runs/spare_cells_eco.rst)). Release 1.1's
+figures are those of the layouts of commit 881513a, signed off at commit
+c97cfd9 and repeated by the release run at commit 20968d4.
 
 ## Building and testing
 
@@ -136,15 +170,18 @@ tools listed with their versions and steps in [tools/](tools/README.rst).
 
     make ci            # the test command: model test, sign-off function
                        # checks, placement, equivalence, early sign-off,
-                       # floorplan and scan targets
+                       # floorplan and scan targets, nve_revb_eco1's bench
+                       # runs
     make place         # synthesis, floorplan and placement of revision A
     make equiv         # the placed netlist against the RTL
     make check-targets # floorplan and scan targets on the placed DEF
+    make spares        # spare cells after placement (revb-spares for B)
     make eco gds       # detailed route, the ECO on it (clock trim and
                        # antenna repair), final netlist and GDS
-    make signoff       # both revisions to GDS, their whole sign-off runs
-                       # and the project's own checks (SIGNOFF_FLAGS=--record
-                       # keeps their figures in runs/signoff.csv)
+    make signoff       # revisions A, B and nve_revb_eco1 to GDS, their
+                       # whole sign-off runs and the project's own checks
+                       # (SIGNOFF_FLAGS=--record keeps their figures in
+                       # runs/signoff.csv)
     make clock-split   # core_clk's tap arrivals split into trunk and leaf
                        # tree, global route against detailed route
     make views         # hand-off views: LEF, Liberty per corner, netlist,
@@ -156,6 +193,13 @@ tools listed with their versions and steps in [tools/](tools/README.rst).
                        # comparison
     make revb-views    # revision B's views under build/nve_revb/views
     make pin-compare   # every pin of revision B against revision A
+    make eco-test      # nve_revb_eco1: eco/'s patches on copies of rtl/
+                       # and tb/, and the core reset runs, which run the
+                       # status test
+    make eco-layout eco-gds    # nve_revb_eco1: the changed logic found
+                       # against revision B's final netlist, mapped onto
+                       # spares and routed on its final database
+    make eco-signoff   # nve_revb_eco1's part of make signoff
     make antenna-strict revb-antenna-strict   # the kit's antenna deck,
                        # stricter, on each GDS (about 50 minutes each)
     python3 model/test_model.py   # the model against floating point
@@ -173,7 +217,8 @@ is rebuilt when the content of its inputs changes.
 | model/ | the bit-accurate Python model, its test and the vector generator |
 | tests/cases/ | testbench vectors generated by the model |
 | tests/unit/ | unit benches of the RTL units |
-| flow/ | constraints by mode, floorplan, power grid, scan, placement, routing, ECO and checks; revision B's own scripts in flow/revb/ |
+| flow/ | constraints by mode, floorplan, power grid, scan, placement, spare cells, routing, ECO and checks; revision B's own scripts in flow/revb/, revision nve_revb_eco1's in flow/eco1/ |
+| eco/ | revision nve_revb_eco1's RTL and testbench changes, as patches that make applies to copies |
 | tools/ | everything that names a tool: synthesis script, command lines, versions |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, design review |
