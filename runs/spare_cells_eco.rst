@@ -290,3 +290,8 @@ What failed or went unchecked
   interface now states; zero-delay simulation has no pulse-width check.
 * The mixed-bundle guard is not exercised by the bench, which has no
   metastability; the review's event model covered it.
+* The project's new checks were each seen to fail once: the plan's
+  self-check on a plan with one gate dropped, scan shift on the ECO's
+  netlist with the flop's chain link put back, ``make eco-test`` on release
+  1.1's RTL, and ``flow/eco_sources.py`` on a patch whose hunk matches
+  nothing ("eco sources: ... does not apply").
