@@ -34,13 +34,18 @@ at global route now corrects its estimates by each tap's leg, height and
 leaf tree. The RTL, the testbench and revision B's frozen netlist are
 unchanged.
 
-`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS on revision A (29
-checks) and revision B (30, the frozen check with the spares listed under
-except among them) at commit 3ac6a10, with the project's own checks, the
+`make signoff SIGNOFF_FLAGS=--record` at commit 3ac6a10 gave SIGNOFF PASS on
+revision A (29 checks) and revision B (30, the frozen check with the spares
+listed under except among them), with the project's own checks, the
 equivalence with the frozen netlist, both views and the pin comparison
-passing, and nve_revb_eco1 passed its own record run (`make eco-signoff SIGNOFF_FLAGS=--record` at commit 7dd7c93: SIGNOFF PASS, 30 checks, the frozen check with base layers, pins, outline, TopVia1 and TopMetal1 held among them, with its bench runs and scan shift), after a first run had failed its design check (17 bench runs against at most 12) and its electrical check (a scan enable net of nine loads). Their figures stand in the table below and in
-runs/signoff.csv. Revision B's core_clk skew before the ECO's trim is
-194 ps, over the 150 ps aimed at; after the trim it is 141 ps.
+passing. Its nve_revb_eco1 part failed the design check (17 bench runs
+against at most 12) and the electrical check (a scan enable net of nine
+loads). After both fixes, `make eco-signoff SIGNOFF_FLAGS=--record` at commit
+7dd7c93 gave SIGNOFF PASS on nve_revb_eco1 (30 checks, the frozen check
+holding base layers, pins, outline, TopVia1 and TopMetal1 among them), with
+its bench runs and scan shift. The figures stand in the table below and in
+runs/signoff.csv. Revision B's core_clk skew before the ECO's trim is 194 ps,
+over the 150 ps aimed at; after the trim it is 141 ps.
 
 Release 1.1 is declared at commit 20968d4 and stays buildable. One
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
