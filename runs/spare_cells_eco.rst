@@ -224,8 +224,32 @@ version: the old request condition, a bundle not reloaded in a reset, and
 part of the bundle loaded only outside a reset failed every run; a mirror
 that takes only every second bundle failed the freshness check of all five,
 but two of eight further seeds missed it; a request 28 cycles slower failed
-only at the 11.1 ns period. These were not run again on the two core reset
-runs.
+only at the 11.1 ns period.
+
+The same faults, and a bundle loaded 20 or 40 cycles ahead of its request,
+were then run on the test as it stands, inside the core reset runs, with
+seeds 1 to 8 at each of the two periods (16 runs a fault, patched RTL of
+commit 621af69, faulty copies of ``nve_config_sync.sv`` in a scratch
+folder)::
+
+    fault                                       runs failed
+    none (patched RTL)                           0 of 16
+    request condition as released               16 of 16
+    bundle not reloaded in a reset              16 of 16
+    part of the bundle loaded only outside      16 of 16
+    no guard against a mixed bundle              0 of 16
+    mirror takes every second bundle            16 of 16
+    request 28 cycles slower                     8 of 16 (every 11.1 ns run)
+    bundle loaded 20 cycles ahead               15 of 16
+    bundle loaded 40 cycles ahead               16 of 16
+
+The mirror that takes every second bundle, which the first version caught
+only narrowly, now fails every run on the freshness check ("a count last
+held 612.4 ns before, more than 600 ns"). Removing the guard against a
+mixed bundle is caught by no run, since zero-delay simulation never loads
+the bundle in the same instant as the reset clears the counters. A request
+28 cycles slower is caught only at the 11.1 ns period, which is one of the
+two runs in sign-off's bench.
 
 Sign-off
 --------

@@ -141,12 +141,12 @@ yet fixed:
   five routing metals and Via1 to Via4 (TopVia1, TopMetal1 and the base
   layers stay). Routing the change against the other nets held as fixed
   wiring was not tried.
-- The ECO's status test caught a mirror that takes only every second bundle
-  narrowly (a few reads a run in its first version's five runs, and two of
-  eight further seeds missed it); it now runs inside the two core reset
-  runs, where that fault was not tried. It drives core resets shorter than
-  the 1 ns minimum that the interface states, which pass only because the
-  simulation has no pulse-width check.
+- The ECO's status test catches a request 28 cycles slower only at the
+  11.1 ns period, and a bundle loaded 20 cycles ahead of its request in 15
+  of 16 runs (faults in copies of the patched RTL, seeds 1 to 8 at both
+  periods, [spare_cells_eco](runs/spare_cells_eco.rst)). It drives core
+  resets shorter than the 1 ns minimum that the interface states, which
+  pass only because the simulation has no pulse-width check.
 - Spare clusters spread up to 52 um over free sites against the plan's
   30 um allowance (the farthest register still lies within 195 um of a
   cluster). Eighteen of revision B's clusters stand in the congested centre
