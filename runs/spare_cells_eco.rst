@@ -75,6 +75,20 @@ only in the spare mix and the balance, read 161, 159 and 194 ps, so the
 figure moves by tens of ps with small changes of placement.
 
 Power and sign-off's own figures are those of the record runs below.
+Their power of each instance (``power/instances.tsv`` of the sign-off runs),
+grouped by instance name against release 1.1's release run, shows where
+the 3.26 mW (A) and 2.33 mW (B) went::
+
+    mW                                  A, 1.1  A, spares  B, 1.1  B, spares
+    spare cells (218 and 184 flops)       0.00       1.30    0.00       1.09
+    clock tree buffers (clkbuf_*)        17.15      17.99   16.93      17.36
+    clock trunk and pads (clock_*)        3.94       4.32    3.91       4.70
+    repair buffers (rebuffer*)            3.88       4.18    4.87       4.86
+    design cells (u_*)                   51.85      52.33   51.50      51.54
+
+The spare flops' clock pins toggle every cycle, although their data and
+reset are tied. On revision A, timing repair's buffers and upsized cells
+take 0.79 mW more; which paths they sit on was not traced.
 
 Balance at global route
 -----------------------

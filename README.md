@@ -119,9 +119,11 @@ yet fixed:
   on revision A at sign-off), because registers on different taps share
   only the roots and spines, so OCV charges more of each clock path.
 - Power rose with the spare cells (81.2 mW on revision A and 80.5 mW on B,
-  against 77.9 and 78.2 mW at release 1.1), 1.2 mW of it in the clock trees,
-  which now clock 218 and 184 spare flops and reach a later insertion. Where
-  the other 2 mW come from was not traced.
+  against 77.9 and 78.2 mW at release 1.1). By sign-off's power of each
+  instance, the spare flops take 1.30 and 1.09 mW, because their clock pins
+  toggle every cycle, and the clock trees that reach them 1.21 mW on each
+  revision; on revision A, timing repair's buffers and upsized cells add
+  0.79 mW ([spare_cells_eco](runs/spare_cells_eco.rst)).
 - Revision B's global route leaves 594 tracks over the reduced capacity in
   the centre street and at the factor column's east end (549 at release
   1.1, 480 with release 1.0's tree); the spare cells added 45. The detailed
