@@ -1486,8 +1486,11 @@ register, so its eight clusters are left out. The clusters spread up to
 52 um over free sites, more than the 30 um allowed for, and the farthest
 register still lies within the reach. The spare flops are sinks of the
 tree: 214 more core_clk sinks on revision A and 180 on B, and one tap
-(``free_street0``) of spare flops alone in each. The figures are those of
-the stage's report at commit 3ac6a10. Neither outline changes:
+(``free_street0``) of spare flops alone in each. Their clock pins toggle
+every cycle, so the spare flops take about 1.3 mW (A) and 1.1 mW (B) of
+the workload's power at the typical corner, and the clock trees that reach
+them about 1.2 mW more. The figures are those of the stage's report at
+commit 3ac6a10, and the power that of its sign-off runs. Neither outline changes:
 revision A keeps its die of 4,851,807 um2 and revision B its
 4,314,487 um2. Utilization is checked at placement, before the spares,
 against the targets of "Outline" and "Revision B".
