@@ -74,6 +74,26 @@ leaf nets to reach 141 ps. Three builds of revision B with spares, differing
 only in the spare mix and the balance, read 161, 159 and 194 ps, so the
 figure moves by tens of ps with small changes of placement.
 
+The route stage's log shows where revision B's late end comes from. Its
+balance added one pad on each of the four earliest taps, which its standing
+pads priced at 0.117 to 0.121 ns, and on the extraction they cost 0.101 to
+0.198 ns::
+
+    tap              pad             before     after    (target 1.743 ns)
+    free_store1      sg13g2_buf_2     1.616     1.780
+    gate6_ring2      sg13g2_buf_2     1.611     1.772
+    gate6_street1    sg13g2_buf_16    1.580     1.778
+    gate6_street2    sg13g2_buf_16    1.612     1.713
+
+Three taps thus passed the latest tap by 29 to 37 ps. The pads stand 4 to
+15 um from their taps, so legalization did not move them away, and why they
+cost more than the standing pads was not found. A scratch run of the route
+stage from the record's global route, with a rule that takes out a pad that
+passes the target whenever the taps' spread is smaller without it, gave the
+same layout: taking out any one of the three pads leaves its tap the
+earliest and the spread wider (0.162 to 0.200 ns against 0.151 ns). That
+rule was not kept.
+
 Power and sign-off's own figures are those of the record runs below.
 Their power of each instance (``power/instances.tsv`` of the sign-off runs),
 grouped by instance name against release 1.1's release run, shows where
