@@ -86,8 +86,14 @@ pads priced at 0.117 to 0.121 ns, and on the extraction they cost 0.101 to
     gate6_street2    sg13g2_buf_16    1.612     1.713
 
 Three taps thus passed the latest tap by 29 to 37 ps. The pads stand 4 to
-15 um from their taps, so legalization did not move them away, and why they
-cost more than the standing pads was not found. A scratch run of the route
+15 um from their taps, so legalization did not move them away. Their delay
+depends on their neighbours, which the balance's price for each kind of pad
+leaves out. On the routed layout (a scratch session on the route stage's
+database, slow corner), the sg13g2_buf_16 pad on gate6_street1 takes
+0.162 ns behind a standing sg13g2_buf_1 pad that an earlier size step had
+weakened, against 0.098 ns for the one on gate6_street2 behind an
+sg13g2_buf_16; the sg13g2_buf_4 that the size steps left on free_store1
+takes 0.142 ns into the tap's sg13g2_buf_16. A scratch run of the route
 stage from the record's global route, with a rule that takes out a pad that
 passes the target whenever the taps' spread is smaller without it, gave the
 same layout: taking out any one of the three pads leaves its tap the

@@ -116,8 +116,10 @@ yet fixed:
   [spare_cells_eco](runs/spare_cells_eco.rst)); what is left is not
   explained by those three. On revision B the route stage's pads on the
   four earliest taps cost 0.10 to 0.20 ns on the extraction against about
-  0.12 ns expected, and left three taps up to 37 ps past the latest one;
-  why they cost more was not found. Skew at the fast corner is not balanced.
+  0.12 ns expected, and left three taps up to 37 ps past the latest one,
+  because a pad's delay depends on the cell ahead of it and the tap behind
+  it, and the balance prices each kind of pad alone. Skew at the fast
+  corner is not balanced.
 - Setup is lower than with release 1.0's tree (+0.103 ns against +0.179 ns
   on revision A at sign-off), because registers on different taps share
   only the roots and spines, so OCV charges more of each clock path.
