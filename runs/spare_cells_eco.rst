@@ -88,15 +88,15 @@ pads priced at 0.117 to 0.121 ns, and on the extraction they cost 0.101 to
 Three taps thus passed the latest tap by 29 to 37 ps. The pads stand 4 to
 15 um from their taps, so legalization did not move them away. Their delay
 depends on their neighbours, which the balance's price for each kind of pad
-leaves out. On the routed layout (a scratch session on the route stage's
-database, slow corner), the sg13g2_buf_16 pad on gate6_street1 takes
-0.162 ns behind a standing sg13g2_buf_1 pad that an earlier size step had
+leaves out. On the routed layout of the scratch run below, equal to the
+record's, the sg13g2_buf_16 pad on gate6_street1 takes 0.162 ns at the slow
+corner behind a standing sg13g2_buf_1 pad that an earlier size step had
 weakened, against 0.098 ns for the one on gate6_street2 behind an
 sg13g2_buf_16; the sg13g2_buf_4 that the size steps left on free_store1
 takes 0.142 ns into the tap's sg13g2_buf_16. A scratch run of the route
 stage from the record's global route, with a rule that takes out a pad that
 passes the target whenever the taps' spread is smaller without it, gave the
-same layout: taking out any one of the three pads leaves its tap the
+same route DEF (same checksum): taking out any one of the three pads leaves its tap the
 earliest and the spread wider (0.162 to 0.200 ns against 0.151 ns). That
 rule was not kept.
 
