@@ -80,6 +80,9 @@ nve_revb_eco1, spare ECO      3ac6a10  ECO           +0.186  0       +0.105     
 whole sign-off, record (A)    3ac6a10  sign-off      +0.103  0       +0.107              0    1.450 mm2
 whole sign-off, record (B)    3ac6a10  sign-off      +0.225  0       +0.102              0    1.446 mm2
 nve_revb_eco1, record         7dd7c93  sign-off      +0.225  0       +0.102              0    1.446 mm2
+release 1.2 (A)               943c0c7  sign-off      +0.103  0       +0.107              0    1.450 mm2
+release 1.2 (B)               943c0c7  sign-off      +0.225  0       +0.102              0    1.446 mm2
+release 1.2 (nve_revb_eco1)   943c0c7  sign-off      +0.225  0       +0.102              0    1.446 mm2
 ============================  =======  ============  ======  ======  ======  ==========  ===  ============
 
 Route rows read the flow's own check on extracted parasitics, and
@@ -98,8 +101,8 @@ Records: ``first_synthesis.rst``, ``first_placement.rst``, ``mutants.rst``,
 ``first_route.rst`` (with excerpts in ``first_route/``), ``second_route.rst``
 (with excerpts in ``second_route/``), ``third_route.rst`` (with excerpts in
 ``third_route/``), ``revision_b.rst`` (with excerpts in ``revision_b/``),
-``release.rst`` (releases 1.1 and 1.0: the release runs' verdict lines and
-the stricter antenna deck on the release layouts), ``clock_distribution.rst`` (the clock trunk
+``release.rst`` (releases 1.2, 1.1 and 1.0: the release runs' verdict
+lines and the stricter antenna deck on the release layouts), ``clock_distribution.rst`` (the clock trunk
 built from the floorplan, with excerpts in ``clock_distribution/``),
 ``spare_cells_eco.rst`` (the spare cells, the corrected balance at global
 route and revision nve_revb_eco1's ECO, with its picture in ``eco1/``).
@@ -108,4 +111,5 @@ cell density) and ``route.png`` (routed layout) of revision A, and
 ``route_revb.png``, ``place_density_revb.png`` and
 ``groute_congestion_revb.png`` of revision B, and ``clock.png`` and
 ``clock_revb.png`` (routed clock nets over the macros), reduced from the
-flow's own. The route and clock pictures are of commit 881513a.
+flow's own. The route and clock pictures are of release 1.2's build
+(commit 943c0c7), the others of earlier commits named in their records.

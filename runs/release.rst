@@ -1,3 +1,217 @@
+Release 1.2
+===========
+
+Release 1.2 was built from commit 943c0c7 by one
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty
+build folder, beside the project's usual folder so that the lock check found
+the locked limits. It rebuilt revision A from the RTL to GDS and ran its
+whole sign-off with the release bars and the project's own checks, then
+built revision B from revision A's placed database and did the same, with
+the equivalence with the frozen netlist, both revisions' views and the pin
+comparison, and last applied the patches of ``eco/`` to copies, made the
+ECO on revision B's final database and signed off nve_revb_eco1 with its
+own bench runs and scan shift. The make run took 2 hours 36 minutes at 8
+threads and ended without a miss (no ``failed:`` line, no misses file).
+
+Since release 1.1 both layouts carry spare cells, placed by a stage after
+placement, the balance of core_clk's taps at global route corrects its
+estimates by each tap's leg, height and leaf tree, and the third level
+nve_revb_eco1 is a metal-only ECO on revision B's final database that fixes
+the status mirror's stale counts after a core reset
+(``spare_cells_eco.rst``). The RTL, the testbench and revision B's frozen
+netlist are those of release 1.1. The record runs in ``signoff.csv`` were
+made at commit 3ac6a10 (revisions A and B) and 7dd7c93 (nve_revb_eco1).
+Between the two, only the ECO level changed (its bench runs, the scan
+enable fan-out at its spare flop and its picture), and after 7dd7c93 only
+documents.
+
+An earlier attempt at the release, from commit 621af69, whose design files
+are those of 943c0c7, was stopped by a machine restart during its last part (revision B's
+views and nve_revb_eco1), after SIGNOFF PASS on revisions A and B. Its verdicts are
+not part of this release.
+
+Revision A
+----------
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  bench        16 of 16 items passed, 32 s
+    PASS  structure    6 of 6 items passed, 107 s
+    PASS  placement    3 of 3 items passed, 108 s
+    PASS  grid         7 of 7 items passed, 179 s
+    PASS  antenna      1 of 1 items passed, 186 s
+    PASS  coverage     3 of 3 items passed, 194 s
+    PASS  crossings    10 of 10 items passed, 270 s
+    PASS  equiv        6 of 6 items passed, 270 s
+    PASS  parasitics   3 of 3 items passed, 436 s
+    PASS  electrical   19 of 19 items passed, 442 s
+    PASS  slack        39 of 39 items passed, 447 s
+    PASS  corners      12 of 12 items passed, 460 s
+    PASS  macros       11 of 11 items passed, 573 s
+    PASS  exceptions   3 of 3 items passed, 734 s
+    PASS  clocks       16 of 16 items passed, 735 s
+    PASS  constrained  19 of 19 items passed, 735 s
+    PASS  sdc          21 of 21 items passed, 743 s
+    PASS  gatesim      24 of 24 items passed, 764 s
+    PASS  power        4 of 4 items passed, 1135 s
+    PASS  routing      6 of 6 items passed, 1432 s
+    PASS  lvs          11 of 11 items passed, 1592 s
+    PASS  drc          3 of 3 items passed, 1671 s
+    PASS  mutants      2 of 2 items passed, 1674 s
+    PASS  ir           2 of 2 items passed, 1692 s
+    PASS  rtl          7 of 7 items passed, 1829 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nve: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks printed::
+
+    power sources: signoff/nve.toml agrees with build/nve/final.def, 444 points on VDD, 396 points on VSS
+    check-targets: every target met
+    scan-shift: every chain shifts
+    xcheck: no unknown output after reset, idle or in traffic
+
+Revision B
+----------
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  bench        16 of 16 items passed, 64 s
+    PASS  placement    3 of 3 items passed, 115 s
+    PASS  structure    6 of 6 items passed, 138 s
+    PASS  grid         7 of 7 items passed, 240 s
+    PASS  antenna      1 of 1 items passed, 243 s
+    PASS  coverage     3 of 3 items passed, 260 s
+    PASS  crossings    10 of 10 items passed, 368 s
+    PASS  macros       11 of 11 items passed, 385 s
+    PASS  equiv        6 of 6 items passed, 398 s
+    PASS  parasitics   3 of 3 items passed, 553 s
+    PASS  electrical   19 of 19 items passed, 558 s
+    PASS  slack        39 of 39 items passed, 566 s
+    PASS  corners      12 of 12 items passed, 569 s
+    PASS  frozen       3 of 3 items passed, 891 s
+    PASS  gatesim      24 of 24 items passed, 1064 s
+    PASS  exceptions   3 of 3 items passed, 1071 s
+    PASS  constrained  19 of 19 items passed, 1074 s
+    PASS  clocks       16 of 16 items passed, 1078 s
+    PASS  sdc          21 of 21 items passed, 1084 s
+    PASS  power        4 of 4 items passed, 1086 s
+    PASS  rtl          7 of 7 items passed, 1707 s
+    PASS  ir           2 of 2 items passed, 1803 s
+    PASS  routing      6 of 6 items passed, 1899 s
+    PASS  mutants      2 of 2 items passed, 1932 s
+    PASS  drc          3 of 3 items passed, 2190 s
+    PASS  lvs          11 of 11 items passed, 2240 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nve_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's own checks printed::
+
+    power sources: signoff/nve_revb.toml agrees with build/nve_revb/final.def, 396 points on VDD, 352 points on VSS
+    check-targets: every target met
+    scan-shift: every chain shifts
+    xcheck: no unknown output after reset, idle or in traffic
+    check-views: PASS
+    check-views: PASS
+    pin-compare: PASS, 291 pins
+
+The equivalence check of ``make revb-equiv`` proved the final netlist of
+revision B equal to the frozen one (verdict EQUIVALENT).
+
+Revision nve_revb_eco1
+----------------------
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  bench        16 of 16 items passed, 51 s
+    PASS  placement    3 of 3 items passed, 94 s
+    PASS  structure    6 of 6 items passed, 122 s
+    PASS  antenna      1 of 1 items passed, 187 s
+    PASS  grid         7 of 7 items passed, 242 s
+    PASS  crossings    10 of 10 items passed, 331 s
+    PASS  parasitics   3 of 3 items passed, 373 s
+    PASS  equiv        6 of 6 items passed, 374 s
+    PASS  electrical   19 of 19 items passed, 374 s
+    PASS  slack        39 of 39 items passed, 382 s
+    PASS  corners      12 of 12 items passed, 383 s
+    PASS  coverage     3 of 3 items passed, 413 s
+    PASS  macros       11 of 11 items passed, 417 s
+    PASS  exceptions   3 of 3 items passed, 814 s
+    PASS  constrained  19 of 19 items passed, 814 s
+    PASS  clocks       16 of 16 items passed, 814 s
+    PASS  sdc          21 of 21 items passed, 816 s
+    PASS  frozen       6 of 6 items passed, 828 s
+    PASS  gatesim      24 of 24 items passed, 1007 s
+    PASS  power        4 of 4 items passed, 1064 s
+    PASS  rtl          7 of 7 items passed, 1560 s
+    PASS  routing      6 of 6 items passed, 1668 s
+    PASS  lvs          11 of 11 items passed, 1713 s
+    PASS  mutants      2 of 2 items passed, 1852 s
+    PASS  ir           2 of 2 items passed, 1881 s
+    PASS  drc          3 of 3 items passed, 2022 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nve_revb_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's own checks printed::
+
+    power sources: signoff/nve_revb_eco1.toml agrees with build/nve_revb_eco1/final.def, 396 points on VDD, 352 points on VSS
+    test=core_reset,seed=1                   BENCH PASS
+    test=core_reset,seed=2,period_ns=11.1    BENCH PASS
+    eco runs: 2 runs passed
+    scan-shift: every chain shifts
+
+The ECO took the same seven spare gates and spare scan flop as the record
+run, 56 to 134 um from the logic they serve, and its timing report gives
+the ring domain +5.72 ns of setup and +0.11 ns of hold.
+
+Against the record runs
+-----------------------
+
+The record check found every recorded figure within 2 % on all three
+levels. The figures are in fact equal to those of ``signoff.csv``: setup
++0.103, +0.225 and +0.225 ns, hold +0.107, +0.102 and +0.102 ns, power
+81.19, 80.53 and 80.53 mW for nve, nve_revb and nve_revb_eco1. Our clock
+report on the same build gives what the record build gave: core_clk skew
+0.142 ns and insertion 1.916 ns after the route on revision A (0.139 ns
+after trimming one leaf net), and 0.194 ns and 1.798 ns on revision B
+(0.141 ns after trimming 97). Revision B's global route left 594 tracks
+over capacity after its repair, as before. The record builds were not kept,
+so their DEF files were not compared by checksum. The release build's
+checksums (SHA-256, first 16 digits) are kept here so that a later build
+can be compared with them::
+
+    b3fb2a7cfe3ae3ed  build/nve/final.def
+    abadf92bf2e3f323  build/nve/final.v
+    eee517fbbe9ae554  build/nve_revb/final.def
+    080fb2be42ea245e  build/nve_revb/final.v
+    d38c6d4cf492b4f1  build/nve_revb_eco1/final.def
+    ec1ea7f57c50cba2  build/nve_revb_eco1/final.v
+
+The pictures ``route.png``, ``route_revb.png``, ``clock.png`` and
+``clock_revb.png`` were drawn from this build's final DEF files by the
+flow's picture scripts and reduced to 1,000 pixels wide.
+
 Release 1.1
 ===========
 

@@ -20,34 +20,43 @@ review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.2 is not declared yet; the release run in a fresh clone is still
-to be made. Since release 1.1, both revisions carry spare cells (specification,
-"Spare cells"), and revision B's final layout takes a change of function as
-a metal-only ECO, the third level nve_revb_eco1 (specification, "Revision
-nve_revb_eco1"): there a read of the status registers more than 640 ns after
-core_rst_n falls never returns a count from before the reset. The ECO's RTL
-and bench changes are patches in eco/, and `make eco-layout` maps the
-changed logic onto seven spare gates and a spare scan flop and routes 30
-nets, with no cell added, removed or moved
-([spare_cells_eco](runs/spare_cells_eco.rst)). The balance of core_clk's taps
-at global route now corrects its estimates by each tap's leg, height and
-leaf tree. The RTL, the testbench and revision B's frozen netlist are
-unchanged.
+Release 1.2 is declared at commit 943c0c7. One
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
+an empty build folder gave SIGNOFF PASS on all three levels: revision A
+(nve, 30 checks, the lock and the record among them), revision B (nve_revb,
+31 checks, the frozen check among them) and the metal-only ECO on revision
+B (nve_revb_eco1, 31 checks, its frozen check holding the base layers,
+pins, pin order, outline, TopVia1 and TopMetal1). The project's own checks
+passed in the same run: floorplan and scan targets, scan shift and the
+four-state runs on both revisions, the equivalence of revision B's final
+netlist with the frozen one, both revisions' views, the pin comparison
+(PASS, 291 pins), and nve_revb_eco1's own bench runs and scan shift. The
+record check found every sign-off figure within 2 % of the record runs, and
+they are in fact equal ([release](runs/release.rst)).
 
-`make signoff SIGNOFF_FLAGS=--record` at commit 3ac6a10 gave SIGNOFF PASS on
-revision A (29 checks) and revision B (30, the frozen check with the spares
-listed under except among them), with the project's own checks, the
-equivalence with the frozen netlist, both views and the pin comparison
-passing. Its nve_revb_eco1 part failed the design check (17 bench runs
-against at most 12) and the electrical check (a scan enable net of nine
-loads). After both fixes, `make eco-signoff SIGNOFF_FLAGS=--record` at commit
-7dd7c93 gave SIGNOFF PASS on nve_revb_eco1 (30 checks, the frozen check
-holding base layers, pins, outline, TopVia1 and TopMetal1 among them), with
-its bench runs and scan shift. The figures stand in the table below and in
-runs/signoff.csv. Revision B's core_clk skew before the ECO's trim is 194 ps,
-over the 150 ps aimed at; after the trim it is 141 ps.
+Release 1.2 changed from release 1.1 in three ways. Both revisions carry
+spare cells, placed by a stage after placement (specification, "Spare
+cells"). The balance of core_clk's taps at global route corrects its
+estimates by each tap's leg, height and leaf tree. And revision B's final
+layout takes a change of function as a metal-only ECO, the third level
+nve_revb_eco1 (specification, "Revision nve_revb_eco1"): there a read of
+the status registers more than 640 ns after core_rst_n falls never returns
+a count from before the reset. The ECO's RTL and bench changes are patches
+in eco/, and `make eco-layout` maps the changed logic onto seven spare
+gates and a spare scan flop and routes 30 nets, with no cell added, removed
+or moved ([spare_cells_eco](runs/spare_cells_eco.rst)). The RTL, the
+testbench and revision B's frozen netlist are those of release 1.1.
 
-Release 1.1 is declared at commit 20968d4 and stays buildable. One
+The figures in the table below come from the record runs:
+`make signoff SIGNOFF_FLAGS=--record` at commit 3ac6a10 for revisions A and
+B, and `make eco-signoff SIGNOFF_FLAGS=--record` at commit 7dd7c93 for
+nve_revb_eco1, after that level's first record run had failed its design
+check (17 bench runs against at most 12) and its electrical check (a scan
+enable net of nine loads). They stand in runs/signoff.csv. Revision B's
+core_clk skew before the ECO's trim is 194 ps, over the 150 ps aimed at;
+after the trim it is 141 ps.
+
+Release 1.1 is declared at commit 20968d4 and stays named and buildable. One
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
 an empty build folder gave SIGNOFF PASS for revision A (30 checks, the lock
 and the record among them) and SIGNOFF PASS for revision B (31 checks, the
@@ -169,7 +178,8 @@ Figures come from the runs recorded in [runs/](runs/README.rst). Those not
 marked as release 1.1's come from the layouts of commit 3ac6a10 (nve_revb_eco1:
 its record run at commit 7dd7c93), signed off by the record runs whose figures are in
 runs/signoff.csv; clock skew and insertion come from our clock report on the
-same layouts ([spare_cells_eco](runs/spare_cells_eco.rst)). Release 1.1's
+same layouts ([spare_cells_eco](runs/spare_cells_eco.rst)). Release 1.2's
+run at commit 943c0c7 gave the same figures. Release 1.1's
 figures are those of the layouts of commit 881513a, signed off at commit
 c97cfd9 and repeated by the release run at commit 20968d4.
 
