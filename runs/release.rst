@@ -212,6 +212,18 @@ The pictures ``route.png``, ``route_revb.png``, ``clock.png`` and
 ``clock_revb.png`` were drawn from this build's final DEF files by the
 flow's picture scripts and reduced to 1,000 pixels wide.
 
+Stricter antenna deck, release 1.2
+-----------------------------------
+
+After the release run, ``make antenna-strict`` and
+``make revb-antenna-strict`` ran in the release clone on its GDS files, and
+``flow/antenna_strict.py`` was run by hand on nve_revb_eco1's GDS, for which
+make has no target, at 6 threads each::
+
+    antenna-strict: PASS, 0 markers in build/nve/final.gds
+    antenna-strict: PASS, 0 markers in build/nve_revb/final.gds
+    antenna-strict: PASS, 0 markers in build/nve_revb_eco1/final.gds
+
 Release 1.1
 ===========
 

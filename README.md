@@ -32,7 +32,9 @@ four-state runs on both revisions, the equivalence of revision B's final
 netlist with the frozen one, both revisions' views, the pin comparison
 (PASS, 291 pins), and nve_revb_eco1's own bench runs and scan shift. The
 record check found every sign-off figure within 2 % of the record runs, and
-they are in fact equal ([release](runs/release.rst)).
+they are in fact equal ([release](runs/release.rst)). The kit's antenna
+deck in its stricter form (`make antenna-strict`) found no marker on the
+GDS of any of the three levels from that run.
 
 Release 1.2 changed from release 1.1 in three ways. Both revisions carry
 spare cells, placed by a stage after placement (specification, "Spare
