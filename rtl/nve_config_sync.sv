@@ -42,6 +42,7 @@ module nve_config_sync (
   logic                   rst_n_synced;
 
   logic                   config_load;
+  logic                   config_launch;
   logic                   config_request;
   logic                   config_acknowledge_ring;
   logic [ConfigWidth-1:0] config_bundle;
@@ -84,17 +85,21 @@ module nve_config_sync (
   );
 
   // Configuration, ring side
-  // The bundle loads from a register of its own, one cycle before the
-  // request rises. A ring reset can only clear that register, so the bundle
-  // stays put while the core has not yet seen the reset and may still
-  // capture.
+  // The bundle loads at the edge after its load register rises, and the
+  // request rises one edge later again. A ring reset at the load edge then
+  // leaves no request, and one at the request edge finds a bundle that
+  // settled a cycle earlier. The reset can only clear these registers, so
+  // the bundle stays put while the core has not yet seen the reset and may
+  // still capture.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       config_load <= 1'b0;
+      config_launch <= 1'b0;
       config_request <= 1'b0;
     end else begin
-      config_load <= ~config_request & ~config_acknowledge_ring & ~config_load;
-      config_request <= config_load | (config_request & ~config_acknowledge_ring);
+      config_load <= ~config_request & ~config_acknowledge_ring & ~config_load & ~config_launch;
+      config_launch <= config_load;
+      config_request <= config_launch | (config_request & ~config_acknowledge_ring);
     end
   end
 
@@ -264,6 +269,12 @@ module nve_config_sync (
   // then, so the check stays on through a ring reset.
   assert property (@(posedge clk) disable iff (!rst_n)
                    config_request_core && !config_blocked |-> $stable(config_bundle));
+
+  // Bundle steady at the edge where the request rises
+  // A ring reset at that edge cuts the request short while the bundle flops
+  // are still sampling, and the core may catch the runt.
+  assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+                   $rose(config_request) |-> $stable(config_bundle));
 
   // Status bundle loads only between handshakes
   assert property (@(posedge clk) status_request || status_acknowledge_core |=> $stable(status_bundle));

@@ -263,6 +263,25 @@ module tb_nve_config_sync;
     end
   end
 
+  // Configuration bundle steady at every ring_clk edge where the request
+  // rises. Values are taken mid-cycle and compared just after the edge.
+  logic        request_before = 1'b0;
+  logic [26:0] bundle_before = '0;
+  int          request_rises = 0;
+
+  always @(negedge ring_clk) begin
+    request_before = dut.config_request;
+    bundle_before = dut.config_bundle;
+  end
+
+  always @(posedge ring_clk) begin
+    #0.001;
+    if (ring_armed && ring_rst_n && dut.config_request && !request_before) begin
+      request_rises++;
+      check(dut.config_bundle === bundle_before, "configuration bundle loaded at the edge where the request rose");
+    end
+  end
+
   // Core copy: whole, recent, enable cleared by a ring reset within four
   // core edges, and no capture before a full handshake has run after a ring
   // reset, except of the handshake under way until the core sees the reset
@@ -761,7 +780,8 @@ module tb_nve_config_sync;
              enable_clears, captures, late_captures);
     $display("status bundles loaded where the core reset asserted: %0d, none of %0d deliveries", tainted_loads, deliveries);
     $display("core register changes, all at core edges or at a core reset: %0d", edge_changes);
-    check(tainted_loads > 0 && late_captures > 0 && enable_clears > 0, "a reset case was never reached");
+    $display("configuration requests checked for a steady bundle: %0d", request_rises);
+    check(tainted_loads > 0 && late_captures > 0 && enable_clears > 0 && request_rises > 0, "a reset case was never reached");
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
       $fatal(1, "nve_config_sync failed");
