@@ -54,15 +54,23 @@ proc check_endpoints {} {
         set_mode $mode
         with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
         set pins {}
+        set count 0
         set listing 0
         foreach line [split $report "\n"] {
-            if {[regexp {unconstrained endpoints} $line]} {
+            if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?\M} $line -> number]} {
+                incr count $number
                 set listing 1
             } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
                 lappend pins $pin
             } else {
                 set listing 0
             }
+        }
+
+        # The listing must hold as many pins as the report counts, so that no
+        # form of the count line is missed
+        if {[llength $pins] != $count} {
+            error "mode $mode: $count unconstrained endpoints counted, [llength $pins] listed"
         }
         dict set loose $mode [lsort -unique $pins]
     }
