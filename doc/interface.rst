@@ -161,7 +161,7 @@ through a mirror in the ring domain that is refreshed by each status
 handshake, so a read returns a value at most about twelve ring cycles old.
 A core reset clears the counters at once. The mirror keeps the counts from
 before the reset while it lasts and takes the cleared counts with the first
-status handshake after it, up to 403 ns after core_rst_n rises. A status
+status handshake after it, up to 404 ns after core_rst_n rises. A status
 bundle loaded at the core_clk edge where the core reset asserts is never
 delivered, so a read never returns a mix of old and cleared counts. A ring
 reset clears the mirror until the next handshake.

@@ -612,32 +612,35 @@ repeats continuously, so each register value crosses whole. A copy reaches the
 core within about twelve ring cycles of a write. Status counters cross back
 the same way.
 
-Each sender loads its bundle before it raises the request. The ring side
-loads the configuration bundle from a load register of its own one ring cycle
-ahead, so a configuration handshake takes seven ring cycles. The core side
-loads the status bundle three core cycles ahead, for the reason given under
-"Core reset alone" below.
+Each sender loads its bundle before it raises the request. On the ring
+side a load register rises, the configuration bundle loads at the next
+ring_clk edge, and a launch register raises the request one edge after that,
+so the bundle has settled a cycle before the request rises and a
+configuration handshake takes eight ring cycles. The core side loads the
+status bundle three core cycles ahead, for the reason given under "Core reset
+alone" below.
 
-We measured the crossings in the unit benches, with both clocks at their real
-periods and a random phase between them (40 seeds). A write reaches the core
-copy at most 341 ns, or 8.5 ring cycles, after the ring_clk edge that takes
-byte 3 of its frame. The worst case adds up as one ring cycle to write the
-register, seven for the handshake under way to finish and the next one to
-load the bundle, and three core cycles for the request to pass its
-synchronizer and be captured (8 x 40 + 3 x 7.142 = 341.4 ns). After a ring
+We measured the crossings in the unit benches of ``nve_config_sync`` and of
+the ring crossing, with both clocks at their real periods and a random phase
+between them (40 seeds each). A write reaches the core copy at most 421 ns,
+or 10.5 ring cycles, after the ring_clk edge that takes byte 3 of its frame.
+The worst case adds up as one ring cycle to write the register, eight for the
+handshake under way to finish and the next one to load the bundle, one more
+for the request to rise, and three core cycles for the request to pass its
+synchronizer and be captured (10 x 40 + 3 x 7.142 = 421.4 ns). After a ring
 reset the core lets the first handshake pass and captures the second, which
 is why the reset values arrive later than an ordinary write.
 
-==========================================================  ============
+==========================================================  =============
 figure                                                      measured
-==========================================================  ============
-copy in the core after byte 3 of a write                    94 to 341 ns
-copy in the core after a ring register change               54 to 301 ns
+==========================================================  =============
+copy in the core after byte 3 of a write                    134 to 421 ns
+copy in the core after a ring register change               94 to 381 ns
 status mirror age, at any ring_clk edge outside core reset  up to 413 ns
-first copy after core_rst_n is released                     up to 307 ns
-cleared counts in the mirror after core_rst_n is released   up to 403 ns
-reset values after ring_rst_n is released                   up to 461 ns
-==========================================================  ============
+first copy after core_rst_n is released                     up to 343 ns
+cleared counts in the mirror after core_rst_n is released   up to 404 ns
+reset values after ring_rst_n is released                   up to 541 ns
+==========================================================  =============
 
 The copy in the core is applied at tone and slot boundaries:
 
@@ -712,7 +715,7 @@ Core reset alone
    so the bundle is dropped and loaded again after the reset. While the level
    is active no status request is raised, so the mirror keeps the counts from
    before the reset, and the cleared counts reach it with the first handshake
-   after the reset ends (up to 403 ns after core_rst_n rises, table above).
+   after the reset ends (up to 404 ns after core_rst_n rises, table above).
    A bundle that was already handed over when the reset asserted is delivered
    as it was, with the counts from before the reset.
 
@@ -741,29 +744,37 @@ Ring reset alone
    level released in the core                          2 or 3 edges after the
                                                        2nd ring_clk edge after
                                                        ring_rst_n rises
-   first handshake (let through uncaptured)            starts at the 4th
-                                                       ring_clk edge after
-                                                       ring_rst_n rises
-   capture resumes (second handshake)                  7 ring cycles later,
+   first handshake (let through uncaptured)            load register rises
+                                                       at the 3rd ring_clk
+                                                       edge after ring_rst_n
+                                                       rises, bundle loads at
+                                                       the 4th, request rises
+                                                       at the 5th
+   capture resumes (second handshake)                  request rises at the
+                                                       13th ring_clk edge
+                                                       (8 ring cycles later),
                                                        reset values in the
-                                                       core copy up to 461 ns
+                                                       core copy up to 541 ns
                                                        after ring_rst_n rises
    ==================================================  ========================
 
    Until the level is seen, the core may still capture a handshake that was
    under way when the reset asserted. That bundle is whole and holds the
-   values from before the reset, because the ring side loads the bundle only
-   from its load register, which the reset can only clear, so the bundle
-   does not change until the first handshake after the reset. A capture in
-   those cycles may set the enable copy again, and the level clears it at the
-   edges given above. A tone whose first beat is accepted before s_axis_tready
-   goes low is completed, tones already accepted keep their slot's values and
-   leave, and no new tone is accepted until enable is written again. A write
-   of CONTROL sent as soon as the node takes frames again lands in the second
-   handshake's bundle. The later edge in each row of the table applies when
-   the synchronizer's first flop misses the fall. The unit benches, which
-   have no metastability, saw every ring reset at the second edge and the
-   enable copy low after the third.
+   values from before the reset. The bundle loads only at the edge after its
+   load register rises, and the request rises one edge later, from the launch
+   register. The reset can only clear these registers, so a reset at the load
+   edge leaves no request, one at the request edge finds a bundle that
+   settled a cycle earlier, and the bundle does not change until the first
+   handshake after the reset. A capture in those cycles may set the enable
+   copy again, and the level clears it at the edges given above. A tone whose
+   first beat is accepted before s_axis_tready goes low is completed, tones
+   already accepted keep their slot's values and leave, and no new tone is
+   accepted until enable is written again. A write of CONTROL sent as soon as
+   the node takes frames again lands in the second handshake's bundle. The
+   later edge in each row of the table applies when the synchronizer's first
+   flop misses the fall. The unit benches, which have no metastability, saw
+   every ring reset at the second edge and the enable copy low after the
+   third.
 
 Scan shift
    core_clk runs at 40 ns on the same pin. ``scan_mode`` bypasses the reset
@@ -1682,7 +1693,7 @@ Status after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In revisions A and B the status mirror keeps the counts from before a core
-reset for as long as the reset lasts and for up to 403 ns after it ends
+reset for as long as the reset lasts and for up to 404 ns after it ends
 ("Core reset alone"). In nve_revb_eco1 the rule is:
 
    A read of registers 3 to 7 that the ring node takes more than T = 640 ns
