@@ -127,8 +127,9 @@ Second review
 A second reading of the plan against the requirements, with nothing run,
 raised five more cases. Each got a directed test, an assertion or a model
 check, run on the design as it stood. The first failed and was fixed in the
-arithmetic. The other four held for the plan but not for the design, whose
-specification had already settled them, and their tests pass.
+arithmetic, and the last was fixed in the configuration crossing. The other
+three held for the plan but not for the design, whose specification had
+already settled them, and their tests pass.
 
 .. list-table::
    :header-rows: 1
@@ -194,13 +195,20 @@ specification had already settled them, and their tests pass.
        clears the ring side asynchronously, so the core could store a mixed
        or metastable bundle before the synchronized reset blocks capture.
      - high
-     - Already handled. The bundle registers have no reset and load only
-       between handshakes, and the ring reset reaches the core's capture
-       block asynchronously. That block is now synchronous (L1).
-     - Two assertions in ``nve_config_sync`` on the bundle's stability,
-       active in every run; both ring_reset runs sweep a ring reset across
-       two handshakes in steps of three quarters of a core cycle and check
-       the input stall, STATUS and the next slot's outputs.
+     - Fixed. The bundle loaded at the ring_clk edge where the request
+       rose, so a ring reset at that edge could leave a runt request over a
+       torn bundle. A launch register now raises the request one ring edge
+       after the bundle loads. The bundle registers have no reset and load
+       only between handshakes, and the core's capture block, which the
+       ring reset reached asynchronously, is synchronous (L1).
+     - Assertions in ``nve_config_sync`` on the bundle's stability, active
+       in every run, among them one that the bundle is stable at every
+       ring_clk edge where the request rises; the unit bench of
+       ``nve_config_sync`` makes the same check at each request rise. Both
+       were seen to fail on the previous RTL. Both ring_reset runs sweep a
+       ring reset across two handshakes in steps of three quarters of a
+       core cycle and check the input stall, STATUS and the next slot's
+       outputs.
 
 Revision B floorplan
 --------------------
@@ -387,9 +395,9 @@ the design, each with its fix and the test that covers it.
      - Fixed. The core samples the ring domain's reset through a two-flop
        synchronizer with no reset and clears its enable copy, blocks capture
        and clears its handshake ends at core_clk edges. The ring side loads
-       the configuration bundle from a load register a cycle before the
-       request, so the bundle stays whole while the core has not yet seen
-       the reset. The status side loads its bundle three core cycles before
+       the configuration bundle a ring cycle before it raises the request,
+       so the bundle stays whole while the core has not yet seen the
+       reset. The status side loads its bundle three core cycles before
        the request and raises it only while a synchronized core reset stays
        inactive, so a bundle loaded where the core reset asserts is never
        delivered.
