@@ -7,9 +7,9 @@
 +  logic                   rst_n_synced_last;
 +  logic                   reset_level_steady;
  
+   logic                   config_running;
    logic                   config_load;
-   logic                   config_launch;
-@@ -195,16 +197,23 @@
+@@ -199,16 +201,23 @@
    // The core reset clears the counters at once, so a bundle loaded at the
    // edge where it asserts can hold a mix of old and cleared counts. The
    // bundle is therefore loaded three cycles before the request rises, and the

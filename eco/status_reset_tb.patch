@@ -50,7 +50,7 @@
    // Steps of the runs. They are class methods so that Verilator compiles
    // each once instead of inlining it at every call.
    class Bench;
-@@ -642,6 +685,282 @@
+@@ -641,6 +684,282 @@
        policies_on = 1'b0;
      endtask
  
@@ -333,7 +333,7 @@
      static task test_ring_reset();
        int          ids[$];
        int          first[$];
-@@ -1426,6 +1745,48 @@
+@@ -1425,6 +1744,48 @@
      end
    end
  
@@ -382,7 +382,7 @@
    // Watchdog
    initial begin : watchdog
      Bench::core_cycles(10);
-@@ -1464,11 +1825,15 @@
+@@ -1463,11 +1824,15 @@
        "workload":   Bench::test_workload();
        "random":     Bench::test_random();
        "corners":    Bench::test_corners();

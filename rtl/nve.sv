@@ -39,9 +39,9 @@ module nve #(
   logic        cfg_enable;
   logic [15:0] cfg_s2;
   logic [9:0]  cfg_tps;
-  logic        cfg_enable_ring;
-  logic [15:0] cfg_s2_ring;
-  logic [9:0]  cfg_tps_ring;
+  logic        cfg_enable_next;
+  logic [15:0] cfg_s2_next;
+  logic [9:0]  cfg_tps_next;
   logic [1:0]  mirror_status;
   logic [15:0] mirror_tone_count;
   logic [15:0] mirror_frame_errors;
@@ -132,9 +132,9 @@ module nve #(
     .ring_in_valid       (ring_in_valid),
     .ring_out_data       (ring_out_data),
     .ring_out_valid      (ring_out_valid),
-    .cfg_enable_ring     (cfg_enable_ring),
-    .cfg_s2_ring         (cfg_s2_ring),
-    .cfg_tps_ring        (cfg_tps_ring),
+    .cfg_enable_next     (cfg_enable_next),
+    .cfg_s2_next         (cfg_s2_next),
+    .cfg_tps_next        (cfg_tps_next),
     .mirror_status       (mirror_status),
     .mirror_tone_count   (mirror_tone_count),
     .mirror_frame_errors (mirror_frame_errors),
@@ -145,9 +145,9 @@ module nve #(
   nve_config_sync u_config_sync (
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_reset_n),
-    .cfg_enable_ring     (cfg_enable_ring),
-    .cfg_s2_ring         (cfg_s2_ring),
-    .cfg_tps_ring        (cfg_tps_ring),
+    .cfg_enable_next     (cfg_enable_next),
+    .cfg_s2_next         (cfg_s2_next),
+    .cfg_tps_next        (cfg_tps_next),
     .mirror_status       (mirror_status),
     .mirror_tone_count   (mirror_tone_count),
     .mirror_frame_errors (mirror_frame_errors),

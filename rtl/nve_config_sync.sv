@@ -11,9 +11,9 @@
 module nve_config_sync (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
-  input  logic        cfg_enable_ring,
-  input  logic [15:0] cfg_s2_ring,
-  input  logic [9:0]  cfg_tps_ring,
+  input  logic        cfg_enable_next,
+  input  logic [15:0] cfg_s2_next,
+  input  logic [9:0]  cfg_tps_next,
   output logic [1:0]  mirror_status,
   output logic [15:0] mirror_tone_count,
   output logic [15:0] mirror_frame_errors,
@@ -41,6 +41,7 @@ module nve_config_sync (
   logic                   ring_rst_n_core;
   logic                   rst_n_synced;
 
+  logic                   config_running;
   logic                   config_load;
   logic                   config_launch;
   logic                   config_request;
@@ -85,20 +86,23 @@ module nve_config_sync (
   );
 
   // Configuration, ring side
-  // The bundle loads at the edge after its load register rises, and the
-  // request rises one edge later again. A ring reset at the load edge then
-  // leaves no request, and one at the request edge finds a bundle that
-  // settled a cycle earlier. The reset can only clear these registers, so
-  // the bundle stays put while the core has not yet seen the reset and may
-  // still capture.
+  // The bundle loads at the edge where the launch register rises, and the
+  // request rises one edge later. A ring reset at the load edge then leaves
+  // no request, and one at the request edge finds a bundle that settled a
+  // cycle earlier. The load is held off in the reset and for the first
+  // handshake after it, so the bundle stays put while the core has not yet
+  // seen the reset and may still capture. The core lets that first
+  // handshake pass uncaptured.
+  assign config_load = config_running & ~config_request & ~config_acknowledge_ring & ~config_launch;
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      config_load <= 1'b0;
+      config_running <= 1'b0;
       config_launch <= 1'b0;
       config_request <= 1'b0;
     end else begin
-      config_load <= ~config_request & ~config_acknowledge_ring & ~config_load & ~config_launch;
-      config_launch <= config_load;
+      config_running <= 1'b1;
+      config_launch <= ~config_request & ~config_acknowledge_ring & ~config_launch;
       config_request <= config_launch | (config_request & ~config_acknowledge_ring);
     end
   end
@@ -107,7 +111,7 @@ module nve_config_sync (
   // request that the other side may already be acting on.
   always_ff @(posedge ring_clk) begin
     if (config_load) begin
-      config_bundle <= {cfg_enable_ring, cfg_s2_ring, cfg_tps_ring};
+      config_bundle <= {cfg_enable_next, cfg_s2_next, cfg_tps_next};
     end
   end
 
@@ -257,9 +261,9 @@ module nve_config_sync (
   end
 
   // Bundle loads only between handshakes
-  // Disabled in the ring reset, which holds the load register at zero, so
-  // the bundle cannot load in it. A simulator that starts the register at
-  // one clears it only at the first ring_clk edge in reset.
+  // Disabled in the ring reset, which holds config_running at zero, so the
+  // bundle cannot load in it. A simulator that starts that register at one
+  // clears it only at the first ring_clk edge in reset.
   assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
                    config_request || config_acknowledge_ring |=> $stable(config_bundle));
 

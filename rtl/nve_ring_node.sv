@@ -14,9 +14,9 @@ module nve_ring_node (
   output logic [7:0]  ring_out_data,
   output logic        ring_out_valid,
 
-  output logic        cfg_enable_ring,
-  output logic [15:0] cfg_s2_ring,
-  output logic [9:0]  cfg_tps_ring,
+  output logic        cfg_enable_next,
+  output logic [15:0] cfg_s2_next,
+  output logic [9:0]  cfg_tps_next,
 
   input  logic [1:0]  mirror_status,
   input  logic [15:0] mirror_tone_count,
@@ -44,6 +44,9 @@ module nve_ring_node (
   logic [15:0] read_value;
   logic [15:0] write_value;
   logic [7:0]  out_byte;
+  logic        cfg_enable_ring;
+  logic [15:0] cfg_s2_ring;
+  logic [9:0]  cfg_tps_ring;
 
   // Port registers
   // Both valid flops reset high, so the first byte taken after reset can
@@ -144,17 +147,30 @@ module nve_ring_node (
   assign write_strobe = frame_byte && byte_count == 2'd3 && ours && write && writable;
   assign write_value = {held_byte, ring_out_data};
 
+  // The values after this edge also go to the configuration bundle, which
+  // loads them a cycle ahead of its request.
+  always_comb begin
+    cfg_enable_next = cfg_enable_ring;
+    cfg_s2_next = cfg_s2_ring;
+    cfg_tps_next = cfg_tps_ring;
+    if (write_strobe) begin
+      case (address[1:0])
+        2'd0: cfg_enable_next = write_value[0];
+        2'd1: cfg_s2_next = write_value;
+        default: cfg_tps_next = write_value[9:0];
+      endcase
+    end
+  end
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       cfg_enable_ring <= 1'b0;
       cfg_s2_ring <= 16'd0;
       cfg_tps_ring <= 10'd600;
-    end else if (write_strobe) begin
-      case (address[1:0])
-        2'd0: cfg_enable_ring <= write_value[0];
-        2'd1: cfg_s2_ring <= write_value;
-        default: cfg_tps_ring <= write_value[9:0];
-      endcase
+    end else begin
+      cfg_enable_ring <= cfg_enable_next;
+      cfg_s2_ring <= cfg_s2_next;
+      cfg_tps_ring <= cfg_tps_next;
     end
   end
 

@@ -49,7 +49,7 @@ reason = "the ring domain's synchronized reset, taken into the core as a level b
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.config_bundle"]
-reason = "configuration bundle, loaded a ring cycle before the request rises (load and launch registers, both cleared by the ring reset, so a reset at the load edge leaves no request) and held to the next handshake; captured on the synchronized request while the synchronized ring reset is inactive"
+reason = "configuration bundle, loaded with the ring registers' next values at the edge where the launch register rises, a ring cycle before the request, so a ring reset at the load edge leaves no request; not loaded in the ring reset nor for the first handshake after it, which the core does not capture; held to the next handshake and captured on the synchronized request while the synchronized ring reset is inactive"
 
 [[crossing]]
 scheme = "qualified"

@@ -163,9 +163,8 @@ module nve_tb;
       repeat (count) @(posedge ring_clk);
     endtask
 
-    // Beyond the slowest crossings measured: a copy reaches the core 10.5
-    // ring cycles after a write, and the status mirror is at most 10.5
-    // cycles old.
+    // Twice the slowest crossing measured: a copy reaches the core 7.5 ring
+    // cycles after a write, and the status mirror is at most 10.5 cycles old.
     static task settle();
       ring_cycles(16);
     endtask
@@ -808,10 +807,10 @@ module nve_tb;
         byte_3_time = ring.last_end_time;
         while (rise_time < 0.0 && $realtime - byte_3_time < 1000.0) @(posedge core_clk);
 
-        // A write reaches the core copy 3 to 10 ring cycles and 2 to 3 core
+        // A write reaches the core copy 2 to 8 ring cycles and 2 to 3 core
         // cycles after byte 3, and tready rises one core cycle later.
-        lowest = 3 * 40.0 + 3 * period_ns;
-        highest = 10 * 40.0 + 4 * period_ns;
+        lowest = 2 * 40.0 + 3 * period_ns;
+        highest = 8 * 40.0 + 4 * period_ns;
         checks++;
         if (rise_time < 0.0 || rise_time - byte_3_time < lowest - 0.01 || rise_time - byte_3_time > highest + 0.01) begin
           fail($sformatf("ring reset %.3f ns after a core_clk edge: s_axis_tready rose %.1f ns after byte 3 of the enable write, expected %.1f to %.1f ns",
@@ -898,7 +897,7 @@ module nve_tb;
 
     // Ring resets swept across the configuration handshake
     // After a release the handshake runs on a fixed ring_clk schedule, one
-    // every 8 ring cycles (320 ns) at core periods under 13 ns, so the time
+    // every 7 ring cycles (280 ns) at core periods under 13 ns, so the time
     // of the next reset after the release sets the phase it meets. Each step
     // resets 66 ring cycles after the last release, once the configuration
     // written since is back in the core, plus an offset that grows by 3/4 of
@@ -906,7 +905,7 @@ module nve_tb;
     static task capture_sweep(int ids[$], logic [15:0] values[$]);
       int      found[$];
       int      next = 0;
-      int      steps = int'($ceil(640.0 / (period_ns * 0.75)));
+      int      steps = int'($ceil(560.0 / (period_ns * 0.75)));
       realtime released;
       realtime reset_at;
       realtime lead;

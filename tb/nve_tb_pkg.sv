@@ -29,13 +29,12 @@ package nve_tb_pkg;
   localparam int RING_RESET_READY_HIGH = 3;
   localparam int RING_RESET_READY_LOW = 5;
 
-  // After ring_rst_n rises, the first configuration request rises at the
-  // 5th ring_clk rising edge and the second, which the core captures, at the
-  // 13th
-  localparam int SECOND_HANDSHAKE_EDGE = 13;
+  // After ring_rst_n rises, the first handshake starts at the 4th ring_clk
+  // rising edge and the second, which the core captures, at the 11th
+  localparam int SECOND_HANDSHAKE_EDGE = 11;
 
   // Configuration copy in the core after core_rst_n is released, at most
-  localparam real FIRST_COPY_NS = 343.0;
+  localparam real FIRST_COPY_NS = 307.0;
 
   // Random numbers
   // The bench keeps its own generator so that a run repeats whatever seed

@@ -16,9 +16,9 @@ module tb_nve_config_sync;
   logic        rst_n;
   logic        ring_rst_n_core;
 
-  logic        cfg_enable_ring = 1'b0;
-  logic [15:0] cfg_s2_ring = '0;
-  logic [9:0]  cfg_tps_ring = 10'd600;
+  logic        cfg_enable_next = 1'b0;
+  logic [15:0] cfg_s2_next = '0;
+  logic [9:0]  cfg_tps_next = 10'd600;
   logic [1:0]  mirror_status;
   logic [15:0] mirror_tone_count;
   logic [15:0] mirror_frame_errors;
@@ -98,7 +98,7 @@ module tb_nve_config_sync;
     end
   endtask
 
-  // Live ring registers, as the node would drive them
+  // Next values of the ring registers, as the node would drive them
   // They change just after a ring edge, return to their reset values at once
   // on a ring reset and stay there for a few cycles after it.
   logic        live_moving = 1'b0;
@@ -107,7 +107,7 @@ module tb_nve_config_sync;
   realtime     config_start [$];
 
   function automatic logic [26:0] live_tuple();
-    return {cfg_enable_ring, cfg_s2_ring, cfg_tps_ring};
+    return {cfg_enable_next, cfg_s2_next, cfg_tps_next};
   endfunction
 
   task automatic record_live();
@@ -122,9 +122,9 @@ module tb_nve_config_sync;
   endtask
 
   task automatic set_live(logic enable, logic [15:0] s2, logic [9:0] tps);
-    cfg_enable_ring = enable;
-    cfg_s2_ring = s2;
-    cfg_tps_ring = tps;
+    cfg_enable_next = enable;
+    cfg_s2_next = s2;
+    cfg_tps_next = tps;
     record_live();
   endtask
 
@@ -538,11 +538,13 @@ module tb_nve_config_sync;
     end
   endtask
 
+  // The inputs are the registers' next values, so the registers change at
+  // the edge after they do.
   task automatic measure_config_delay();
     realtime edge_time;
     realtime delay;
     @(posedge ring_clk);
-    edge_time = $realtime;
+    edge_time = $realtime + RingPeriod;
     #1;
     set_live(1'($urandom), 16'($urandom), 10'($urandom));
     wait_copy(live_tuple(), edge_time, delay);

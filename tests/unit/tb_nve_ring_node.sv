@@ -10,6 +10,9 @@ module tb_nve_ring_node;
   logic        ring_in_valid = 1'b0;
   logic [7:0]  ring_out_data;
   logic        ring_out_valid;
+  logic        cfg_enable_next;
+  logic [15:0] cfg_s2_next;
+  logic [9:0]  cfg_tps_next;
   logic        cfg_enable_ring;
   logic [15:0] cfg_s2_ring;
   logic [9:0]  cfg_tps_ring;
@@ -27,6 +30,11 @@ module tb_nve_ring_node;
   );
 
   nve_ring_node dut (.*);
+
+  // Register values as the node holds them
+  assign cfg_enable_ring = dut.cfg_enable_ring;
+  assign cfg_s2_ring = dut.cfg_s2_ring;
+  assign cfg_tps_ring = dut.cfg_tps_ring;
 
   always #20 ring_clk = ~ring_clk;
 

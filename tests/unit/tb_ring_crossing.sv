@@ -19,6 +19,9 @@ module tb_ring_crossing;
   logic [7:0]  ring_out_data;
   logic        ring_out_valid;
 
+  logic        cfg_enable_next;
+  logic [15:0] cfg_s2_next;
+  logic [9:0]  cfg_tps_next;
   logic        cfg_enable_ring;
   logic [15:0] cfg_s2_ring;
   logic [9:0]  cfg_tps_ring;
@@ -61,9 +64,9 @@ module tb_ring_crossing;
     .ring_in_valid       (ring_in_valid),
     .ring_out_data       (ring_out_data),
     .ring_out_valid      (ring_out_valid),
-    .cfg_enable_ring     (cfg_enable_ring),
-    .cfg_s2_ring         (cfg_s2_ring),
-    .cfg_tps_ring        (cfg_tps_ring),
+    .cfg_enable_next     (cfg_enable_next),
+    .cfg_s2_next         (cfg_s2_next),
+    .cfg_tps_next        (cfg_tps_next),
     .mirror_status       (mirror_status),
     .mirror_tone_count   (mirror_tone_count),
     .mirror_frame_errors (mirror_frame_errors),
@@ -74,9 +77,9 @@ module tb_ring_crossing;
   nve_config_sync u_config_sync (
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_rst_n),
-    .cfg_enable_ring     (cfg_enable_ring),
-    .cfg_s2_ring         (cfg_s2_ring),
-    .cfg_tps_ring        (cfg_tps_ring),
+    .cfg_enable_next     (cfg_enable_next),
+    .cfg_s2_next         (cfg_s2_next),
+    .cfg_tps_next        (cfg_tps_next),
     .mirror_status       (mirror_status),
     .mirror_tone_count   (mirror_tone_count),
     .mirror_frame_errors (mirror_frame_errors),
@@ -96,6 +99,11 @@ module tb_ring_crossing;
     .deflate_floor       (deflate_floor),
     .in_sync             (in_sync)
   );
+
+  // Register values as the node holds them
+  assign cfg_enable_ring = u_ring_node.cfg_enable_ring;
+  assign cfg_s2_ring = u_ring_node.cfg_s2_ring;
+  assign cfg_tps_ring = u_ring_node.cfg_tps_ring;
 
   // Clocks with a random phase between them
   initial begin
