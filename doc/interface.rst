@@ -40,7 +40,9 @@ scan_out            out  9                 chain outputs
 Each reset is asserted asynchronously, released through a synchronizer in its
 own clock domain and clears that domain only. The core sees ring_rst_n as a
 level sampled on core_clk, and the status crossing sees core_rst_n the same
-way, so both clocks must run while either reset is low.
+way, so both clocks must run while either reset is low. Either clock may stop
+while both resets are high. The crossings then wait, the core keeps its
+configuration copy and the mirror its last counts.
 
 Parameter ``LANES`` (1 to 3, default 1) sets the number of complex lanes in
 the deflation array. It changes the tone interval only, never the results.
@@ -67,8 +69,14 @@ slots. s_axis_tready is low while:
   falls, and none after it;
 * the next beat would be beat 0 of a tone and all 256 ring slots are in use.
 
-While resynchronizing, s_axis_tready is high and beats are discarded up to a
-beat with s_axis_tuser[0] high, which is beat 0 of a new tone. Framing errors
+A slot is freed when the last beat of its packet is accepted. With the ring
+full, a new first beat is taken at the third core_clk edge after that at the
+earliest, because the output port, the slot count and s_axis_tready are each
+registered.
+
+While the input resynchronizes, s_axis_tready follows the rules for beat 0
+above, and the beats it takes are discarded up to a beat with
+s_axis_tuser[0] high, which is beat 0 of a new tone. Framing errors
 are handled as in the specification (section "Framing"): the tone is dropped
 and counted in ``FRAME_ERRORS``.
 
@@ -123,20 +131,23 @@ ring_clk cycles later, byte for byte. A frame for another node passes
 unchanged. For a frame with node 0 (this block):
 
 * a write updates the register with bytes 1 and 2 when byte 3 arrives, so a
-  frame cut short writes nothing, and the forwarded frame carries the written
-  data and response 1 (done);
+  frame cut short writes nothing, and the forwarded frame carries bytes 1 and
+  2 as sent, even where the register keeps fewer bits, and response 1 (done);
 * a read forwards the register's value in bytes 1 and 2 and response 1;
 * a write to a read-only or unused register, or a read of an unused one,
   changes nothing and forwards the frame with response 3 (done, error); a read
   of an unused register returns 0.
 
 A frame cut short by ring_in_valid going low is not acted on. Its bytes are
-forwarded as they came, so the nodes after this one see the same cut frame and
-drop it too. Bytes after the fourth are neither acted on nor forwarded until
-ring_in_valid goes low. After ring_rst_n rises, the
-node ignores ring_in_valid for three ring_clk cycles, so the source must leave
-at least three idle cycles before the first frame. A byte in those cycles,
-or a frame that began in them, is dropped.
+forwarded, so the nodes after this one see the same cut frame and drop it too.
+They leave as they came, except in a cut read of this node. The node puts the
+register's value out before it can know that the frame will be cut, so such a
+frame carries the value in whichever of bytes 1 and 2 came. Bytes after the
+fourth are neither acted on nor forwarded until ring_in_valid goes low. After
+ring_rst_n rises, the node ignores ring_in_valid for three ring_clk cycles, so
+the source must leave at least three idle cycles before the first frame. A
+byte in those cycles, or a frame that began in them, is dropped and not
+forwarded.
 
 Registers
 ~~~~~~~~~
@@ -146,7 +157,8 @@ reg    name            type  reset   function
 =====  ==============  ====  ======  ========================================
 0      CONTROL         rw    0x0000  bit 0: enable; 15:1 read 0
 1      NOISE_VAR       rw    0x0000  s2 in Gram LSBs (0 is taken as 1)
-2      TONES_PER_SLOT  rw    0x0258  bits 9:0 tones per slot (600); 15:10 read 0
+2      TONES_PER_SLOT  rw    0x0258  bits 9:0 tones per slot (600, and 0
+                                     stands for 1024); 15:10 read 0
 3      STATUS          ro    0x0000  bit 0: enable as applied in the core;
                                      bit 1: input synchronized to a slot
 4      TONE_COUNT      ro    0x0000  packets completed, modulo 2**16
@@ -158,13 +170,22 @@ reg    name            type  reset   function
 Registers 8 to 15 are unused. Writes to TONES_PER_SLOT bits 15:10 are
 ignored. The status registers 3 to 7 are counted in the core domain and read
 through a mirror in the ring domain that is refreshed by each status
-handshake, so a read returns a value at most about twelve ring cycles old.
+handshake. Apart from the resets below, a read returns a value that the core
+held at some time in the 600 ns before the read. That rounds up the 580 ns
+derived in the specification under "Revision nve_revb_eco1": up to 398.6 ns
+waiting for the next bundle load and 181.4 ns from the load to the mirror.
+
 A core reset clears the counters at once. The mirror keeps the counts from
 before the reset while it lasts and takes the cleared counts with the first
 status handshake after it, up to 404 ns after core_rst_n rises. A status
 bundle loaded at the core_clk edge where the core reset asserts is never
 delivered, so a read never returns a mix of old and cleared counts. A ring
-reset clears the mirror until the next handshake.
+reset clears the mirror until the first status handshake after it, up to
+290 ns after ring_rst_n rises, and a read that the node takes before then
+returns 0. The bound adds two ring_clk cycles for the reset synchronizer,
+three core_clk cycles for the core to see the ring reset's level and four for
+its status wait, and four ring_clk cycles for the request to pass its
+synchronizer and be captured (6 x 40 + 7 x 7.142 = 290 ns).
 
 Revision nve_revb_eco1 changes this. There the status handshake runs on
 through a core reset and carries the cleared counts, so a read of registers 3
@@ -207,8 +228,11 @@ Where requests meet
 ==========================================  ===================================
 case                                        outcome
 ==========================================  ===================================
-ring write and ring read on one macro in    the write goes first, the read
-the same cycle                              waits one cycle
+ring write and ring read on one macro in    the write goes first, and the
+the same cycle                              read waits for the first cycle
+                                            without a ring write, so a burst
+                                            of back-to-back tones holds every
+                                            read until it ends
 Gram and deflation reads of the ring        granted in turn
 waiting together
 register write while a configuration        the write lands in the next
@@ -224,7 +248,9 @@ tones still wait in the ring                slot's value
 start mark after fewer than                 a new slot starts at tone index 0,
 TONES_PER_SLOT tones                        and SLOT_ERRORS counts one
 a tone past TONES_PER_SLOT without the      the tone is processed with the next
-start mark                                  index, and SLOT_ERRORS counts one
+start mark                                  index. SLOT_ERRORS counts the first
+                                            such tone, and again every 1024
+                                            tones as the 10-bit position wraps
 ring_rst_n asserted while the core          the core takes the whole bundle from
 captures the configuration bundle           before the reset or none, and its
                                             enable copy is low by the fourth
@@ -253,6 +279,7 @@ Scan
 With scan_mode high, every flop's reset comes straight from its reset pin
 and every clock gate is on. With scan_en high, the flops shift from scan_in[n]
 to scan_out[n] on each rising edge of their chain's clock, and the SRAMs are
-disabled. Chains 0 to 7 are on core_clk and chain 8 on ring_clk. The chain
-lengths are given in the flow's reports. In the RTL the scan outputs are tied
-low, and the chains are inserted after synthesis.
+disabled. Both must be low in functional operation. Chains 0 to 7 are on
+core_clk and chain 8 on ring_clk. The chain lengths are given in the flow's
+reports. In the RTL the scan outputs are tied low, and the chains are
+inserted after synthesis.

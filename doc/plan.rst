@@ -666,7 +666,9 @@ So only the start mark begins a slot. ``TONES_PER_SLOT`` feeds the check and
 nothing else: it never starts a slot, and no tone is dropped for its count.
 With 600 tones per slot, a 601st tone without the mark gets index 600 and
 counts one error, and the start mark after it counts another, because it
-comes late. A start mark after 599 tones counts one error and begins the next
+comes late. The tones after the 601st count no error until the check's 10-bit
+position wraps, so a slot that runs on without a mark counts one error every
+1024 tones. A start mark after 599 tones counts one error and begins the next
 slot at index 0, so short slots are accepted. m_axis_tlast marks the fourth
 beat of every packet, that is every tone, and never the end of a slot.
 
@@ -676,9 +678,11 @@ Framing
 s_axis_tlast must be high on beat 3 and low on beats 0 to 2. A tone whose
 TLAST comes early, or is missing on beat 3, is dropped: its slot is released,
 ``FRAME_ERRORS`` is incremented, and the input resynchronizes. While
-resynchronizing, the input accepts and discards beats (s_axis_tready high)
-until a beat with s_axis_tuser[0] high, which is taken as beat 0 of a
-start-of-slot tone. The input also starts in this state after a core reset.
+resynchronizing, the input discards the beats it accepts until a beat with
+s_axis_tuser[0] high, which is taken as beat 0 of a start-of-slot tone. Any
+beat may be that one, so s_axis_tready follows the rule for a first beat
+(configuration copied, enable, a free slot and room in the queue). The input
+also starts in this state after a core reset.
 
 Clocks, resets and modes
 ------------------------
