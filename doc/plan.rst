@@ -259,8 +259,21 @@ compares above every key, so it is never selected again, even against a
 saturated diagonal entry. The nulling vector of layer k is row k of
 P Hd_S^H, where Hd_S holds the columns of Hd in S. In true units it is out * 2**(-16 - ex) per input LSB, which the
 detector applies. The MMSE nulling vector has a norm of at most
-1/(2 sqrt(s2)) per input LSB, so for s2 >= 1 every exact entry is below 0.5.
-The fixed-point vector can still clamp at ex = 0 (see "Fixed-point loss"). A
+1/(2 sqrt(s2)) per input LSB, so with s2 taken as at least 1 every exact
+entry is at most 0.5. The bound is reached where a singular value equals
+sqrt(s2), for example by a layer whose column holds a single entry of
+magnitude 1 at s2 = 0 or 1. An exact 0.5 needs 32768 at ex = 0, so such an
+entry clips to 32767, and the rounding of P can put the unclamped value a few
+LSB higher. With the channel below (rows are antennas 0 to 3, entries are
+layers 0 to 3, each as (I, Q)) and NOISE_VAR = 1, layer 2 comes out last as
+(32767, 0) on antenna 3 at ex = 0, clipped from 32771::
+
+    (3, 0)    (0, -1)   (0, 0)   (0, 0)
+    (-2, -3)  (0, 0)    (0, 0)   (1, -1)
+    (1, -2)   (1, -1)   (0, 0)   (2, 0)
+    (1, 2)    (0, 0)    (1, 0)   (2, -1)
+
+Rank-one channels clamp at ex = 0 as well (see "Fixed-point loss"). A
 vector of zeros has nb = 1, so its exponent is min(15, E - d[k] - sp - 1). The
 deflation is the rank-one downdate P <- P - p_k p_k^H / P[k][k], in which v is
 p_k / sqrt(P[k][k]), and it leaves the inverse Gram matrix of the channel
@@ -314,7 +327,11 @@ with the unused columns zero.
 The model's test holds every run of it to these limits: a median vector error
 below -65 dB (-60 dB for spread and fewer layers), a 99th percentile below
 -40 dB (-35 dB for full range), a 99th-percentile SINR loss below 0.1 dB (0.5 dB for full range),
-99 % order agreement and no clamped output. They set the widths above. With a
+99 % order agreement and no clamped output in those channels. They set the
+widths above. Larger sets of full-range channels do clip now and then, in the
+last step at ex = 0 as described under "Deflation array". The test's
+full-range draw with seeds 1, 2 and 3 and 60,000 channels each gave 9, 9 and
+6 channels with a clipped entry, all at s2 = 0 or 1 and by 1 to 7 LSB. With a
 single Gram exponent for the tone, the spread channels gave -6.4 dB at the
 99th percentile and 15.9 dB of SINR loss, and the two-layer channels -24.6 dB
 and 6.6 dB, because the weak or empty layers set the scale of F and P.
@@ -471,20 +488,24 @@ the nulling vectors. At LANES = 2 the step frames offer 60 free slots for the
 40 nulling products, and the last one is issued in cycle 7 of step 3. The
 context is released four cycles later and can load the next tone in the
 following frame, so a tone holds a context for six frames (108 cycles). With
-two contexts the interval is 54 cycles. LANES = 3 finishes the nulling
-earlier, but the six frames stay, so the interval is also 54 cycles.
+two contexts the array's interval is 54 cycles. LANES = 3 finishes the
+nulling earlier, but the six frames stay, so its interval is also 54 cycles.
 
 At LANES = 1 the step frames offer only 24 slots. The nulling runs three
 frames past step 3, a tone holds its context for nine frames (162 cycles),
-and the interval is 81 cycles.
+and the array's interval is 81 cycles.
 
-=====  ==================  =========  ============================
-LANES  frames per context  interval   load to first beat (cycles)
-=====  ==================  =========  ============================
-1      9                   81         96 to 113
-2      6                   54         62 to 79
-3      6                   54         48 to 65
-=====  ==================  =========  ============================
+The engine's interval is the longer of the array's and the factor unit's 65
+cycles ("Gram and factor schedule"), as the testbench's workload shows (see
+"Sizes"). The table gives both.
+
+=====  ==================  ==============  ===============  ============================
+LANES  frames per context  array interval  engine interval  load to first beat (cycles)
+=====  ==================  ==============  ===============  ============================
+1      9                   81              81               96 to 113
+2      6                   54              65               62 to 79
+3      6                   54              65               48 to 65
+=====  ==================  ==============  ===============  ============================
 
 in_ready is high while the context next in tone order is idle. A tone that
 is transferred by cycle 5 of that context's frame starts its load in cycle 6
@@ -659,8 +680,10 @@ A start-of-slot tone (s_axis_tuser[0] high on its first beat) gets tone index
 check expects the next start of slot after exactly ``TONES_PER_SLOT`` tones.
 A start-of-slot tone that arrives earlier or later, or a tone without the flag
 where one was expected, increments ``SLOT_ERRORS``. The tone is processed
-either way, with the index rule above. The first start-of-slot tone after a
-reset or a resynchronization is never an error.
+either way, with the index rule above. The check is made at a tone's first
+beat, so a tone that framing drops later is still checked and can count in
+``SLOT_ERRORS`` as well as ``FRAME_ERRORS``. The first start-of-slot tone
+after a reset or a resynchronization is never an error.
 
 So only the start mark begins a slot. ``TONES_PER_SLOT`` feeds the check and
 nothing else: it never starts a slot, and no tone is dropped for its count.
