@@ -197,8 +197,9 @@ already settled them, and their tests pass.
      - high
      - Fixed. The bundle loaded at the ring_clk edge where the request
        rose, so a ring reset at that edge could leave a runt request over a
-       torn bundle. A launch register now raises the request one ring edge
-       after the bundle loads. The bundle registers have no reset and load
+       torn bundle. The bundle now loads the ring registers' next values at
+       the edge where a launch register rises, and the request rises one
+       ring edge later, so the handshake keeps its timing. The bundle registers have no reset and load
        only between handshakes, and the core's capture block, which the
        ring reset reached asynchronously, is synchronous (L1).
      - Assertions in ``nve_config_sync`` on the bundle's stability, active

@@ -177,7 +177,7 @@ waiting for the next bundle load and 181.4 ns from the load to the mirror.
 
 A core reset clears the counters at once. The mirror keeps the counts from
 before the reset while it lasts and takes the cleared counts with the first
-status handshake after it, up to 404 ns after core_rst_n rises. A status
+status handshake after it, up to 405 ns after core_rst_n rises. A status
 bundle loaded at the core_clk edge where the core reset asserts is never
 delivered, so a read never returns a mix of old and cleared counts. A ring
 reset clears the mirror until the first status handshake after it, up to

@@ -11,8 +11,8 @@ and sends the four MMSE nulling vectors east to the detector. Operands move
 through a fixed crossbar. The FPGA reconfiguration scheme of that paper does
 not apply.
 
-The ports, the register ring and every transfer are specified in
-``interface.rst``. This document gives the arithmetic bit by bit, the units,
+The ports, the register ring and every transfer are specified in the
+Catbird-NVE interface. This document gives the arithmetic bit by bit, the units,
 the slot life cycle, clocks and resets, and the floorplan.
 
 Data flow
@@ -353,8 +353,9 @@ Sequencing and throughput
 
 Throughput target: one tone every 96 core cycles at the chosen LANES (1.46 M tones a
 second at 140 MHz, against the carrier's 1.2 M). Every unit other than the
-deflation array sustains one tone in 72 cycles, so that LANES = 3 reaches
-about 72.
+deflation array sustains one tone in at most 72 cycles. The factor unit
+takes 65, so at LANES = 2 and 3 it sets the engine's interval ("Tone
+interval").
 
 =====================  ====================================================
 resource               use per tone
@@ -569,8 +570,8 @@ squared magnitude, pivot register, nve_rsqrt), which takes 12 cycles. The
 inverse then takes 22 cycles along F[0][1], t[0][2], F[0][2], t[0][3] and
 F[0][3]. The pipe is busy in 32 of the 65 cycles. The factor unit is ready
 again in cycle 64, the cycle of its store write, so it takes a tone every 65
-cycles. Together the two units run at that interval, below the 72 cycles that
-LANES = 3 needs, and the Gram array's result waits in its registers for the
+cycles. Together the two units run at that interval, below the 72 cycles
+planned for the other units, and the Gram array's result waits in its registers for the
 rest of each interval.
 
 Slot life cycle
@@ -627,41 +628,42 @@ a port and a register.
 Configuration and status
 ------------------------
 
-The register ring runs on ``ring_clk``. Its registers (``interface.rst``) are
+The register ring runs on ``ring_clk``. Its registers (interface, "Registers") are
 copied to the core domain as one bundle under a four-phase handshake that
 repeats continuously, so each register value crosses whole. A copy reaches the
 core within about twelve ring cycles of a write. Status counters cross back
 the same way.
 
 Each sender loads its bundle before it raises the request. On the ring
-side a load register rises, the configuration bundle loads at the next
-ring_clk edge, and a launch register raises the request one edge after that,
-so the bundle has settled a cycle before the request rises and a
-configuration handshake takes eight ring cycles. The core side loads the
-status bundle three core cycles ahead, for the reason given under "Core reset
-alone" below.
+side a launch register rises once the last handshake has ended, and the
+configuration bundle loads at that same edge, from the values that the ring
+registers take there, so a write that lands at that edge is in it. The
+request rises one edge later, so the bundle has settled a cycle before the
+request rises. A configuration handshake takes seven ring cycles. The core
+side loads the status bundle three core cycles ahead, for the reason given
+under "Core reset alone" below.
 
 We measured the crossings in the unit benches of ``nve_config_sync`` and of
-the ring crossing, with both clocks at their real periods and a random phase
-between them (40 seeds each). A write reaches the core copy at most 421 ns,
-or 10.5 ring cycles, after the ring_clk edge that takes byte 3 of its frame.
-The worst case adds up as one ring cycle to write the register, eight for the
-handshake under way to finish and the next one to load the bundle, one more
-for the request to rise, and three core cycles for the request to pass its
-synchronizer and be captured (10 x 40 + 3 x 7.142 = 421.4 ns). After a ring
-reset the core lets the first handshake pass and captures the second, which
-is why the reset values arrive later than an ordinary write.
+the ring crossing at commit 8c79313, with both clocks at their real periods
+and a random phase between them (40 seeds each). A write reaches the core
+copy at most 341 ns, or 8.5 ring cycles, after the ring_clk edge that takes
+byte 3 of its frame. The worst case adds up as one ring cycle to write the
+register, seven for the handshake under way to finish and the next request
+to rise, and three core cycles for the request to pass its synchronizer and
+be captured (8 x 40 + 3 x 7.142 = 341.4 ns). After a ring reset the core lets
+the first handshake pass and captures the second, which is why the reset
+values arrive later than an ordinary write.
 
-==========================================================  =============
+==========================================================  ============
 figure                                                      measured
-==========================================================  =============
-copy in the core after byte 3 of a write                    134 to 421 ns
-copy in the core after a ring register change               94 to 381 ns
+==========================================================  ============
+copy in the core after byte 3 of a write                    94 to 341 ns
+copy in the core after a ring register change               54 to 301 ns
 status mirror age, at any ring_clk edge outside core reset  up to 413 ns
-first copy after core_rst_n is released                     up to 343 ns
-cleared counts in the mirror after core_rst_n is released   up to 404 ns
-reset values after ring_rst_n is released                   up to 541 ns
-==========================================================  =============
+first copy after core_rst_n is released                     up to 307 ns
+cleared counts in the mirror after core_rst_n is released   up to 405 ns
+reset values after ring_rst_n is released                   up to 461 ns
+==========================================================  ============
 
 The copy in the core is applied at tone and slot boundaries:
 
@@ -742,7 +744,7 @@ Core reset alone
    so the bundle is dropped and loaded again after the reset. While the level
    is active no status request is raised, so the mirror keeps the counts from
    before the reset, and the cleared counts reach it with the first handshake
-   after the reset ends (up to 404 ns after core_rst_n rises, table above).
+   after the reset ends (up to 405 ns after core_rst_n rises, table above).
    A bundle that was already handed over when the reset asserted is delivered
    as it was, with the counts from before the reset.
 
@@ -771,28 +773,30 @@ Ring reset alone
    level released in the core                          2 or 3 edges after the
                                                        2nd ring_clk edge after
                                                        ring_rst_n rises
-   first handshake (let through uncaptured)            load register rises
+   first handshake (let through uncaptured)            launch register rises
                                                        at the 3rd ring_clk
                                                        edge after ring_rst_n
-                                                       rises, bundle loads at
-                                                       the 4th, request rises
-                                                       at the 5th
-   capture resumes (second handshake)                  request rises at the
-                                                       13th ring_clk edge
-                                                       (8 ring cycles later),
-                                                       reset values in the
-                                                       core copy up to 541 ns
-                                                       after ring_rst_n rises
+                                                       rises, without a
+                                                       bundle load, request
+                                                       at the 4th
+   capture resumes (second handshake)                  bundle loads at the
+                                                       10th ring_clk edge,
+                                                       request rises at the
+                                                       11th, reset values in
+                                                       the core copy up to
+                                                       461 ns after
+                                                       ring_rst_n rises
    ==================================================  ========================
 
    Until the level is seen, the core may still capture a handshake that was
    under way when the reset asserted. That bundle is whole and holds the
-   values from before the reset. The bundle loads only at the edge after its
-   load register rises, and the request rises one edge later, from the launch
-   register. The reset can only clear these registers, so a reset at the load
-   edge leaves no request, one at the request edge finds a bundle that
-   settled a cycle earlier, and the bundle does not change until the first
-   handshake after the reset. A capture in those cycles may set the enable
+   values from before the reset. The bundle loads only at the edge where the
+   launch register rises, and the request rises one edge later. The reset
+   clears the launch register and the request, so a reset at the load edge
+   leaves no request, and one at the request edge finds a bundle that settled
+   a cycle earlier. The reset also holds the bundle load off, in the reset and
+   for the first handshake after it, so the bundle does not change while the
+   core may still capture. A capture in those cycles may set the enable
    copy again, and the level clears it at the edges given above. A tone whose
    first beat is accepted before s_axis_tready goes low is completed, tones
    already accepted keep their slot's values and leave, and no new tone is
@@ -1720,7 +1724,7 @@ Status after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In revisions A and B the status mirror keeps the counts from before a core
-reset for as long as the reset lasts and for up to 404 ns after it ends
+reset for as long as the reset lasts and for up to 405 ns after it ends
 ("Core reset alone"). In nve_revb_eco1 the rule is:
 
    A read of registers 3 to 7 that the ring node takes more than T = 640 ns

@@ -146,7 +146,7 @@ yet fixed:
   route finished clean, but small changes of placement move this figure by a
   factor of two.
 - In revisions A and B the status mirror keeps its pre-reset counts while a
-  core reset lasts and for up to 403 ns after it ends, and a status bundle
+  core reset lasts and for up to 405 ns after it ends, and a status bundle
   already handed over when a core reset asserts is delivered with the old
   counts (specification, "Core reset alone"). Revision nve_revb_eco1 fixes
   this: a read more than 640 ns after core_rst_n falls never returns a
