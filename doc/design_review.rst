@@ -429,11 +429,12 @@ the design, each with its fix and the test that covers it.
        the latest leaves being those in the ring channels, which the clock
        reaches round the macro strips.
      - medium
-     - Fixed by the clock distribution (table "Clock distribution"). The
-       clock stage builds the trunk from the floorplan and leaves the
-       builder only the leaf trees inside macro-free regions. Both
-       revisions route within 150 ps (135 and 141 ps) and the ECO's trim,
-       kept as a guard, buffers none and one leaf net.
+     - Partly fixed by the clock distribution (table "Clock distribution").
+       The clock stage builds the trunk from the floorplan and leaves the
+       builder only the leaf trees inside macro-free regions. The layouts
+       of commit 8c79313 route at 161 ps (A) and 168 ps (B), over 150 ps,
+       and meet it only after the ECO's trim of 7 and 57 leaf nets (129 and
+       140 ps).
      - ``flow/clock_report.tcl`` after each stage, stopping ``make cts`` and
        ``make eco``; sign-off's skew at the port registers (runs, clock
        distribution).

@@ -83,23 +83,24 @@ vector output 3.2 ns, ring 18 ns) count from the mean arrival of each tree at
 its registers, so the chip's tree should reach the block's clock pins
 balanced with the registers that drive and capture these ports. The Liberty
 view gives the clock pins' latencies. The table gives the insertion seen
-from each clock pin by our clock report on the final extraction (commit
-881513a): the mean over the registers, to which the port budgets count,
-and the latest register or SRAM clock pin.
+from each clock pin by our clock report on the final extraction of the
+layouts of commit 8c79313: the mean over the registers and SRAM clock pins,
+from which the chip team balances its tree, and the latest of them.
 
 =========  ========  =====================  =====================
 clock      corner    revision A             revision B
                      mean, latest (ns)      mean, latest (ns)
 =========  ========  =====================  =====================
-core_clk   slow      1.721, 1.764           1.743, 1.819
-core_clk   fast      0.774, 0.821           0.775, 0.830
-ring_clk   slow      0.869, 0.881           0.823, 0.831
-ring_clk   fast      0.428, 0.440           0.389, 0.396
+core_clk   slow      1.764, 1.825           1.873, 1.935
+core_clk   fast      0.779, 0.833           0.827, 0.879
+ring_clk   slow      1.044, 1.078           1.042, 1.082
+ring_clk   fast      0.501, 0.521           0.515, 0.541
 =========  ========  =====================  =====================
 
-core_clk's latest sink comes 0.22 to 0.25 ns earlier than with release
-1.0's tree (2.009 and 2.043 ns at the slow corner), so a chip tree balanced
-to release 1.0's views must be balanced again.
+core_clk's latest sink comes 0.18 ns (A) and 0.11 ns (B) earlier than with
+release 1.0's tree (2.009 and 2.043 ns at the slow corner), and each layout
+has its own figures, so a chip tree is balanced to the views of the layouts
+that it receives.
 
 ``make views`` writes revision A's hand-off views into ``build/nve/views/``
 and ``make revb-views`` writes revision B's into ``build/nve_revb/views/``.

@@ -1083,12 +1083,10 @@ target                                      2.2 ns        150 ps
 
 A far east tap has the longest legs but no gate and few pads, and a gated
 tap in a channel has the gate but short legs, so the paths come to about
-the same insertion. After the route stage (commit 3ac6a10, spare flops
-included) the insertion is 1.916 ns on revision A and 1.798 ns on revision
-B, and the skew 142 and 194 ps. The ECO's trim buffers one leaf net on
-revision A and 97 on revision B, which leaves 139 and 141 ps (runs, spare
-cells and ECO). Release 1.1's layouts, without spares, read 135 and 141 ps
-before the trim.
+the same insertion. After the route stage of commit 8c79313 the insertion
+is 1.825 ns on revision A and 1.935 ns on revision B, and the skew 161 and
+168 ps. The ECO's trim buffers 7 leaf nets on revision A and 57 on revision
+B, which leaves 129 and 140 ps (runs, configuration crossing).
 
 Hold at the fast corner is closest where a short branch with many pads meets
 a long branch with few: cells speed up more than wires at the fast corner,
@@ -1113,9 +1111,8 @@ budgets count from each tree's mean arrival.
 ``make eco`` keeps a trim of the routed tree as a guard. Every core_clk leaf
 net whose sinks all arrive more than 140 ps before the latest sink gets a
 copy of its own driver at the centre of its sinks, which delays it by about
-0.1 ns. It prints how many nets it buffered, and the aim is none: it
-buffers none on revision A and one on revision B, whose latest sink comes
-0.1 ps inside the window.
+0.1 ns. It prints how many nets it buffered. The aim is none, and the
+figures above give how far the route stage misses it.
 
 Detailed route
 ~~~~~~~~~~~~~~
