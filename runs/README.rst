@@ -83,10 +83,26 @@ nve_revb_eco1, record         7dd7c93  sign-off      +0.225  0       +0.102     
 release 1.2 (A)               943c0c7  sign-off      +0.103  0       +0.107              0    1.450 mm2
 release 1.2 (B)               943c0c7  sign-off      +0.225  0       +0.102              0    1.446 mm2
 release 1.2 (nve_revb_eco1)   943c0c7  sign-off      +0.225  0       +0.102              0    1.446 mm2
+crossing fix, tree            8c79313  clock tree    +0.492  0       +0.100                   1.427 mm2
+crossing fix, global route    8c79313  global route  +0.463  0       +0.100  213 tracks       1.430 mm2
+crossing fix, route           8c79313  route         +0.064  0       +0.107              0    1.443 mm2
+crossing fix, ECO, trim 7     8c79313  ECO           +0.064  0       +0.107              0    1.443 mm2
+B crossing fix, tree          8c79313  clock tree    +0.442  0       +0.100                   1.422 mm2
+B crossing fix, global route  8c79313  global route  +0.412  0       +0.100  584 tracks       1.425 mm2
+B crossing fix, route         8c79313  route         +0.074  0       +0.095              0    1.439 mm2
+B crossing fix, ECO, trim 57  8c79313  ECO           +0.074  0       +0.098              0    1.440 mm2
+nve_revb_eco1, spare ECO      8c79313  ECO           +0.074  0       +0.098              0    1.440 mm2
+whole sign-off, record (A)    8c79313  sign-off      +0.151  0       +0.106              0    1.443 mm2
+record (B), fails parasitics  8c79313  sign-off      +0.139  0       +0.101              0    1.440 mm2
+record (eco1), parasitics     8c79313  sign-off      +0.139  0       +0.101              0    1.440 mm2
 ============================  =======  ============  ======  ======  ======  ==========  ===  ============
 
 Route rows read the flow's own check on extracted parasitics, and
 sign-off rows the sign-off's, whose DRC column counts the decks' markers.
+
+The two record rows of revisions B and nve_revb_eco1 at 8c79313 failed the
+sign-off's parasitics check on one spare tie net that its LVS finds whole
+(``config_crossing.rst``).
 
 Rows whose name begins with B are revision B's, laid out from the frozen
 netlist of commit e405767, the nve_revb_eco1 row is the ECO on revision B's
@@ -105,7 +121,9 @@ Records: ``first_synthesis.rst``, ``first_placement.rst``, ``mutants.rst``,
 lines and the stricter antenna deck on the release layouts), ``clock_distribution.rst`` (the clock trunk
 built from the floorplan, with excerpts in ``clock_distribution/``),
 ``spare_cells_eco.rst`` (the spare cells, the corrected balance at global
-route and revision nve_revb_eco1's ECO, with its picture in ``eco1/``).
+route and revision nve_revb_eco1's ECO, with its picture in ``eco1/``),
+``config_crossing.rst`` (the configuration crossing's mend, the endpoint
+guard and the layouts of commit 8c79313).
 Pictures: ``place.png`` (placed layout), ``place_density.png`` (placed
 cell density) and ``route.png`` (routed layout) of revision A, and
 ``route_revb.png``, ``place_density_revb.png`` and
