@@ -170,17 +170,28 @@ four-state runs                  PASS, idle and traffic (A and B)
 B against the frozen netlist     EQUIVALENT
 nve_revb_eco1's bench runs       2 runs passed
 revision A's views               FAIL, see below
-revision B's views, pins         not run by the make run, see below
+revision B's views, pins         PASS, and pin comparison PASS (291 pins)
 ===============================  ===========================================
 
 Revision A's views check read every view back and failed on hold at the
 slow corner, which it found at +0.381 ns in both modes against +0.300 ns in
 the ECO stage's report (10 ps allowed); setup agreed at +0.064 ns. The
-release 1.2 layouts agreed within 10 ps. The cause was not found in this
-session, and the miss stands in ``signoff/pending``. Since revision B's
+release 1.2 layouts agreed within 10 ps. We timed the final database again
+in the flow's own setup: with the constraints read once it gives +0.381 ns,
+on a register path into the output skid buffer, and with the constraints
+read a second time after the extraction, as the ECO stage does so that the
+port budgets follow the tree's mean arrival, it gives +0.300 ns, on the
+output port m_axis_tuser[6]. That port's minimum output delay counts from
+the clock arrival at a reference pin (u_gram.product_ii[18], 1.764 ns at
+the slow corner), and the view's SDC keeps the same reference pin. The
+older timer that reads the views back, like the sign-off's (+0.376 ns),
+finds no port path that low. The two timers therefore disagree on hold at
+ports with a reference pin. The margin is positive in both, and the miss
+stands in ``signoff/pending``. Since revision B's
 views and the pin comparison ran in the same make command as revision A's
-views, the failure stopped them; they were run afterwards from the same
-build (below).
+views, the failure stopped them. ``make revb-views pin-compare`` run
+afterwards in the same clone and build gave ``check-views: PASS`` and
+``pin-compare: PASS, 291 pins``.
 
 Figures, from the record run's sign-off (``signoff.csv``) and our clock
 report, against release 1.2:

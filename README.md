@@ -20,6 +20,34 @@ review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
+The design at commit 8c79313 is signed off on revision A and not on
+revision B or nve_revb_eco1. Since release 1.2 the configuration crossing
+loads its bundle one ring edge before the request rises, so a ring reset at
+either edge can't hand the core a torn bundle (design review, S5), and the
+flow's guard stops on a single unconstrained endpoint
+([config_crossing](runs/config_crossing.rst)). One
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of that commit with
+an empty build folder rebuilt every level to GDS:
+
+- revision A: SIGNOFF PASS (28 checks). Its floorplan and scan targets,
+  scan shift and four-state runs passed. Its views check failed: the views
+  time hold at the slow corner 81 ps away from the layout's own report, at
+  an output port whose budget counts from a reference pin, which the two
+  timers treat differently (a miss listed in signoff/pending).
+- revision B and nve_revb_eco1: SIGNOFF FAIL on one check, parasitics. The
+  sign-off's extraction leaves one spare cells' tie net in two parts, while
+  the sign-off's LVS finds it whole and the flow's extraction reaches all
+  its pins. This stands in signoff/pending as a fault of the sign-off
+  command (`tool:`). Their other 28 checks passed, and so did B's
+  equivalence with the frozen netlist, both levels' scan shift, B's targets
+  and four-state runs, and nve_revb_eco1's own bench runs. Revision B's
+  views check and the pin comparison (291 pins) passed when run from the
+  same build after the make run, whose failed views check of revision A
+  had stopped them.
+
+Release 1.3 is therefore not declared. Release 1.2 is the latest release;
+its configuration crossing has the fault that commit 8c79313 mends.
+
 Release 1.2 is declared at commit 943c0c7. One
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
 an empty build folder gave SIGNOFF PASS on all three levels: revision A
@@ -49,14 +77,9 @@ gates and a spare scan flop and routes 30 nets, with no cell added, removed
 or moved ([spare_cells_eco](runs/spare_cells_eco.rst)). The RTL, the
 testbench and revision B's frozen netlist are those of release 1.1.
 
-The figures in the table below come from the record runs:
-`make signoff SIGNOFF_FLAGS=--record` at commit 3ac6a10 for revisions A and
-B, and `make eco-signoff SIGNOFF_FLAGS=--record` at commit 7dd7c93 for
-nve_revb_eco1, after that level's first record run had failed its design
-check (17 bench runs against at most 12) and its electrical check (a scan
-enable net of nine loads). They stand in runs/signoff.csv. Revision B's
-core_clk skew before the ECO's trim is 194 ps, over the 150 ps aimed at;
-after the trim it is 141 ps.
+Release 1.2's record runs were made at commit 3ac6a10 for revisions A and
+B and at commit 7dd7c93 for nve_revb_eco1. The table below gives the record
+run of commit 8c79313, whose figures now stand in runs/signoff.csv.
 
 Release 1.1 is declared at commit 20968d4 and stays named and buildable. One
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
@@ -81,30 +104,32 @@ trees"). Its layouts routed within 150 ps of skew before the ECO's trim
 (135 ps on revision A and 141 ps on revision B, against 227 and 211 ps at
 release 1.0), and the pin comparison also compares pin shape sizes.
 
-RTL freeze is declared at commit 8ccfccd, the last commit that changed
-`rtl/`: the core takes the ring reset as a synchronized level (design
-review, L1). Revision A's scan-inserted netlist as placement writes it at
-commit e405767 (`build/nve/place.def` and `place.v`) is the frozen netlist
-of revision B, which changes only buffers, cell sizes and hold cells. Its
-outline is derived from revision A's placed area: 1,332,758 um2 of cells and
+RTL freeze was declared at commit 8ccfccd. Commit 8c79313 changed `rtl/`
+after it, for the configuration crossing alone (`nve_config_sync` and
+`nve_ring_node`). Revision A's scan-inserted netlist as placement writes it
+(`build/nve/place.def` and `place.v`) is the frozen netlist of revision B,
+which changes only buffers, cell sizes and hold cells, so revision B takes
+that change through revision A's netlist. Its outline was derived from
+revision A's placed area at commit e405767: 1,332,758 um2 of cells and
 1,032,702 um2 of macros fill 56 % of a core 5,105 sites wide.
 
 | target | specification | revision A | revision B | nve_revb_eco1 |
 |---|---|---|---|---|
+| sign-off at commit 8c79313 | SIGNOFF PASS | PASS | FAIL on parasitics (`tool:` row) | FAIL on parasitics (`tool:` row) |
 | tone interval (workload run) | at most 96 cycles | 81 cycles at LANES = 1 (bench, `make ci`) | same RTL | 81 cycles (patched RTL) |
-| cells, planned size | about 32,000 (customer estimate) | 81,743 after synthesis | frozen netlist | 81,815 after synthesis of the patched RTL |
-| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.103 ns at sign-off (func), +1.145 ns (shift); release 1.1: +0.090 ns | +0.225 ns (func), +1.091 ns (shift); release 1.1: +0.148 ns | +0.225 ns (func), +1.089 ns (shift) |
-| hold | met at slow and fast | +0.107 ns at sign-off (fast); release 1.1: +0.107 ns | +0.102 ns; release 1.1: +0.081 ns | +0.102 ns |
-| utilization | 50 % (A), 56 % (B) | 49.8 % placed (50.5 % with spares), 52.2 % at sign-off (release 1.1: 51.3 %) | 56.1 % placed (56.8 % with spares), 58.7 % at sign-off (release 1.1: 57.9 %) | as revision B, no cell changed |
+| cells, planned size | about 32,000 (customer estimate) | 81,809 after synthesis | frozen netlist | 82,295 after synthesis of the patched RTL |
+| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.151 ns at sign-off (func), +1.122 ns (shift); release 1.2: +0.103 ns | +0.139 ns (func), +1.077 ns (shift); release 1.2: +0.225 ns | +0.139 ns (func), +1.077 ns (shift) |
+| hold | met at slow and fast | +0.106 ns at sign-off (fast); release 1.2: +0.107 ns | +0.101 ns; release 1.2: +0.102 ns | +0.101 ns |
+| utilization | 50 % (A), 56 % (B) | 49.8 % placed (50.5 % with spares), 52.1 % at sign-off | 56.2 % placed (57.0 % with spares), 58.5 % at sign-off | as revision B, no cell changed |
 | die area | at most 4,860,000 um2 (A), goal from the 56 % outline (B) | 4,851,807 um2 (2,778.24 x 1,746.36 um) | 4,314,487 um2 (2,470.56 x 1,746.36 um), goal 4,314,488 | as revision B |
-| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 142 ps, 1.916 ns after the route, one leaf net trimmed (139 ps); release 1.1: 135 ps, none trimmed | 194 ps, 1.798 ns after the route, 141 ps after trimming 97 leaf nets; release 1.1: 141 ps, one trimmed | as revision B (141 ps) |
-| channel input, vector output, ring delays | 2.9, 3.2, 18 ns | met at sign-off, counted from the tree's mean arrival | met at sign-off | met at sign-off; ring domain +5.72 ns setup, +0.11 ns hold in the ECO's own report |
-| static IR drop | at most 3 % per rail | 0.11 % at sign-off (release 1.1: 0.06 %) | 0.05 % at sign-off (release 1.1: 0.05 %) | 0.05 % |
-| power, workload run | | 81.2 mW, 22.3 mW of it in the clock trees; release 1.1: 77.9 and 21.1 mW | 80.5 mW, 22.1 mW in the clock trees; release 1.1: 78.2 and 20.9 mW | 80.5 mW, 22.1 mW in the clock trees |
+| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 161 ps, 1.825 ns after the route, 129 ps after trimming 7 leaf nets; release 1.2: 142 ps, one trimmed | 168 ps, 1.935 ns after the route, 140 ps after trimming 57 leaf nets; release 1.2: 194 ps, 97 trimmed | as revision B (140 ps) |
+| channel input, vector output, ring delays | 2.9, 3.2, 18 ns | met at sign-off, counted from the tree's mean arrival | met at sign-off | met at sign-off; ring domain +5.65 ns setup, +0.12 ns hold in the ECO's own report |
+| static IR drop | at most 3 % per rail | 0.07 % at sign-off | 0.09 % at sign-off | 0.09 % |
+| power, workload run | | 79.7 mW, 21.6 mW of it in the clock trees; release 1.2: 81.2 and 22.3 mW | 81.0 mW, 22.8 mW in the clock trees; release 1.2: 80.5 and 22.1 mW | 81.0 mW, 22.8 mW in the clock trees |
 | signal layers | Metal1 to Metal5 | held by the flow and `make check-targets` | held by the flow and `make revb-check-targets` | Metal1 to Metal5 and Via1 to Via4 change; base layers, TopVia1 and TopMetal1 held (sign-off frozen check) |
 | pins against revision A | kept (east: order, layer, distance from the southeast corner) | | `make pin-compare`: PASS, 291 pins, shape sizes included | pins, pin order and outline held (sign-off frozen check) |
-| equivalence with the frozen netlist | proved | | EQUIVALENT (`make revb-equiv`), sign-off frozen check PASS (logic and pin order kept, spares excepted; 18,574 cells added, 10,049 removed, 2,721 resized, 81,344 moved) | sign-off equivalence with the patched RTL's synthesis PASS; 0 cells added, removed, resized or moved, 30 nets rerouted |
-| spare cells | | 108 clusters, 2,810 cells, 36,575 um2, every register within 195 um | 91 clusters, 2,368 cells, 30,838 um2, within 190 um | 8 taken |
+| equivalence with the frozen netlist | proved | | EQUIVALENT (`make revb-equiv`), sign-off frozen check PASS (logic and pin order kept, spares excepted; 19,020 cells added, 10,535 removed, 2,677 resized, 80,970 moved) | sign-off equivalence with the patched RTL's synthesis PASS; 0 cells added, removed, resized or moved, 26 nets rerouted |
+| spare cells | | 108 clusters, 2,810 cells, 36,575 um2, every register within 195 um | 91 clusters, 2,368 cells, 30,838 um2, within 190 um | 8 taken, 54 to 76 um away |
 | vector error, layers up to 60 dB apart | 99th percentile below -40 dB (specification) | -51.3 dB (model test) | same RTL | same arithmetic |
 | line and branch coverage | 90 % | 100 % lines, 99.1 % branches | same RTL | 100 % lines, 99.1 % branches (patched RTL) |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | same RTL | 27 of 30, 18 of 20 (patched RTL) |
@@ -112,37 +137,56 @@ outline is derived from revision A's placed area: 1,332,758 um2 of cells and
 Known weaknesses, found by the benches, the checks or by reasoning, and not
 yet fixed:
 
+- Revisions B and nve_revb_eco1 at commit 8c79313 are not signed off. The
+  sign-off's extraction leaves the spare cells' tie net
+  spare_street2_5_low_3 in two parts, while the sign-off's LVS finds it
+  whole, the flow's extraction reaches all nine pins, and the wiring it
+  reads back decodes into the same paths as the flow's database
+  ([config_crossing](runs/config_crossing.rst)). The item stands in
+  signoff/pending as a fault of the sign-off command.
+- Revision A's hand-off views time hold at the slow corner at +0.381 ns,
+  the sign-off +0.376 ns, and the layout's own report +0.300 ns, so the
+  views check fails against its 10 ps window. The layout's timer finds the
+  +0.300 ns at the output port m_axis_tuser[6], whose minimum output delay
+  counts from the clock's arrival at a reference pin near the tree's mean;
+  the older timer that reads the views back, like the sign-off's, finds no
+  port path that low. Setup agrees at +0.064 ns. The miss stands in
+  signoff/pending.
+
 - Rank-one channels at an s2 of 0 or 1 floor their pivots and clamp their
   outputs, and an ill-conditioned channel at high SNR can lose several dB on
   one layer (8.4 dB on the worst of 1,000 typical channels), because the
   factor has one scale for the tone (doc/plan.rst, "Fixed-point loss").
 - The clock trunk's balance leaves core_clk skew close to the 150 ps target
-  after the route stage, and over it on revision B with spares (142 ps on A,
-  194 ps on B before the ECO's trim, 139 and 141 ps after it), because its
+  after the route stage, and over it with spares (161 ps on A and 168 ps on
+  B at commit 8c79313 before the ECO's trim, 129 and 140 ps after it; 142
+  and 194 ps at release 1.2), because its
   pads come in steps of about 0.1 ns and taps move by tens of ps between the
   global and the detailed route. The balance at global route now corrects
   its estimates by each tap's leg, height and leaf tree, which takes the
   spread of the estimate error from 149 to 125 ps (A) and from 174 to
   116 ps (B) (`make clock-split`,
   [spare_cells_eco](runs/spare_cells_eco.rst)); what is left is not
-  explained by those three. On revision B the route stage's pads on the
+  explained by those three. At release 1.2, on revision B the route stage's pads on the
   four earliest taps cost 0.10 to 0.20 ns on the extraction against about
   0.12 ns expected, and left three taps up to 37 ps past the latest one,
   because a pad's delay depends on the cell ahead of it and the tap behind
   it, and the balance prices each kind of pad alone. Skew at the fast
   corner is not balanced.
-- Setup is lower than with release 1.0's tree (+0.103 ns against +0.179 ns
-  on revision A at sign-off), because registers on different taps share
+- Setup is lower than with release 1.0's tree (+0.151 ns at commit 8c79313
+  and +0.103 ns at release 1.2, against +0.179 ns on revision A at
+  sign-off), because registers on different taps share
   only the roots and spines, so OCV charges more of each clock path.
-- Power rose with the spare cells (81.2 mW on revision A and 80.5 mW on B,
-  against 77.9 and 78.2 mW at release 1.1). By sign-off's power of each
+- Power rose with the spare cells (81.2 mW on revision A and 80.5 mW on B
+  at release 1.2, 79.7 and 81.0 mW at commit 8c79313, against 77.9 and
+  78.2 mW at release 1.1). By sign-off's power of each
   instance, the spare flops take 1.30 and 1.09 mW, because their clock pins
   toggle every cycle, and the clock trees that reach them 1.21 mW on each
   revision; on revision A, timing repair's buffers and upsized cells add
   0.79 mW ([spare_cells_eco](runs/spare_cells_eco.rst)).
-- Revision B's global route leaves 594 tracks over the reduced capacity in
-  the centre street and at the factor column's east end (549 at release
-  1.1, 480 with release 1.0's tree); the spare cells added 45. The detailed
+- Revision B's global route leaves 584 tracks over the reduced capacity in
+  the centre street and at the factor column's east end at commit 8c79313
+  (594 at release 1.2, 549 at release 1.1, 480 with release 1.0's tree). The detailed
   route finished clean, but small changes of placement move this figure by a
   factor of two.
 - In revisions A and B the status mirror keeps its pre-reset counts while a
@@ -177,13 +221,12 @@ yet fixed:
   needed.
 
 Figures come from the runs recorded in [runs/](runs/README.rst). Those not
-marked as release 1.1's come from the layouts of commit 3ac6a10 (nve_revb_eco1:
-its record run at commit 7dd7c93), signed off by the record runs whose figures are in
+marked as an earlier release's come from the layouts of commit 8c79313,
+built and signed off by its record run, whose figures are in
 runs/signoff.csv; clock skew and insertion come from our clock report on the
-same layouts ([spare_cells_eco](runs/spare_cells_eco.rst)). Release 1.2's
-run at commit 943c0c7 gave the same figures. Release 1.1's
-figures are those of the layouts of commit 881513a, signed off at commit
-c97cfd9 and repeated by the release run at commit 20968d4.
+same layouts ([config_crossing](runs/config_crossing.rst)). Release 1.2's
+figures are those of the layouts of commit 3ac6a10 (nve_revb_eco1: 7dd7c93),
+repeated by the release run at commit 943c0c7.
 
 ## Building and testing
 
