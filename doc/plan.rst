@@ -1102,8 +1102,8 @@ from 480). The detailed route is clean on both revisions.
 Scan shift runs on the same tree at 40 ns with every gate forced on by
 ``scan_en``, so its skew is the functional one.
 
-ring_clk runs from its south pin up the street to its 165 sinks at the north
-end (the ring node, the ring side of the crossings and the ring reset
+ring_clk runs from its south pin up the street to its 171 sinks at the north
+end (commit 8c79313, spare flops included) (the ring node, the ring side of the crossings and the ring reset
 synchronizer), where the tree builder builds it a small tree of its own.
 Once the trees stand, the constraints are read again, so that the port
 budgets count from each tree's mean arrival.
@@ -1410,14 +1410,13 @@ Clock trees
 Revision A's placed database holds no clock tree, so revision B builds both
 trees anew with revision A's stage and settings (specification, "Clock
 trees"). The sinks are the same (9,103 flops and 13 SRAM clock pins on
-core_clk, 166 flops on ring_clk), and the core_clk pin stays at x = 870.24 um
+core_clk, 167 flops on ring_clk, besides the spare flops), and the core_clk pin stays at x = 870.24 um
 on the south edge. The regions are found again from the macros, and the east
 bands end at the new edge, so the far east taps stand about 200 um further
 west. The input strip holds no register in revision B, so it has no tap, and
-the trunk has 56 taps with the spare flops. After the route stage core_clk's
-skew is 194 ps and its insertion 1.798 ns at the slow corner, and the ECO's
-trim buffers 97 leaf nets, which leaves 141 ps (release 1.1, without spares:
-141 ps before the trim and one leaf net buffered).
+the trunk has 56 taps with the spare flops. After the route stage of commit
+8c79313 core_clk's skew is 168 ps and its insertion 1.935 ns at the slow
+corner, and the ECO's trim buffers 57 leaf nets, which leaves 140 ps.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1845,5 +1844,5 @@ interval. The testbench's workload gives 81 cycles at LANES = 1, and 65 at
 LANES = 2 and 3, where the factor unit's 65-cycle schedule sets the interval.
 LANES = 1 meets the target with the fewest cells, so it is the default.
 
-Synthesis at LANES = 1 gives 9,264 flip-flops, 165 of them on ring_clk, and
-1.115 mm2 of cells beside 1.033 mm2 of macros.
+Synthesis at LANES = 1 of commit 8c79313 gives 9,270 flip-flops, 167 of them
+on ring_clk, and 1.118 mm2 of cells beside 1.033 mm2 of macros.
