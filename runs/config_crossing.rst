@@ -151,10 +151,13 @@ into two parts that no resistor joins, one with the tie cell and the XNOR,
 one with the multiplexer and the AOI gate, at the Metal2 wire from
 (929.28, 1638.42) to (929.28, 1640.10) um. Three things say that the net is
 whole: the sign-off's LVS, which compares opens on the GDS, passed; the
-flow's extraction of the same wiring (the ECO stage's SPEF) reaches all nine
-pins; and the wiring that the sign-off reads back from the DEF decodes into
-the same paths and points as the flow's database. The sign-off runs an
-older extraction than the flow, and that one loses the join. We list the
+wiring that the sign-off reads back from the DEF decodes into the same
+paths and points as the flow's database; and the flow's extractor, reading
+the same final DEF with the kit's LEFs, the same rules file and the same via
+resistances as the sign-off's script, joins all nine pins in one tree (tie
+cell to the AOI gate and the multiplexer through 0.73 and 25 ohm, to the
+XNOR through 50 ohm). The sign-off runs an older extractor than the flow,
+and that one loses the join. We list the
 item under ``tool:`` in ``signoff/pending`` for nve_revb and nve_revb_eco1,
 whose ECO leaves the net as it was, and the LVS and the flow's extraction
 stand in. Neither level is signed off.

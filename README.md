@@ -140,8 +140,8 @@ yet fixed:
 - Revisions B and nve_revb_eco1 at commit 8c79313 are not signed off. The
   sign-off's extraction leaves the spare cells' tie net
   spare_street2_5_low_3 in two parts, while the sign-off's LVS finds it
-  whole, the flow's extraction reaches all nine pins, and the wiring it
-  reads back decodes into the same paths as the flow's database
+  whole and the flow's extractor, reading the same DEF with the same rules,
+  joins all nine pins
   ([config_crossing](runs/config_crossing.rst)). The item stands in
   signoff/pending as a fault of the sign-off command.
 - Revision A's hand-off views time hold at the slow corner at +0.381 ns,
