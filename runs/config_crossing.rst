@@ -153,7 +153,7 @@ one with the multiplexer and the AOI gate, at the Metal2 wire from
 whole: the sign-off's LVS, which compares opens on the GDS, passed; the
 wiring that the sign-off reads back from the DEF decodes into the same
 paths and points as the flow's database; and the flow's extractor, reading
-the same final DEF with the kit's LEFs, the same rules file and the same via
+the same final DEF, with the same rules file and the same via
 resistances as the sign-off's script, joins all nine pins in one tree (tie
 cell to the AOI gate and the multiplexer through 0.73 and 25 ohm, to the
 XNOR through 50 ohm). The sign-off runs an older extractor than the flow,
