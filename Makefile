@@ -348,7 +348,8 @@ $(VIEW_NAME).gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Every view read back by OpenROAD and KLayout
+# Every view read back by OpenROAD and KLayout, and the netlist also by the
+# layout tool
 VIEW_CHECK = openroad -no_init -threads 1 -exit
 VIEW_CHECK_SCRIPTS = flow/check_views.py flow/check_targets.py flow/read_abstract.tcl flow/route_trial.tcl \
     flow/read_timing_view.tcl flow/read_netlist.tcl
@@ -356,7 +357,7 @@ VIEW_CHECK_SCRIPTS = flow/check_views.py flow/check_targets.py flow/read_abstrac
 $(VIEWS_WORK)/check.log: $(VIEW_FILES) $(VIEW_CHECK_SCRIPTS)
 	python3 flow/check_views.py $(VIEWS_DIR) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
 	    --def $(BUILD_DIR)/final.def --reference $(REPORTS_DIR)/final_timing.txt \
-	    --openroad '$(VIEW_CHECK)' --work $(VIEWS_WORK) 2>&1 | tee $@
+	    --openroad '$(VIEW_CHECK)' --layout-timer '$(LAYOUT)' --work $(VIEWS_WORK) 2>&1 | tee $@
 
 .PHONY: views
 views: $(VIEWS_WORK)/check.log

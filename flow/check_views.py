@@ -21,6 +21,9 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 ARCS = [("core_clk", "m_axis_tvalid"), ("ring_clk", "ring_out_valid")]
 # Output load of the constraints, in pF
 LOAD = 0.02
+# Timers that read the netlist back, and the path group of the output ports
+TIMERS = ["layout", "open"]
+OUTPUT_GROUP = "output_ports"
 
 failures = []
 
@@ -206,6 +209,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True, help="modes, each with its own SDC")
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF")
     parser.add_argument("--openroad", required=True, help="command line that runs an OpenROAD script")
+    parser.add_argument("--layout-timer", required=True,
+                        help="command line that runs the same script in the layout tool")
     parser.add_argument("--work", required=True, help="folder for the wrapper and the logs")
     parser.add_argument("--reference", required=True, help="the route stage's slack by mode and corner")
     parser.add_argument("--tolerance", type=float, default=0.01, help="slack difference allowed, in ns")
@@ -312,28 +317,36 @@ def main():
             if any(a <= b for a, b in zip(values, values[1:])):
                 fail("lib corners", f"{clock} to {output} ({side}) does not fall from the slow to the fast corner")
 
-    # Netlist, constraints and parasitics, timed as the route stage timed them
+    # Netlist, constraints and parasitics, timed by the layout's timer as the
+    # route stage timed them, and by the open timer group by group
     reference = {}
     for line in open(args.reference):
         match = re.match(r"(\w+)_(\w+)\s+setup\s+(-?[\d.]+) ns.*hold\s+(-?[\d.]+) ns", line)
         if match:
             reference[(match.group(1), match.group(2))] = (float(match.group(3)), float(match.group(4)))
-    scenes = [(mode, corner) for mode in args.modes for corner in args.corners]
+    scenes = [(timer, mode, corner) for timer in TIMERS for mode in args.modes for corner in args.corners]
+    commands = {"layout": shlex.split(args.layout_timer), "open": openroad}
     jobs = []
-    for index in range(0, len(scenes), args.jobs):
-        batch = [(mode, corner, start(openroad + ["flow/read_netlist.tcl"],
-                                      os.path.join(args.work, f"read_{mode}_{corner}.log"),
-                                      {**env, "VIEW_CORNER": corner.split("_")[0],
-                                       "VIEW_NETLIST": os.path.join(views, f"{top}.v"),
-                                       "VIEW_SDC": os.path.join(views, f"{top}_{mode}.sdc"),
-                                       "VIEW_SPEF": os.path.join(views, f"{top}_{corner}.spef"),
-                                       "VIEW_REPORT": os.path.join(args.work, f"annotation_{mode}_{corner}.rpt")}))
-                 for mode, corner in scenes[index:index + args.jobs]]
-        jobs += [(mode, corner, finish(job)) for mode, corner, job in batch]
-    for mode, corner, lines in jobs:
+    for timer in TIMERS:
+        batch_size = 1 if timer == "layout" else args.jobs
+        chosen = [scene for scene in scenes if scene[0] == timer]
+        for index in range(0, len(chosen), batch_size):
+            batch = [(scene, start(commands[timer] + ["flow/read_netlist.tcl"],
+                                   os.path.join(args.work, f"read_{timer}_{scene[1]}_{scene[2]}.log"),
+                                   {**env, "VIEW_CORNER": scene[2].split("_")[0],
+                                    "VIEW_NETLIST": os.path.join(views, f"{top}.v"),
+                                    "VIEW_SDC": os.path.join(views, f"{top}_{scene[1]}.sdc"),
+                                    "VIEW_SPEF": os.path.join(views, f"{top}_{scene[2]}.spef"),
+                                    "VIEW_REPORT": os.path.join(args.work,
+                                                                f"annotation_{timer}_{scene[1]}_{scene[2]}.rpt")}))
+                     for scene in chosen[index:index + batch_size]]
+            jobs += [(scene, finish(job)) for scene, job in batch]
+    timed = {}
+    for (timer, mode, corner), lines in jobs:
         found = {}
         dangling = loaded = 0
         slack = {}
+        groups = {}
         for line in lines:
             words = line.split()
             if words[:1] == ["port"]:
@@ -343,25 +356,70 @@ def main():
                 dangling += int(words[2]) == 0
             elif words[:1] == ["slack"]:
                 slack[words[1]] = float(words[2])
+            elif words[:1] == ["group"]:
+                groups[(words[1], words[2])] = float(words[3])
         short = corner.split("_")[0]
+        item = f"{timer} timer {mode} {short}"
         if mode == args.modes[0] and corner == args.corners[0]:
-            matched = compare_ports("netlist", found, ports)
-            show("netlist", f"{matched} of {len(ports)} RTL ports with their direction")
+            matched = compare_ports(f"netlist, {timer} timer", found, ports)
+            show("netlist", f"{matched} of {len(ports)} RTL ports with their direction ({timer} timer)")
         if loaded:
-            fail(f"spef {mode} {short}", f"{loaded} drivers with loads have no parasitics")
-        if len(slack) != 2:
-            fail(f"timing {mode} {short}", "OpenROAD printed no slack")
+            fail(f"spef {item}", f"{loaded} drivers with loads have no parasitics")
+        if len(slack) != 2 or not groups:
+            fail(f"timing {item}", "no slack was printed")
             continue
+        if any((side, OUTPUT_GROUP) not in groups for side in ("max", "min")):
+            fail(f"timing {item}", "no path ends at an output port")
+        timed[(timer, mode, short)] = (slack, groups)
         text = f"setup {slack['max']:+.3f} ns, hold {slack['min']:+.3f} ns"
         known = reference.get((mode, short))
-        if known:
+        if timer == "layout" and known:
             text += f" (route stage {known[0]:+.3f}, {known[1]:+.3f})"
             if abs(slack["max"] - known[0]) > args.tolerance or abs(slack["min"] - known[1]) > args.tolerance:
-                fail(f"timing {mode} {short}", f"the hand-off views time more than {args.tolerance * 1000:.0f} ps "
+                fail(f"timing {item}", f"the hand-off views time more than {args.tolerance * 1000:.0f} ps "
                      "away from the route stage")
-        show(f"timing {mode} {short}", f"{text}, {dangling} unloaded drivers without parasitics")
-    if not any((mode, corner.split("_")[0]) in reference for mode, corner in scenes):
+        show(f"timing {timer} {mode} {short}", f"{text}, {dangling} unloaded drivers without parasitics")
+    if not any((mode, corner.split("_")[0]) in reference for mode, corner in
+               [(mode, corner) for mode in args.modes for corner in args.corners]):
         fail("timing", f"{args.reference} gives no slack to compare with")
+
+    # The two timers side by side: every endpoint but the output ports, where
+    # the worst slack of the other path groups must agree (the timers file
+    # some recovery checks under other groups), and the output ports. There
+    # the open timer takes the reference pin's arrival on the side of the
+    # data path (late for setup, early for hold) and the layout's timer on
+    # the side of the capture, so the open timer may read them better, never
+    # worse.
+    for mode in args.modes:
+        for corner in args.corners:
+            short = corner.split("_")[0]
+            both = [timed.get((timer, mode, short)) for timer in TIMERS]
+            if None in both:
+                continue
+            figures = []
+            for _, groups in both:
+                inside = {side: min([value for (kind, group), value in groups.items()
+                                     if kind == side and group != OUTPUT_GROUP], default=None)
+                          for side in ("max", "min")}
+                outside = {side: groups.get((side, OUTPUT_GROUP)) for side in ("max", "min")}
+                figures.append((inside, outside))
+            (layout_inside, layout_outside), (open_inside, open_outside) = figures
+            if None in [*layout_inside.values(), *open_inside.values(), *layout_outside.values(),
+                        *open_outside.values()]:
+                fail(f"timers {mode} {short}", "a timer printed no slack inside the block or at the outputs")
+                continue
+            apart = [f"{name} {side} {layout[side]:+.3f}/{other[side]:+.3f}"
+                     for name, layout, other, upper in (("inside", layout_inside, open_inside, args.tolerance),
+                                                        ("outputs", layout_outside, open_outside, None))
+                     for side in ("max", "min")
+                     if other[side] < layout[side] - args.tolerance
+                     or (upper is not None and other[side] > layout[side] + upper)]
+            if apart:
+                fail(f"timers {mode} {short}", f"the open timer reads {some(apart)} ns against the layout's timer")
+            show(f"timers {mode} {short}", "inside setup {:+.3f}/{:+.3f}, hold {:+.3f}/{:+.3f} ns; outputs setup "
+                 "{:+.3f}/{:+.3f}, hold {:+.3f}/{:+.3f} ns (layout/open)".format(
+                     layout_inside["max"], open_inside["max"], layout_inside["min"], open_inside["min"],
+                     layout_outside["max"], open_outside["max"], layout_outside["min"], open_outside["min"]))
 
     # GDS, with a label on every pin
     layout = klayout.db.Layout()

@@ -1,5 +1,5 @@
-# Netlist, constraints and parasitics of the block, timed by OpenROAD at one
-# corner in one mode
+# Netlist, constraints and parasitics of the block, timed at one corner in
+# one mode
 
 source flow/settings/common.tcl
 source flow/settings/route.tcl
@@ -35,3 +35,23 @@ close $file
 
 puts "slack max [worst_slack -max]"
 puts "slack min [worst_slack -min]"
+
+# Worst slack of each path group, with the output ports in a group of their
+# own. At an output whose budget counts from a reference pin, the timers
+# differ in which of the pin's early and late arrivals they take.
+group_path -name output_ports -to [all_outputs]
+foreach side {max min} {
+    set report [file rootname $::env(VIEW_REPORT)]_groups.rpt
+    report_checks -path_delay $side -group_path_count 1 -format end -digits 4 > $report
+    set file [open $report]
+    set group ""
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(?:max_delay/setup|min_delay/hold) group (.+)$} $line -> group]} {
+            set group [string map {" " _} $group]
+        } elseif {$group ne "" && [regexp {(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $line -> slack]} {
+            puts "group $side $group $slack"
+            set group ""
+        }
+    }
+    close $file
+}

@@ -174,7 +174,7 @@ $(REVB_VIEW_NAME).gds: $(REVB_DIR)/final.gds
 $(REVB_VIEWS_WORK)/check.log: $(REVB_VIEW_FILES) $(VIEW_CHECK_SCRIPTS)
 	python3 flow/check_views.py $(REVB_VIEWS_DIR) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
 	    --def $(REVB_DIR)/final.def --reference $(REVB_REPORTS)/final_timing.txt \
-	    --openroad '$(VIEW_CHECK)' --work $(REVB_VIEWS_WORK) 2>&1 | tee $@
+	    --openroad '$(VIEW_CHECK)' --layout-timer '$(LAYOUT)' --work $(REVB_VIEWS_WORK) 2>&1 | tee $@
 
 revb-views: $(REVB_VIEWS_WORK)/check.log
 
