@@ -110,6 +110,14 @@ one SPEF per corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V
 written in a session with only its corner loaded. Each target reads every
 view back and ends with ``check-views: PASS`` or a list of faults.
 
+The SDC counts each port budget from the clock's arrival at a reference
+register near the tree's mean. Timers differ at output ports there. The
+layout tool takes the register's late arrival for hold and its early one for
+setup, as a register outside would see it. OpenROAD, and with it the
+sign-off, takes the other one, so it reads every output port better by the
+register's early to late spread (0.168 ns at the slow corner on revision A).
+Both readings are met. At input ports the timers agree.
+
 What differs between A and B
 ----------------------------
 

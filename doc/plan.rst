@@ -1654,32 +1654,47 @@ vias on the straps of both supplies. Each Liberty file must carry the voltage
 and temperature of its name, and the files must differ. The block is then
 instanced in a wrapper, and its clock-to-output at 20 fF with a propagated
 clock must fall from the slow corner to the fast one. The netlist with each
-corner's SPEF and each mode's SDC must time within 10 ps of the ECO stage,
-with parasitics on every driver that has a load. The GDS must have the single
-top cell ``nve`` with the abstract's outline and a label on each of the 291
-pins. On the layout of this revision it gave:
+corner's SPEF and each mode's SDC is timed twice, in the layout tool and in
+OpenROAD, with parasitics required on every driver that has a load. The
+layout tool must time it within 10 ps of the ECO stage. OpenROAD must agree
+with it within 10 ps on the worst setup and hold of every endpoint but the
+output ports, and may read the output ports better but not worse. The two
+timers take different arrivals at the reference pin of an output budget.
+The layout tool takes the side of the capture (late for hold, early for
+setup), as a register outside would see it, and OpenROAD the side of the
+data path, so OpenROAD reads every output port better by the pin's early to
+late spread, 0.168 ns at the slow corner. The sign-off's timer reads them the
+same way as OpenROAD. At input ports the two agree. The GDS must have the
+single top cell ``nve`` with the abstract's outline and a label on each of
+the 291 pins. On revision A's layout, rebuilt at commit d3b49a1 with the
+design files of commit 8c79313, it gave:
 
 =================================  ========  ========  ========
 clock-to-output at 20 fF (ns)      slow      typ       fast
 =================================  ========  ========  ========
-core_clk to m_axis_tvalid, late    2.810     1.769     1.176
-core_clk to m_axis_tvalid, early   2.736     1.714     1.148
-ring_clk to ring_out_valid, late   1.559     1.004     0.687
-ring_clk to ring_out_valid, early  1.529     0.981     0.676
+core_clk to m_axis_tvalid, late    2.381     1.507     1.011
+core_clk to m_axis_tvalid, early   2.355     1.489     1.000
+ring_clk to ring_out_valid, late   2.423     1.511     0.991
+ring_clk to ring_out_valid, early  2.288     1.413     0.944
 =================================  ========  ========  ========
 
-=====  ======  =============================  =============================
-mode   corner  setup, views (ECO stage)       hold, views (ECO stage)
-=====  ======  =============================  =============================
-func   slow    +0.073 ns (+0.073 ns)          +0.280 ns (+0.279 ns)
-func   typ     +2.057 ns                      +0.166 ns
-func   fast    +2.647 ns (+2.647 ns)          +0.080 ns (+0.080 ns)
-shift  slow    +1.773 ns (+1.772 ns)          +0.280 ns (+0.279 ns)
-shift  typ     +3.705 ns                      +0.166 ns
-shift  fast    +4.767 ns (+4.767 ns)          +0.080 ns (+0.080 ns)
-=====  ======  =============================  =============================
+=====  ======  ==================  ==================  ==================
+mode   corner  setup (ECO stage)   hold (ECO stage)    output ports, hold
+=====  ======  ==================  ==================  ==================
+func   slow    +0.064 (+0.064)     +0.300 (+0.300)     +0.300 / +0.468
+func   typ     +1.808              +0.181              +0.181 / +0.289
+func   fast    +2.492 (+2.492)     +0.107 (+0.107)     +0.123 / +0.182
+shift  slow    +1.113 (+1.113)     +0.300 (+0.300)     +0.300 / +0.468
+shift  typ     +3.250              +0.181              +0.181 / +0.289
+shift  fast    +4.506 (+4.506)     +0.107 (+0.107)     +0.123 / +0.182
+=====  ======  ==================  ==================  ==================
 
-The ECO stage times no typical corner, so those rows have nothing to
+The first two columns are the layout tool's figures on the views in ns,
+with the ECO stage's in parentheses. The last gives hold at the output
+ports in the layout tool and in OpenROAD. Away from the output ports
+OpenROAD read the same worst setup and hold within 1 ps (+0.381 ns of hold
+at the slow corner, on a register path). The ECO stage times no typical
+corner, so those rows have nothing to
 compare with. Every driver with a load has parasitics.
 
 The trial top routed every pin without a violation and put 1,036 VDD and
@@ -1693,7 +1708,10 @@ pin whose direction was turned, the core left open on Metal3, and the slow
 Liberty file renamed as the fast one (1.08 V and 125 C, with the slow
 clock-to-output of 2.237 ns). The slow SPEF read as the fast one gave
 2.458 ns of setup and 0.113 ns of hold at the fast corner, against 2.511 ns
-and 0.085 ns from the route stage at the time.
+and 0.085 ns from the route stage at the time. On the views above, a slow
+SPEF with its capacitance unit raised from 1.12 to 1.40 pF gave -0.483 ns of
+setup in both timers, and the check stopped on the layout tool's 547 ps
+from the ECO stage.
 
 Some points are still open. The timing views model functional mode, where
 scan_en and scan_mode are held low, so the top has no view for timing scan

@@ -95,6 +95,9 @@ nve_revb_eco1, spare ECO      8c79313  ECO           +0.074  0       +0.098     
 whole sign-off, record (A)    8c79313  sign-off      +0.151  0       +0.106              0    1.443 mm2
 record (B), fails parasitics  8c79313  sign-off      +0.139  0       +0.101              0    1.440 mm2
 record (eco1), parasitics     8c79313  sign-off      +0.139  0       +0.101              0    1.440 mm2
+whole sign-off (A), rebuilt   d3b49a1  sign-off      +0.151  0       +0.106              0    1.443 mm2
+sign-off (B), parasitics      d3b49a1  sign-off      +0.139  0       +0.101              0    1.440 mm2
+sign-off (eco1), parasitics   d3b49a1  sign-off      +0.139  0       +0.101              0    1.440 mm2
 ============================  =======  ============  ======  ======  ======  ==========  ===  ============
 
 Route rows read the flow's own check on extracted parasitics, and
@@ -102,7 +105,10 @@ sign-off rows the sign-off's, whose DRC column counts the decks' markers.
 
 The two record rows of revisions B and nve_revb_eco1 at 8c79313 failed the
 sign-off's parasitics check on one spare tie net that its LVS finds whole
-(``config_crossing.rst``).
+(``config_crossing.rst``). The rows at d3b49a1 are one ``make signoff``
+that rebuilt every level from a clean checkout with the design files of
+8c79313 on a new machine. It gave the same figures, and revisions B and
+nve_revb_eco1 stopped on the same net (``views_check.rst``).
 
 Rows whose name begins with B are revision B's, laid out from the frozen
 netlist of commit e405767, the nve_revb_eco1 row is the ECO on revision B's
@@ -123,7 +129,9 @@ built from the floorplan, with excerpts in ``clock_distribution/``),
 ``spare_cells_eco.rst`` (the spare cells, the corrected balance at global
 route and revision nve_revb_eco1's ECO, with its picture in ``eco1/``),
 ``config_crossing.rst`` (the configuration crossing's mend, the endpoint
-guard and the layouts of commit 8c79313).
+guard and the layouts of commit 8c79313), ``views_check.rst`` (the two
+timers at output ports, the views check that compares them, and the
+rebuild at commit d3b49a1).
 Pictures: ``place.png`` (placed layout), ``place_density.png`` (placed
 cell density) and ``route.png`` (routed layout) of revision A, and
 ``route_revb.png``, ``place_density_revb.png`` and

@@ -20,30 +20,32 @@ review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design at commit 8c79313 is signed off on revision A and not on
+The design files of commit 8c79313 are signed off on revision A and not on
 revision B or nve_revb_eco1. Since release 1.2 the configuration crossing
 loads its bundle one ring edge before the request rises, so a ring reset at
 either edge can't hand the core a torn bundle (design review, S5), and the
 flow's guard stops on a single unconstrained endpoint
-([config_crossing](runs/config_crossing.rst)). One
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of that commit with
-an empty build folder rebuilt every level to GDS:
+([config_crossing](runs/config_crossing.rst)). Two whole runs rebuilt every
+level to GDS from a clean checkout with an empty build folder:
+`make signoff SIGNOFF_FLAGS=--record` at commit 8c79313, and `make signoff`
+at commit d3b49a1 on a new machine, which gave the same sign-off figures
+([views_check](runs/views_check.rst)). In the second:
 
-- revision A: SIGNOFF PASS (28 checks). Its floorplan and scan targets,
-  scan shift and four-state runs passed. Its views check failed: the views
-  time hold at the slow corner 81 ps away from the layout's own report, at
-  an output port whose budget counts from a reference pin, which the two
-  timers treat differently (a miss listed in signoff/pending).
-- revision B and nve_revb_eco1: SIGNOFF FAIL on one check, parasitics. The
-  sign-off's extraction leaves one spare cells' tie net in two parts, while
-  the sign-off's LVS finds it whole and the flow's extraction reaches all
-  its pins. This stands in signoff/pending as a fault of the sign-off
-  command (`tool:`). Their other 28 checks passed, and so did B's
-  equivalence with the frozen netlist, both levels' scan shift, B's targets
-  and four-state runs, and nve_revb_eco1's own bench runs. Revision B's
-  views check and the pin comparison (291 pins) passed when run from the
-  same build after the make run, whose failed views check of revision A
-  had stopped them.
+- revision A: SIGNOFF PASS (30 checks, the lock and the record among them).
+  Its floorplan and scan targets, scan shift and four-state runs passed. Its
+  views check failed there, as at commit 8c79313, because it compared the
+  views in OpenROAD with the layout tool's report, and the two timers read
+  output ports differently. The check now compares each timer where they
+  agree (commit 7d670f1), and on the same build revision A's and revision
+  B's views passed, and so did the pin comparison (291 pins).
+- revision B and nve_revb_eco1: SIGNOFF OPEN, with parasitics the only
+  open check. The sign-off's extraction leaves one spare cells' tie net in
+  two parts, while the sign-off's LVS finds it whole and the flow's
+  extraction reaches all its pins. This stands in signoff/pending as a
+  fault of the sign-off command (`tool:`). Their other 30 checks passed,
+  the record among them, and so did B's equivalence with the frozen
+  netlist, both levels' scan shift, B's targets and four-state runs, and
+  nve_revb_eco1's own bench runs.
 
 Release 1.3 is therefore not declared. Release 1.2 is the latest release;
 its configuration crossing has the fault that commit 8c79313 mends.
@@ -115,7 +117,7 @@ revision A's placed area at commit e405767: 1,332,758 um2 of cells and
 
 | target | specification | revision A | revision B | nve_revb_eco1 |
 |---|---|---|---|---|
-| sign-off at commit 8c79313 | SIGNOFF PASS | PASS | FAIL on parasitics (`tool:` row) | FAIL on parasitics (`tool:` row) |
+| sign-off, design files of commit 8c79313 | SIGNOFF PASS | PASS | OPEN on parasitics (`tool:` row) | OPEN on parasitics (`tool:` row) |
 | tone interval (workload run) | at most 96 cycles | 81 cycles at LANES = 1 (bench, `make ci`) | same RTL | 81 cycles (patched RTL) |
 | cells, planned size | about 32,000 (customer estimate) | 81,809 after synthesis | frozen netlist | 82,295 after synthesis of the patched RTL |
 | setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.151 ns at sign-off (func), +1.122 ns (shift); release 1.2: +0.103 ns | +0.139 ns (func), +1.077 ns (shift); release 1.2: +0.225 ns | +0.139 ns (func), +1.077 ns (shift) |
@@ -137,21 +139,21 @@ revision A's placed area at commit e405767: 1,332,758 um2 of cells and
 Known weaknesses, found by the benches, the checks or by reasoning, and not
 yet fixed:
 
-- Revisions B and nve_revb_eco1 at commit 8c79313 are not signed off. The
-  sign-off's extraction leaves the spare cells' tie net
-  spare_street2_5_low_3 in two parts, while the sign-off's LVS finds it
-  whole and the flow's extractor, reading the same DEF with the same rules,
-  joins all nine pins
-  ([config_crossing](runs/config_crossing.rst)). The item stands in
-  signoff/pending as a fault of the sign-off command.
-- Revision A's hand-off views time hold at the slow corner at +0.381 ns,
-  the sign-off +0.376 ns, and the layout's own report +0.300 ns, so the
-  views check fails against its 10 ps window. The layout's timer finds the
-  +0.300 ns at the output port m_axis_tuser[6], whose minimum output delay
-  counts from the clock's arrival at a reference pin near the tree's mean;
-  the older timer that reads the views back, like the sign-off's, finds no
-  port path that low. Setup agrees at +0.064 ns. The miss stands in
-  signoff/pending.
+- Revisions B and nve_revb_eco1 are not signed off. The sign-off's
+  extraction leaves the spare cells' tie net spare_street2_5_low_3 in two
+  parts, at commit 8c79313 and again at d3b49a1, while the sign-off's LVS
+  finds it whole and the flow's extractor, reading the same DEF with the
+  same rules, joins all nine pins ([config_crossing](runs/config_crossing.rst),
+  [views_check](runs/views_check.rst)). The item stands in signoff/pending
+  as a fault of the sign-off command.
+- OpenROAD, and with it the sign-off, reads every output port better than
+  the layout tool by the early to late spread of the reference register
+  that its budget counts from (0.168 ns at the slow corner on revision A),
+  because it takes that register's arrival on the side of the data path.
+  Revision A meets the layout tool's stricter reading (+0.300 ns of hold
+  and +1.992 ns of setup at its output ports). The views check compares the
+  two timers away from the output ports only
+  ([views_check](runs/views_check.rst)).
 
 - Rank-one channels at an s2 of 0 or 1 floor their pivots and clamp their
   outputs, and an ill-conditioned channel at high SNR can lose several dB on
@@ -223,8 +225,9 @@ yet fixed:
 Figures come from the runs recorded in [runs/](runs/README.rst). Those not
 marked as an earlier release's come from the layouts of commit 8c79313,
 built and signed off by its record run, whose figures are in
-runs/signoff.csv; clock skew and insertion come from our clock report on the
-same layouts ([config_crossing](runs/config_crossing.rst)). Release 1.2's
+runs/signoff.csv and which the run at commit d3b49a1 repeated; clock skew
+and insertion come from our clock report on the same layouts
+([config_crossing](runs/config_crossing.rst)). Release 1.2's
 figures are those of the layouts of commit 3ac6a10 (nve_revb_eco1: 7dd7c93),
 repeated by the release run at commit 943c0c7.
 
