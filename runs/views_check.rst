@@ -4,8 +4,14 @@ Views check and the tie net, rebuilt at commit d3b49a1
 Every level was rebuilt from a clean checkout of commit d3b49a1 on a new
 machine and signed off again with one ``make signoff`` (8 threads). The
 design files are those of commit 8c79313, and the layouts came out the
-same: revision A's sign-off passed its record check (18 of 18 figures
-within 2 % of ``signoff.csv``). This run decided two things. Revision A's
+same: each level's sign-off passed its record check (18 of 18 figures
+within 2 % of ``signoff.csv``). Revision A gave SIGNOFF PASS (30 checks),
+and revisions B and nve_revb_eco1 SIGNOFF OPEN (30 passed, parasitics
+open). B's equivalence with the frozen netlist, the targets, scan shift and
+four-state runs of both revisions, and nve_revb_eco1's bench runs and scan
+shift passed. The make run ended with ``failed: revb-signoff``, from the
+views step, which ran the check of commit d3b49a1 and failed on revision A
+as at commit 8c79313. This run decided two things. Revision A's
 views check had compared two timers that read output ports differently, and
 the check now compares each timer with itself where they differ. The
 sign-off's parasitics check on revision B still splits the same tie net, so
