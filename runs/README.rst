@@ -98,6 +98,10 @@ record (eco1), parasitics     8c79313  sign-off      +0.139  0       +0.101     
 whole sign-off (A), rebuilt   d3b49a1  sign-off      +0.151  0       +0.106              0    1.443 mm2
 sign-off (B), parasitics      d3b49a1  sign-off      +0.139  0       +0.101              0    1.440 mm2
 sign-off (eco1), parasitics   d3b49a1  sign-off      +0.139  0       +0.101              0    1.440 mm2
+release 1.3, route (A)        4842f12  route         +0.057  0       +0.107              0    1.443 mm2
+release 1.3 (A)               4842f12  sign-off      +0.079  0       +0.106              0    1.443 mm2
+release 1.3 (B), parasitics   4842f12  sign-off      +0.139  0       +0.101              0    1.440 mm2
+release 1.3 (eco1), parasit.  4842f12  sign-off      +0.139  0       +0.101              0    1.440 mm2
 ============================  =======  ============  ======  ======  ======  ==========  ===  ============
 
 Route rows read the flow's own check on extracted parasitics, and
@@ -109,6 +113,12 @@ sign-off's parasitics check on one spare tie net that its LVS finds whole
 that rebuilt every level from a clean checkout with the design files of
 8c79313 on a new machine. It gave the same figures, and revisions B and
 nve_revb_eco1 stopped on the same net (``views_check.rst``).
+
+The release 1.3 rows are one ``make signoff`` from a fresh clone of
+4842f12 on another new machine, without the release bars. Revisions B and
+nve_revb_eco1 repeated the record's figures and stopped on the same net.
+Revision A's detailed route came out slightly different, at +0.057 ns in
+the route stage and +0.079 ns at sign-off (``release.rst``).
 
 Rows whose name begins with B are revision B's, laid out from the frozen
 netlist of commit e405767, the nve_revb_eco1 row is the ECO on revision B's
@@ -123,7 +133,7 @@ Records: ``first_synthesis.rst``, ``first_placement.rst``, ``mutants.rst``,
 ``first_route.rst`` (with excerpts in ``first_route/``), ``second_route.rst``
 (with excerpts in ``second_route/``), ``third_route.rst`` (with excerpts in
 ``third_route/``), ``revision_b.rst`` (with excerpts in ``revision_b/``),
-``release.rst`` (releases 1.2, 1.1 and 1.0: the release runs' verdict
+``release.rst`` (releases 1.3, 1.2, 1.1 and 1.0: the release runs' verdict
 lines and the stricter antenna deck on the release layouts), ``clock_distribution.rst`` (the clock trunk
 built from the floorplan, with excerpts in ``clock_distribution/``),
 ``spare_cells_eco.rst`` (the spare cells, the corrected balance at global

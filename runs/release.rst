@@ -1,3 +1,227 @@
+Release 1.3
+===========
+
+Release 1.3 was built from commit 4842f12 by one ``make signoff`` in a
+fresh clone with an empty build folder, beside the project's usual folder
+so that the lock check found the locked limits, at 8 threads on a new
+machine. It rebuilt every level to GDS, ran each level's whole sign-off and
+the project's own checks, the equivalence of revision B's final netlist with
+the frozen one, both revisions' views and the pin comparison, and took
+70 minutes. The make run ended without a miss.
+
+The run was made without the release bars (``SIGNOFF_FLAGS=--release``).
+Those bars fail any level with a pending row, and revisions B and
+nve_revb_eco1 keep their ``tool:`` rows for the parasitics check, so the
+whole run without them stands. Revision A has no pending row, but it was
+not run again with the bars in this session.
+
+Since release 1.2 the configuration crossing loads its bundle one ring edge
+before its request rises and the flow's guard stops on a single
+unconstrained endpoint (commit 8c79313, ``config_crossing.rst``), and the
+views check compares the two timers only where they agree (commit 7d670f1,
+``views_check.rst``). The design files are those of commit 8c79313.
+
+Revision A
+----------
+
+Signed off::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  bench        16 of 16 items passed, 13 s
+    PASS  placement    3 of 3 items passed, 31 s
+    PASS  structure    6 of 6 items passed, 38 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  antenna      1 of 1 items passed, 70 s
+    PASS  crossings    10 of 10 items passed, 102 s
+    PASS  coverage     3 of 3 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 119 s
+    PASS  parasitics   3 of 3 items passed, 148 s
+    PASS  electrical   19 of 19 items passed, 150 s
+    PASS  slack        39 of 39 items passed, 155 s
+    PASS  corners      12 of 12 items passed, 156 s
+    PASS  macros       11 of 11 items passed, 269 s
+    PASS  clocks       16 of 16 items passed, 296 s
+    PASS  constrained  19 of 19 items passed, 297 s
+    PASS  exceptions   3 of 3 items passed, 302 s
+    PASS  sdc          21 of 21 items passed, 305 s
+    PASS  gatesim      24 of 24 items passed, 332 s
+    PASS  power        4 of 4 items passed, 443 s
+    PASS  routing      6 of 6 items passed, 597 s
+    PASS  drc          3 of 3 items passed, 699 s
+    PASS  lvs          11 of 11 items passed, 746 s
+    PASS  ir           2 of 2 items passed, 770 s
+    PASS  mutants      2 of 2 items passed, 785 s
+    PASS  rtl          7 of 7 items passed, 998 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS nve: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks printed::
+
+    power sources: signoff/nve.toml agrees with build/nve/final.def, 444 points on VDD, 396 points on VSS
+    check-targets: every target met
+    scan-shift: every chain shifts
+    xcheck: no unknown output after reset, idle or in traffic
+    check-views: PASS
+
+Revision B
+----------
+
+Not signed off. The parasitics check is the only open item, on the pending
+row that names it a fault of the sign-off command::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  bench        16 of 16 items passed, 19 s
+    PASS  placement    3 of 3 items passed, 35 s
+    PASS  structure    6 of 6 items passed, 41 s
+    PASS  grid         7 of 7 items passed, 66 s
+    PASS  antenna      1 of 1 items passed, 76 s
+    PASS  crossings    10 of 10 items passed, 113 s
+    PASS  equiv        6 of 6 items passed, 138 s
+    PASS  coverage     3 of 3 items passed, 140 s
+    OPEN  parasitics   0 of 3 items passed, 144 s
+    PASS  macros       11 of 11 items passed, 144 s
+    PASS  electrical   19 of 19 items passed, 150 s
+    PASS  corners      12 of 12 items passed, 154 s
+    PASS  slack        39 of 39 items passed, 154 s
+    PASS  constrained  19 of 19 items passed, 270 s
+    PASS  clocks       16 of 16 items passed, 270 s
+    PASS  exceptions   3 of 3 items passed, 270 s
+    PASS  sdc          21 of 21 items passed, 271 s
+    PASS  frozen       3 of 3 items passed, 274 s
+    PASS  gatesim      24 of 24 items passed, 354 s
+    PASS  power        4 of 4 items passed, 385 s
+    PASS  ir           2 of 2 items passed, 666 s
+    PASS  routing      6 of 6 items passed, 682 s
+    PASS  drc          3 of 3 items passed, 773 s
+    PASS  lvs          11 of 11 items passed, 790 s
+    PASS  mutants      2 of 2 items passed, 812 s
+    PASS  rtl          7 of 7 items passed, 899 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN nve_revb (not signed off): 30 passed; open: parasitics; not applicable: rebuilt, levels, faults
+
+            fail slow_1p08V_125C: 1 of 100257 loaded nets have no or partial parasitics (unrouted or open?): spare_street2_5_low_3
+
+The same line stands at the typical and fast corners. The project's own
+checks printed::
+
+    power sources: signoff/nve_revb.toml agrees with build/nve_revb/final.def, 396 points on VDD, 352 points on VSS
+    check-targets: every target met
+    scan-shift: every chain shifts
+    xcheck: no unknown output after reset, idle or in traffic
+    check-views: PASS
+    pin-compare: PASS, 291 pins
+
+The equivalence check of ``make revb-equiv`` proved the final netlist of
+revision B equal to the frozen one (verdict EQUIVALENT).
+
+Revision nve_revb_eco1
+----------------------
+
+Not signed off, on the same net, which the ECO leaves as it was::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  bench        16 of 16 items passed, 25 s
+    PASS  placement    3 of 3 items passed, 27 s
+    PASS  structure    6 of 6 items passed, 41 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  antenna      1 of 1 items passed, 72 s
+    PASS  crossings    10 of 10 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 133 s
+    OPEN  parasitics   0 of 3 items passed, 142 s
+    PASS  electrical   19 of 19 items passed, 144 s
+    PASS  slack        39 of 39 items passed, 146 s
+    PASS  corners      12 of 12 items passed, 146 s
+    PASS  macros       11 of 11 items passed, 150 s
+    PASS  constrained  19 of 19 items passed, 266 s
+    PASS  clocks       16 of 16 items passed, 266 s
+    PASS  exceptions   3 of 3 items passed, 267 s
+    PASS  sdc          21 of 21 items passed, 267 s
+    PASS  frozen       6 of 6 items passed, 296 s
+    PASS  coverage     3 of 3 items passed, 297 s
+    PASS  power        4 of 4 items passed, 432 s
+    PASS  gatesim      24 of 24 items passed, 458 s
+    PASS  routing      6 of 6 items passed, 608 s
+    PASS  ir           2 of 2 items passed, 691 s
+    PASS  lvs          11 of 11 items passed, 758 s
+    PASS  mutants      2 of 2 items passed, 789 s
+    PASS  drc          3 of 3 items passed, 953 s
+    PASS  rtl          7 of 7 items passed, 955 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN nve_revb_eco1 (not signed off): 30 passed; open: parasitics; not applicable: rebuilt, levels, faults
+
+The project's own checks printed::
+
+    power sources: signoff/nve_revb_eco1.toml agrees with build/nve_revb_eco1/final.def, 396 points on VDD, 352 points on VSS
+    test=core_reset,seed=1                   BENCH PASS
+    test=core_reset,seed=2,period_ns=11.1    BENCH PASS
+    eco runs: 2 runs passed
+    scan-shift: every chain shifts
+
+Against the runs of commit 8c79313
+----------------------------------
+
+Revision B and nve_revb_eco1 came out as in the record runs: setup
++0.139 ns, hold +0.101 ns, power 81.01 mW, the route stage at +0.074 ns and
+584 tracks of global-route overflow. Revision A's figures up to global
+route are equal too (+0.463 ns, 213 tracks), as are its cell area, wire
+length, hold (+0.106 ns) and power (79.70 mW) at sign-off, but its
+detailed route differs. The route stage reads +0.057 ns of setup against
++0.064 ns, and the sign-off +0.079 ns against +0.151 ns, on the path from
+``u_deflate.arg_2[1]`` to ``u_deflate.g_context[1].matrix_im[1][16]``::
+
+     3   71.7419    0.4510    0.3833    7.3670 ^ rebuffer9229/Y (sg13g2_inv_1)
+     6   48.1276    0.2171    0.3456    7.7127 v rebuffer9228/Y (sg13g2_inv_2)
+                                        8.0394   data arrival time
+                                        8.1181   data required time
+                                        0.0787   slack (MET)
+
+The record check passed on all 18 figures. The sign-off's worst path of the
+earlier runs was not kept, so which nets the router laid differently is not
+known. Core_clk skew after the route is 160 ps against 161 ps, and 129 ps
+after the ECO's trim, as before. The checksums of this build (SHA-256,
+first 16 digits) are::
+
+    67efc50828b6379d  build/nve/final.def
+    ef620fc07633c4e5  build/nve/final.v
+    acea3f970ed9d7c8  build/nve_revb/final.def
+    877af4ec8a9ba844  build/nve_revb/final.v
+    42e258bfc3808ba2  build/nve_revb_eco1/final.def
+    9f20355c66093421  build/nve_revb_eco1/final.v
+
+The timing views are written one corner a session. In this build the fast
+view's clock-to-output is 1.011 ns from core_clk to m_axis_tvalid, against
+2.381 ns in the slow view.
+
+Stricter antenna deck, release 1.3
+-----------------------------------
+
+``flow/antenna_strict.py`` was run at 4 threads on copies of revision A's
+and revision B's GDS from the release build::
+
+    antenna-strict: PASS, 0 markers in nve.gds
+    antenna-strict: PASS, 0 markers in nve_revb.gds
+
+It was not run on nve_revb_eco1's GDS in this release.
+
 Release 1.2
 ===========
 

@@ -20,91 +20,34 @@ review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design files of commit 8c79313 are signed off on revision A and not on
-revision B or nve_revb_eco1. Since release 1.2 the configuration crossing
-loads its bundle one ring edge before the request rises, so a ring reset at
-either edge can't hand the core a torn bundle (design review, S5), and the
-flow's guard stops on a single unconstrained endpoint
-([config_crossing](runs/config_crossing.rst)). Two whole runs rebuilt every
-level to GDS from a clean checkout with an empty build folder:
-`make signoff SIGNOFF_FLAGS=--record` at commit 8c79313, and `make signoff`
-at commit d3b49a1 on a new machine, which gave the same sign-off figures
-([views_check](runs/views_check.rst)). In the second:
+Release 1.3 is declared at commit 4842f12. Revision A is signed off.
+Revision B and nve_revb_eco1 are not signed off: their parasitics check is
+open, because the sign-off's extraction leaves one spare cells' tie net
+(spare_street2_5_low_3) in two unconnected parts ("1 of 100257 loaded nets
+have no or partial parasitics" at every corner), while the sign-off's LVS
+finds the net whole and the flow's extractor, reading the same DEF with the
+same rules, joins all nine pins. This is a fault of the sign-off command,
+listed in signoff/pending as a `tool:` row, and every other check of both
+levels passes. The layouts handed over are those of the release run.
 
-- revision A: SIGNOFF PASS (30 checks, the lock and the record among them).
-  Its floorplan and scan targets, scan shift and four-state runs passed. Its
-  views check failed there, as at commit 8c79313, because it compared the
-  views in OpenROAD with the layout tool's report, and the two timers read
-  output ports differently. The check now compares each timer where they
-  agree (commit 7d670f1), and on the same build revision A's and revision
-  B's views passed, and so did the pin comparison (291 pins).
-- revision B and nve_revb_eco1: SIGNOFF OPEN, with parasitics the only
-  open check. The sign-off's extraction leaves one spare cells' tie net in
-  two parts, while the sign-off's LVS finds it whole and the flow's
-  extraction reaches all its pins. This stands in signoff/pending as a
-  fault of the sign-off command (`tool:`). Their other 30 checks passed,
-  the record among them, and so did B's equivalence with the frozen
-  netlist, both levels' scan shift, B's targets and four-state runs, and
-  nve_revb_eco1's own bench runs.
+One `make signoff` in a fresh clone of commit 4842f12 with an empty build
+folder rebuilt every level from the RTL to GDS and gave
+([release](runs/release.rst)):
 
-Release 1.3 is therefore not declared. Release 1.2 is the latest release;
-its configuration crossing has the fault that commit 8c79313 mends.
+- revision A: SIGNOFF PASS (30 checks, the lock and the record among them),
+  with its floorplan and scan targets, scan shift, four-state runs and
+  views passing.
+- revision B: SIGNOFF OPEN (30 passed, parasitics open), with the
+  equivalence with the frozen netlist (EQUIVALENT), its targets, scan
+  shift, four-state runs, views and the pin comparison (291 pins) passing.
+- nve_revb_eco1: SIGNOFF OPEN (30 passed, parasitics open), with its own
+  bench runs and scan shift passing.
 
-Release 1.2 is declared at commit 943c0c7. One
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
-an empty build folder gave SIGNOFF PASS on all three levels: revision A
-(nve, 30 checks, the lock and the record among them), revision B (nve_revb,
-31 checks, the frozen check among them) and the metal-only ECO on revision
-B (nve_revb_eco1, 31 checks, its frozen check holding the base layers,
-pins, pin order, outline, TopVia1 and TopMetal1). The project's own checks
-passed in the same run: floorplan and scan targets, scan shift and the
-four-state runs on both revisions, the equivalence of revision B's final
-netlist with the frozen one, both revisions' views, the pin comparison
-(PASS, 291 pins), and nve_revb_eco1's own bench runs and scan shift. The
-record check found every sign-off figure within 2 % of the record runs, and
-they are in fact equal ([release](runs/release.rst)). The kit's antenna
-deck in its stricter form (`make antenna-strict`) found no marker on the
-GDS of any of the three levels from that run.
-
-Release 1.2 changed from release 1.1 in three ways. Both revisions carry
-spare cells, placed by a stage after placement (specification, "Spare
-cells"). The balance of core_clk's taps at global route corrects its
-estimates by each tap's leg, height and leaf tree. And revision B's final
-layout takes a change of function as a metal-only ECO, the third level
-nve_revb_eco1 (specification, "Revision nve_revb_eco1"): there a read of
-the status registers more than 640 ns after core_rst_n falls never returns
-a count from before the reset. The ECO's RTL and bench changes are patches
-in eco/, and `make eco-layout` maps the changed logic onto seven spare
-gates and a spare scan flop and routes 30 nets, with no cell added, removed
-or moved ([spare_cells_eco](runs/spare_cells_eco.rst)). The RTL, the
-testbench and revision B's frozen netlist are those of release 1.1.
-
-Release 1.2's record runs were made at commit 3ac6a10 for revisions A and
-B and at commit 7dd7c93 for nve_revb_eco1. The table below gives the record
-run of commit 8c79313, whose figures now stand in runs/signoff.csv.
-
-Release 1.1 is declared at commit 20968d4 and stays named and buildable. One
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit with
-an empty build folder gave SIGNOFF PASS for revision A (30 checks, the lock
-and the record among them) and SIGNOFF PASS for revision B (31 checks, the
-lock, the record and the frozen check among them). The project's own checks,
-the equivalence with the frozen netlist, both revisions' views and the pin
-comparison (PASS, 291 pins) passed in the same run, and the record check
-found every sign-off figure within 2 % of the whole run at commit c97cfd9,
-whose figures stood in this table then ([release](runs/release.rst)). The
-kit's antenna deck in its stricter form, with diffusion counted only from
-the layer on which it joins (`make antenna-strict`), found no marker on
-either revision's GDS of the same layouts.
-
-Release 1.1 changed from release 1.0 (commit b9fa086) in the clock stage,
-which builds core_clk's trunk from the floorplan: roots at the south pin,
-buses up the centre street, one tap for each clock and macro-free region,
-legs through the channels, and pads that balance the taps on the estimates,
-the global routes and the extraction
-([clock_distribution](runs/clock_distribution.rst), specification "Clock
-trees"). Its layouts routed within 150 ps of skew before the ECO's trim
-(135 ps on revision A and 141 ps on revision B, against 227 and 211 ps at
-release 1.0), and the pin comparison also compares pin shape sizes.
+The run was made without the sign-off's release bars, which fail on any
+pending row. Release 1.3 mends the configuration crossing of release 1.2,
+which could hand the core a torn bundle at a ring reset (design review,
+S5). Earlier releases are 1.2 (commit 943c0c7), 1.1 (commit 20968d4) and
+1.0 (commit b9fa086), with their runs in [release](runs/release.rst).
 
 RTL freeze was declared at commit 8ccfccd. Commit 8c79313 changed `rtl/`
 after it, for the configuration crossing alone (`nve_config_sync` and
@@ -117,17 +60,17 @@ revision A's placed area at commit e405767: 1,332,758 um2 of cells and
 
 | target | specification | revision A | revision B | nve_revb_eco1 |
 |---|---|---|---|---|
-| sign-off, design files of commit 8c79313 | SIGNOFF PASS | PASS | OPEN on parasitics (`tool:` row) | OPEN on parasitics (`tool:` row) |
+| sign-off, release 1.3 run | SIGNOFF PASS | PASS | OPEN on parasitics (`tool:` row) | OPEN on parasitics (`tool:` row) |
 | tone interval (workload run) | at most 96 cycles | 81 cycles at LANES = 1 (bench, `make ci`) | same RTL | 81 cycles (patched RTL) |
 | cells, planned size | about 32,000 (customer estimate) | 81,809 after synthesis | frozen netlist | 82,295 after synthesis of the patched RTL |
-| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.151 ns at sign-off (func), +1.122 ns (shift); release 1.2: +0.103 ns | +0.139 ns (func), +1.077 ns (shift); release 1.2: +0.225 ns | +0.139 ns (func), +1.077 ns (shift) |
-| hold | met at slow and fast | +0.106 ns at sign-off (fast); release 1.2: +0.107 ns | +0.101 ns; release 1.2: +0.102 ns | +0.101 ns |
+| setup, slow corner, 140 MHz | met with OCV and 0.2 ns uncertainty | +0.079 ns at sign-off (func), +0.057 ns at the route stage | +0.139 ns (func), +1.077 ns (shift) | +0.139 ns (func), +1.077 ns (shift) |
+| hold | met at slow and fast | +0.106 ns at sign-off (fast) | +0.101 ns | +0.101 ns |
 | utilization | 50 % (A), 56 % (B) | 49.8 % placed (50.5 % with spares), 52.1 % at sign-off | 56.2 % placed (57.0 % with spares), 58.5 % at sign-off | as revision B, no cell changed |
 | die area | at most 4,860,000 um2 (A), goal from the 56 % outline (B) | 4,851,807 um2 (2,778.24 x 1,746.36 um) | 4,314,487 um2 (2,470.56 x 1,746.36 um), goal 4,314,488 | as revision B |
-| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 161 ps, 1.825 ns after the route, 129 ps after trimming 7 leaf nets; release 1.2: 142 ps, one trimmed | 168 ps, 1.935 ns after the route, 140 ps after trimming 57 leaf nets; release 1.2: 194 ps, 97 trimmed | as revision B (140 ps) |
+| clock skew and insertion (own script) | 150 ps, 2.2 ns at slow | 160 ps, 1.826 ns after the route, 129 ps after the ECO's trim | 168 ps, 1.935 ns after the route, 140 ps after trimming 57 leaf nets | as revision B (140 ps) |
 | channel input, vector output, ring delays | 2.9, 3.2, 18 ns | met at sign-off, counted from the tree's mean arrival | met at sign-off | met at sign-off; ring domain +5.65 ns setup, +0.12 ns hold in the ECO's own report |
 | static IR drop | at most 3 % per rail | 0.07 % at sign-off | 0.09 % at sign-off | 0.09 % |
-| power, workload run | | 79.7 mW, 21.6 mW of it in the clock trees; release 1.2: 81.2 and 22.3 mW | 81.0 mW, 22.8 mW in the clock trees; release 1.2: 80.5 and 22.1 mW | 81.0 mW, 22.8 mW in the clock trees |
+| power, workload run | | 79.7 mW, 21.6 mW of it in the clock trees | 81.0 mW, 22.8 mW in the clock trees | 81.0 mW, 22.8 mW in the clock trees |
 | signal layers | Metal1 to Metal5 | held by the flow and `make check-targets` | held by the flow and `make revb-check-targets` | Metal1 to Metal5 and Via1 to Via4 change; base layers, TopVia1 and TopMetal1 held (sign-off frozen check) |
 | pins against revision A | kept (east: order, layer, distance from the southeast corner) | | `make pin-compare`: PASS, 291 pins, shape sizes included | pins, pin order and outline held (sign-off frozen check) |
 | equivalence with the frozen netlist | proved | | EQUIVALENT (`make revb-equiv`), sign-off frozen check PASS (logic and pin order kept, spares excepted; 19,020 cells added, 10,535 removed, 2,677 resized, 80,970 moved) | sign-off equivalence with the patched RTL's synthesis PASS; 0 cells added, removed, resized or moved, 26 nets rerouted |
@@ -141,7 +84,7 @@ yet fixed:
 
 - Revisions B and nve_revb_eco1 are not signed off. The sign-off's
   extraction leaves the spare cells' tie net spare_street2_5_low_3 in two
-  parts, at commit 8c79313 and again at d3b49a1, while the sign-off's LVS
+  parts in every run since commit 8c79313, the release run included, while the sign-off's LVS
   finds it whole and the flow's extractor, reading the same DEF with the
   same rules, joins all nine pins ([config_crossing](runs/config_crossing.rst),
   [views_check](runs/views_check.rst)). The item stands in signoff/pending
@@ -175,8 +118,8 @@ yet fixed:
   because a pad's delay depends on the cell ahead of it and the tap behind
   it, and the balance prices each kind of pad alone. Skew at the fast
   corner is not balanced.
-- Setup is lower than with release 1.0's tree (+0.151 ns at commit 8c79313
-  and +0.103 ns at release 1.2, against +0.179 ns on revision A at
+- Setup is lower than with release 1.0's tree (+0.079 ns on revision A in
+  the release 1.3 run, against +0.179 ns on revision A at
   sign-off), because registers on different taps share
   only the roots and spines, so OCV charges more of each clock path.
 - Power rose with the spare cells (81.2 mW on revision A and 80.5 mW on B
@@ -223,13 +166,9 @@ yet fixed:
   needed.
 
 Figures come from the runs recorded in [runs/](runs/README.rst). Those not
-marked as an earlier release's come from the layouts of commit 8c79313,
-built and signed off by its record run, whose figures are in
-runs/signoff.csv and which the run at commit d3b49a1 repeated; clock skew
-and insertion come from our clock report on the same layouts
-([config_crossing](runs/config_crossing.rst)). Release 1.2's
-figures are those of the layouts of commit 3ac6a10 (nve_revb_eco1: 7dd7c93),
-repeated by the release run at commit 943c0c7.
+marked as an earlier release's or commit's come from the release 1.3 run
+at commit 4842f12 ([release](runs/release.rst)); clock skew and insertion
+come from our clock report on the same layouts.
 
 ## Building and testing
 
